@@ -26,15 +26,30 @@ set converter [get_ports {adc_data[*] adc_valid}]
 set_input_delay -clock dclk -max 450 $converter
 set_input_delay -clock dclk -min 0 $converter
 
+# Planned dclk insertion
+# The falling-edge capture needs at least 105 ps of dclk insertion at SS
+# to meet setup. Until the tree exists, the dclk registers get the planned
+# 150 ps as ideal latency on their clock pins, which delays the capture
+# edge and not the converter's launch. The guard keeps it out of the repair
+# after the tree and out of every sign-off mode, which set clock_tree_built.
+if {![info exists ::clock_tree_built] || !$::clock_tree_built} {
+  set_clock_latency 150 [all_registers -clock dclk -clock_pins]
+}
+
 # Core interface
 set outside [at_mean_arrival core_clk]
 
-# The configuration bus, the core reset and the FIFO flags connect to the
-# west region of the top. Its registers give about 90 ps of clock-to-output,
-# and up to 300 um of buffered wire to the farthest channel adds about
-# 200 ps, rounded up to 350 ps.
-set configuration [get_ports {core_rst_n cfg_valid cfg_write cfg_add cfg_addr[*] cfg_wdata[*]}]
-set_input_delay {*}$outside -max 350 $configuration
+# The core reset comes from the west region of the top. Its register gives
+# about 90 ps of clock-to-output, and up to 300 um of buffered wire to the
+# farthest channel adds about 200 ps, rounded up to 350 ps.
+set_input_delay {*}$outside -max 350 [get_ports core_rst_n]
+set_input_delay {*}$outside -min 0 [get_ports core_rst_n]
+
+# The top registers the configuration bus again in each channel's own
+# logic, north of the partition, so it leaves about 90 ps of clock-to-output
+# and under 60 um of wire, rounded up to 250 ps.
+set configuration [get_ports {cfg_valid cfg_write cfg_add cfg_addr[*] cfg_wdata[*]}]
+set_input_delay {*}$outside -max 250 $configuration
 set_input_delay {*}$outside -min 0 $configuration
 set status [get_ports {cfg_rdata[*] fifo_overflow fifo_underflow}]
 set_output_delay {*}$outside -max 350 $status

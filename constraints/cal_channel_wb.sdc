@@ -38,12 +38,17 @@ set_input_delay -clock dclk -min 0 $converter
 # Core interface
 set outside [at_mean_arrival core_clk]
 
-# The configuration bus, the core reset and the FIFO flags connect to the
-# west region of the top. Its registers give about 90 ps of clock-to-output,
-# and up to 300 um of buffered wire to the farthest channel adds about
-# 200 ps, rounded up to 350 ps.
-set configuration [get_ports {core_rst_n cfg_valid cfg_write cfg_add cfg_addr[*] cfg_wdata[*]}]
-set_input_delay {*}$outside -max 350 $configuration
+# The core reset comes from the west region of the top. Its register gives
+# about 90 ps of clock-to-output, and up to 300 um of buffered wire to the
+# farthest channel adds about 200 ps, rounded up to 350 ps.
+set_input_delay {*}$outside -max 350 [get_ports core_rst_n]
+set_input_delay {*}$outside -min 0 [get_ports core_rst_n]
+
+# The top registers the configuration bus again in each channel's own
+# logic, north of the partition, so it leaves about 90 ps of clock-to-output
+# and under 60 um of wire, rounded up to 250 ps.
+set configuration [get_ports {cfg_valid cfg_write cfg_add cfg_addr[*] cfg_wdata[*]}]
+set_input_delay {*}$outside -max 250 $configuration
 set_input_delay {*}$outside -min 0 $configuration
 set status [get_ports {cfg_rdata[*] fifo_overflow fifo_underflow}]
 set_output_delay {*}$outside -max 350 $status

@@ -37,7 +37,7 @@ output_ns = [0.0, 0.350]
 
 [[timing.port]]
 name = "cfg_*"
-input_ns = [0.0, 0.350]
+input_ns = [0.0, 0.250]
 
 [[timing.port]]
 name = "fifo_*"
