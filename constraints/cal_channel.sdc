@@ -70,11 +70,16 @@ set_output_delay {*}$outside -min 0 $corrected
 # Test ports
 # scan_en and test_mode stay free here, so that placement and repair see
 # the shift paths and the test mux selects. The sign-off modes hold them.
+# They change only while the clocks are stopped, so their setup at the
+# functional period belongs to no mode, and a budget of 350 ps before the
+# falling-edge capture registers only made the repair after the tree chase
+# the scan enable tree. Their max delay is therefore 0, and the min of 0
+# keeps the hold repair of the shift paths.
 set converter_side [at_mean_arrival dclk]
 set test_controls [get_ports {scan_en test_mode}]
-set_input_delay {*}$outside -max 350 $test_controls
+set_input_delay {*}$outside -max 0 $test_controls
 set_input_delay {*}$outside -min 0 $test_controls
-set_input_delay {*}$converter_side -max 350 -add_delay $test_controls
+set_input_delay {*}$converter_side -max 0 -add_delay $test_controls
 set_input_delay {*}$converter_side -min 0 -add_delay $test_controls
 
 # Scan chain 0 runs on dclk, chains 1 and 2 on core_clk

@@ -7,6 +7,14 @@ set mode $::env(MODE)
 set prefix $::env(REPORTS_DIR)/${stage}_${mode}
 open_database $::env(DATABASE) {slow fast}
 read_sdc $::env(WEAVER_ROOT)/constraints/${block_name}_${mode}.sdc
+
+# Apply the planned dclk insertion before the tree
+# The flow SDC, constraints/cal_channel.sdc, gives the partition's dclk
+# registers 150 ps of ideal latency until the tree is built. The mode SDCs
+# leave it out, so a placed database is judged with the same figure here.
+if {$block_name eq "cal_channel" && ![regexp {^[456]_} [file tail $::env(DATABASE)]]} {
+  set_clock_latency 150 [all_registers -clock dclk -clock_pins]
+}
 estimate_parasitics -placement
 puts "Timing $block_name at $stage in mode $mode"
 

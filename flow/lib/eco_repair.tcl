@@ -4,6 +4,10 @@
 # from the mean clock arrival at the registers.
 set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC)
+
+# Drop the planned ideal latency that the placement SDC carried
+# The tree now gives every register its real insertion.
+unset_clock_latency [all_registers -clock_pins]
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
