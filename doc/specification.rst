@@ -684,12 +684,19 @@ partition directly above, and ``pclk`` stays within the west region.
    * - ``core_clk``, from the block pin through the mux and the partition pins
      - at most 600 ps
      - at most 100 ps across the block, 80 ps inside a partition
-   * - ``dclk0`` to ``dclk3``
-     - 75 ps to 350 ps
+   * - ``dclk0`` to ``dclk3``, from the block pin
+     - at most 350 ps
+     - at most 80 ps
+   * - ``dclk`` inside a partition, at SS
+     - 130 ps to 290 ps
      - at most 80 ps
 
-The lower bound on ``dclk`` insertion comes from the falling-edge capture,
-derived below.
+The window inside the partition comes from the falling-edge capture and is
+derived under Timing budgets. The partition's tree alone reaches its
+registers 89 to 115 ps after the pin at SS, so the flow puts three buffers
+between the ``dclk`` pin and the root of the tree, which brings the
+insertion to 163 to 200 ps at SS and 89 to 109 ps at FF (after the tree,
+estimated wires).
 
 
 Timing budgets
@@ -735,15 +742,36 @@ and the output buffer. APB runs at 10 ns with 5 ns budgets each way, and the
 scan ports have 3 ns each way in ``shift``.
 
 The converter data changes between 60 and 420 ps after the rising ``dclk`` edge
-at the pin, and it is captured on the falling edge, 471 ps after the rising
-edge in ``wb``. At SS the data reaches the capture register at most 420 ps plus
-about 65 ps of input buffer, wire and derate after the edge. With 30 ps setup
-and 30 ps uncertainty, the capture clock must be delayed by at least about
-75 ps. At FF the old data holds until 60 ps after the next rising edge, about
-530 ps after the falling edge, which is well beyond the 350 ps insertion limit.
-The capture is therefore valid for any ``dclk`` insertion between about 75 and
-350 ps. A rising-edge capture would need its insertion under about 75 ps at FF,
-or hundreds of hold buffers.
+at the block pin and is captured on the falling edge, 470.6 ps after the
+rising edge in ``wb``. The partition's constraints widen the window to 0 and
+450 ps at its own ``dclk`` pin, because the top's input buffer adds up to
+30 ps to the data and no credit is taken for the top's test mux and buffer on
+the clock.
+
+Setup at SS sets the least insertion. On the placed partition the slowest
+input, ``adc_valid`` through its buffer and the reset gate of
+``capture_valid``, reaches the register 122.8 ps after an ideal falling edge
+less setup and 30 ps uncertainty. The capture edge must therefore come at
+least 123 ps after the pin, or about 130 ps of propagated insertion once the
+5% early derate on the capture clock is counted.
+
+Hold at FF sets the most. The old data holds until the next rising edge at
+the partition pin, 470.6 ps after the falling edge, so hold passes for an
+insertion up to about 450 ps less the register's hold time and 10 ps
+uncertainty. The block's own limit of 350 ps from the block pin binds first.
+The top's part of the path, the south pin, the test mux and a buffer in the
+strip, is budgeted at 60 ps, which leaves at most 290 ps inside the
+partition.
+
+In ``nr`` the half period is 508.6 ps, which adds 38 ps to the setup margin,
+so ``wb`` binds. A rising-edge capture would need its insertion under about
+75 ps at FF, or hundreds of hold buffers.
+
+Until the tree exists, the flow's constraints give the partition's ``dclk``
+registers 150 ps of ideal latency on their clock pins, so that placement
+sees the capture as the tree will time it. The setting is guarded by
+``clock_tree_built`` and is dropped after the tree, and no sign-off mode
+reads it.
 
 
 Scan
