@@ -11,6 +11,7 @@
     "rtl/channel_coef.sv",
     "rtl/channel_fifo.sv",
     "rtl/channel_fir.sv",
+    "rtl/channel_port.sv",
     "rtl/channel_totals.sv",
     "rtl/clock_buffer.sv",
     "rtl/clock_gate.sv",

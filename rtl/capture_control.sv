@@ -48,7 +48,6 @@ module capture_control
 
   output logic [2:0]                  state,
   output logic                        bad,
-  output logic                        held,
   output logic [STAMP_BITS-1:0]       stamp
 );
 
@@ -59,20 +58,33 @@ module capture_control
   localparam logic [2:0] COMMIT = 3'd4;
 
   localparam int COUNT_BITS = WINDOW_ADDR_BITS + 1;
+  localparam int HALF_BITS = STAMP_BITS / 2;
   localparam int PENDING_BITS = 4;
   localparam int QUIET_BITS = 4;
   localparam logic [QUIET_BITS-1:0] QUIET_CYCLES = QUIET_BITS'(8);
 
-  // Count valid words since reset
-  logic [STAMP_BITS-1:0] word_count;
+  // Count valid words since reset. The low half's carry is registered, so
+  // the upper half takes it a cycle late and no path ripples through all
+  // 48 bits.
+  logic [HALF_BITS-1:0] count_low;
+  logic [HALF_BITS-1:0] count_high;
+  logic count_carry;
   logic [PENDING_BITS-1:0] pending;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      word_count <= '0;
+      count_low <= '0;
+      count_high <= '0;
+      count_carry <= 1'b0;
       pending <= '0;
     end else begin
-      word_count <= word_count + STAMP_BITS'(cap_valid);
+      if (cap_valid) begin
+        count_low <= count_low + 1'b1;
+      end
+      count_carry <= cap_valid && count_low == '1;
+      if (count_carry) begin
+        count_high <= count_high + 1'b1;
+      end
       pending <= pending + PENDING_BITS'(cap_valid) - PENDING_BITS'(ddc_valid);
     end
   end
@@ -115,12 +127,13 @@ module capture_control
     end
   end
 
-  // Latch the stamp of the window's first word
+  // Latch the stamp of the window's first word, with any carry still on
+  // its way to the upper half
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       stamp <= '0;
     end else if (first_word) begin
-      stamp <= word_count;
+      stamp <= {count_high + HALF_BITS'(count_carry), count_low};
     end
   end
 
@@ -164,8 +177,6 @@ module capture_control
     end
   end
 
-  assign held = state == HELD;
-
   // Mark the window bad for any disturbance from 8 cycles before its
   // first word until the commit decision
   logic disturbance;
@@ -205,10 +216,24 @@ module capture_control
   assign output_address = write_output ? output_count[WINDOW_ADDR_BITS-1:0] : output_read_address;
   assign output_write_data = capturing ? {{(64 - OUT_WORD_BITS){1'b0}}, ddc_data} : reference_word;
 
-  // Register the read data for the way west
+  // Register the read data for the way west. Each word is held until the
+  // next read of its memory returns, so a statistics pass can fetch a word
+  // once and have it read four times.
+  logic input_returned;
+  logic output_returned;
+
   always_ff @(posedge clk) begin
-    input_word <= input_read_data[ADC_WORD_BITS-1:0];
-    output_word <= output_read_data;
+    input_returned <= !capturing && input_read;
+    output_returned <= !capturing && output_read;
+  end
+
+  always_ff @(posedge clk) begin
+    if (input_returned) begin
+      input_word <= input_read_data[ADC_WORD_BITS-1:0];
+    end
+    if (output_returned) begin
+      output_word <= output_read_data;
+    end
   end
 
 endmodule

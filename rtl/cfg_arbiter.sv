@@ -11,7 +11,7 @@ module cfg_arbiter
   input  logic                     firmware_add,
   input  logic [CFG_ADDR_BITS-1:0] firmware_address,
   input  logic [CFG_DATA_BITS-1:0] firmware_data,
-  output logic                     firmware_grant,
+  output logic                     firmware_done,
 
   input  logic                     burst_request,
   output logic                     burst_grant,
@@ -28,19 +28,33 @@ module cfg_arbiter
   output logic                     coefficient_event
 );
 
-  // Grant firmware ahead of a burst that has not started, never inside one
+  // Hold a firmware access until the port is free. The request is a
+  // single pulse, and its command stays stable until the access is done.
+  logic firmware_pending;
+  logic firmware_waiting;
+  logic firmware_grant;
+  logic burst_start;
   logic locked;
 
-  assign firmware_grant = firmware_request && !locked;
-  assign burst_grant = burst_request && !locked && !firmware_request;
+  assign firmware_waiting = firmware_request || firmware_pending;
 
+  // Grant firmware ahead of a burst that has not started, never inside one
+  assign firmware_grant = firmware_waiting && !locked;
+  assign burst_start = burst_request && !locked && !firmware_waiting;
+
+  // The burst request is still seen for a few cycles after its grant,
+  // while the grant travels back, so the lock is taken at once.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
+      firmware_pending <= 1'b0;
       locked <= 1'b0;
-    end else if (burst_grant) begin
-      locked <= 1'b1;
-    end else if (burst_valid && burst_last) begin
-      locked <= 1'b0;
+    end else begin
+      firmware_pending <= firmware_waiting && !firmware_grant;
+      if (burst_start) begin
+        locked <= 1'b1;
+      end else if (burst_valid && burst_last) begin
+        locked <= 1'b0;
+      end
     end
   end
 
@@ -54,7 +68,7 @@ module cfg_arbiter
   always_comb begin
     next_valid = burst_valid || firmware_grant;
     next_write = burst_valid || firmware_write;
-    next_add = burst_valid || firmware_add;
+    next_add = burst_valid || (firmware_write && firmware_add);
     next_address = burst_valid ? burst_address : firmware_address;
     next_data = burst_valid ? burst_data : firmware_data;
   end
@@ -65,17 +79,37 @@ module cfg_arbiter
       cfg_write <= 1'b0;
       cfg_add <= 1'b0;
       coefficient_event <= 1'b0;
+      burst_grant <= 1'b0;
     end else begin
       cfg_valid <= next_valid;
       cfg_write <= next_valid && next_write;
       cfg_add <= next_valid && next_add;
       coefficient_event <= next_valid && next_write && next_address < CFG_ADDR_BITS'(CFG_TAP_BASE);
+      burst_grant <= burst_start;
     end
   end
 
   always_ff @(posedge clk) begin
     cfg_addr <= next_address;
     cfg_wdata <= next_data;
+  end
+
+  // Report a firmware access done three cycles after its grant, once its
+  // read data has passed the port register, the partition and the
+  // register that takes cfg_rdata
+  logic firmware_issued;
+  logic firmware_answered;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      firmware_issued <= 1'b0;
+      firmware_answered <= 1'b0;
+      firmware_done <= 1'b0;
+    end else begin
+      firmware_issued <= firmware_grant;
+      firmware_answered <= firmware_issued;
+      firmware_done <= firmware_answered;
+    end
   end
 
 endmodule

@@ -48,7 +48,7 @@ module register_file
   output logic                                     coefficient_add,
   output logic [CFG_ADDR_BITS-1:0]                 coefficient_address,
   output logic [CFG_DATA_BITS-1:0]                 coefficient_data,
-  input  logic [CHANNELS-1:0]                      coefficient_grant,
+  input  logic [CHANNELS-1:0]                      coefficient_done,
   input  logic [CHANNELS-1:0][CFG_DATA_BITS-1:0]   coefficient_read_data
 );
 
@@ -68,9 +68,7 @@ module register_file
     IDLE,
     EXECUTE,
     RESPOND,
-    COEF_GRANT,
-    COEF_ISSUED,
-    COEF_CAPTURE,
+    COEF_WAIT,
     SNAPSHOT_WAIT
   } access_state_t;
 
@@ -135,7 +133,7 @@ module register_file
         end
         EXECUTE: begin
           if (coefficient_access) begin
-            state <= COEF_GRANT;
+            state <= COEF_WAIT;
           end else if (command_write && command_word == SNAPSHOT_WORD) begin
             state <= SNAPSHOT_WAIT;
           end else if (command_write) begin
@@ -147,18 +145,10 @@ module register_file
         RESPOND: begin
           state <= IDLE;
         end
-        COEF_GRANT: begin
-          if (coefficient_grant[coefficient_channel] && command_write) begin
+        COEF_WAIT: begin
+          if (coefficient_done[coefficient_channel]) begin
             state <= IDLE;
-          end else if (coefficient_grant[coefficient_channel]) begin
-            state <= COEF_ISSUED;
           end
-        end
-        COEF_ISSUED: begin
-          state <= COEF_CAPTURE;
-        end
-        COEF_CAPTURE: begin
-          state <= IDLE;
         end
         SNAPSHOT_WAIT: begin
           if (snapshot_done) begin
@@ -181,8 +171,7 @@ module register_file
 
   assign answer = (state == EXECUTE && command_write && !coefficient_access && command_word != SNAPSHOT_WORD)
                   || state == RESPOND
-                  || (state == COEF_GRANT && command_write && coefficient_grant[coefficient_channel])
-                  || state == COEF_CAPTURE
+                  || (state == COEF_WAIT && coefficient_done[coefficient_channel])
                   || (state == SNAPSHOT_WAIT && snapshot_done);
   assign coefficient_value = coefficient_read_data[coefficient_channel];
   assign coefficient_unsigned = command_word[4:2] == 3'b001;
@@ -193,7 +182,7 @@ module register_file
       response_data <= '0;
     end else if (answer) begin
       acknowledge_toggle <= !acknowledge_toggle;
-      if (state == COEF_CAPTURE) begin
+      if (state == COEF_WAIT && !command_write) begin
         response_data <= {{16{coefficient_value[15] && !coefficient_unsigned}}, coefficient_value};
       end else if (state == RESPOND) begin
         response_data <= read_value_held;
@@ -212,16 +201,22 @@ module register_file
     end
   end
 
-  // Request a coefficient access through the channel's arbiter
-  always_comb begin
-    coefficient_request = '0;
-    if (state == COEF_GRANT) begin
-      coefficient_request[coefficient_channel] = 1'b1;
+  // Send a coefficient access to the channel as one registered pulse. The
+  // channel holds it until its port is free and reports it done, and the
+  // command stays stable until then.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      coefficient_request <= '0;
+    end else begin
+      coefficient_request <= '0;
+      if (state == EXECUTE && coefficient_access) begin
+        coefficient_request[coefficient_channel] <= 1'b1;
+      end
     end
   end
 
   assign coefficient_write = command_write;
-  assign coefficient_add = command_write && command_word[7];
+  assign coefficient_add = command_word[7];
   assign coefficient_address = command_word[4:0];
   assign coefficient_data = command_data;
 

@@ -160,20 +160,10 @@ module weaver_cal
     .rst_n_out(apb_rst_n)
   );
 
-  // Register the core reset once per partition and once for the top. The
-  // keep attribute stops synthesis from merging the copies, which are
-  // placed apart to drive their own partition.
-  logic [CHANNELS-1:0] channel_rst_n;
+  // Register the core reset for the top's own logic. Each channel port
+  // registers its own copy, which also drives its partition.
   logic core_rst_n;
 
-  for (genvar c = 0; c < CHANNELS; c++) begin : g_channel_reset
-    (* keep *)
-    always_ff @(posedge core_clk) begin
-      channel_rst_n[c] <= core_reset_n;
-    end
-  end
-
-  (* keep *)
   always_ff @(posedge core_clk) begin
     core_rst_n <= core_reset_n;
   end
@@ -235,17 +225,30 @@ module weaver_cal
     .core_ready        (core_ready)
   );
 
+  // Channel status, each signal registered on its arrival from the channel
+  logic [CHANNELS-1:0][2:0] channel_states;
+  logic [CHANNELS-1:0] window_bad;
+  logic [CHANNELS-1:0][STAMP_BITS-1:0] stamps;
+  logic [CHANNELS-1:0] fifo_overflow;
+  logic [CHANNELS-1:0] fifo_underflow;
+  logic [CHANNELS-1:0] firmware_done;
+  logic [CHANNELS-1:0][CFG_DATA_BITS-1:0] firmware_read_data;
+  logic [CHANNELS-1:0] burst_grant;
+  logic [CHANNELS-1:0][ADC_WORD_BITS-1:0] input_words;
+  logic [CHANNELS-1:0][REF_WORD_BITS-1:0] output_words;
+  logic [CHANNELS-1:0][3:0] channel_status;
+
+  for (genvar c = 0; c < CHANNELS; c++) begin : g_status
+    assign channel_status[c] = {window_bad[c], channel_states[c]};
+  end
+
   logic [CHANNELS-1:0] arm;
   logic [CHANNELS-1:0] auto_rearm;
   logic [CHANNELS-1:0] tap_update;
   logic [3:0] mu;
   logic [REF_BITS-1:0] threshold;
-  logic [CHANNELS-1:0] fifo_overflow;
-  logic [CHANNELS-1:0] fifo_underflow;
   logic [CHANNELS-1:0] totals_saturated;
   logic [CHANNELS-1:0] saturation_clear;
-  logic [CHANNELS-1:0][3:0] channel_status;
-  logic [CHANNELS-1:0][STAMP_BITS-1:0] stamps;
   logic stream_error;
   logic window_committed;
   logic window_discarded;
@@ -263,8 +266,6 @@ module weaver_cal
   logic firmware_add;
   logic [CFG_ADDR_BITS-1:0] firmware_address;
   logic [CFG_DATA_BITS-1:0] firmware_data;
-  logic [CHANNELS-1:0] firmware_grant;
-  logic [CHANNELS-1:0][CFG_DATA_BITS-1:0] cfg_rdata;
 
   register_file u_registers (
     .clk                  (core_clk),
@@ -304,129 +305,9 @@ module weaver_cal
     .coefficient_add      (firmware_add),
     .coefficient_address  (firmware_address),
     .coefficient_data     (firmware_data),
-    .coefficient_grant    (firmware_grant),
-    .coefficient_read_data(cfg_rdata)
+    .coefficient_done     (firmware_done),
+    .coefficient_read_data(firmware_read_data)
   );
-
-  // Channel partitions
-  logic [CHANNELS-1:0][OUT_WORD_BITS-1:0] ddc_data;
-  logic [CHANNELS-1:0] ddc_valid;
-  logic [CHANNELS-1:0][ADC_WORD_BITS-1:0] cap_data;
-  logic [CHANNELS-1:0] cap_valid;
-  logic [CHANNELS-1:0] cfg_valid;
-  logic [CHANNELS-1:0] cfg_write;
-  logic [CHANNELS-1:0] cfg_add;
-  logic [CHANNELS-1:0][CFG_ADDR_BITS-1:0] cfg_addr;
-  logic [CHANNELS-1:0][CFG_DATA_BITS-1:0] cfg_wdata;
-
-  cal_channel u_channel0 (
-    .dclk          (channel_dclk[0]),
-    .adc_data      (adc0_data),
-    .adc_valid     (adc0_valid),
-    .core_clk      (core_clk),
-    .core_rst_n    (channel_rst_n[0]),
-    .rst_n         (rst_n),
-    .ddc_data      (ddc_data[0]),
-    .ddc_valid     (ddc_valid[0]),
-    .cap_data      (cap_data[0]),
-    .cap_valid     (cap_valid[0]),
-    .cfg_valid     (cfg_valid[0]),
-    .cfg_write     (cfg_write[0]),
-    .cfg_add       (cfg_add[0]),
-    .cfg_addr      (cfg_addr[0]),
-    .cfg_wdata     (cfg_wdata[0]),
-    .cfg_rdata     (cfg_rdata[0]),
-    .fifo_overflow (fifo_overflow[0]),
-    .fifo_underflow(fifo_underflow[0]),
-    .scan_in       (scan_in[TOP_SCAN_CHAINS+0*CHANNEL_SCAN_CHAINS +: CHANNEL_SCAN_CHAINS]),
-    .scan_out      (scan_out[TOP_SCAN_CHAINS+0*CHANNEL_SCAN_CHAINS +: CHANNEL_SCAN_CHAINS]),
-    .scan_en       (scan_en),
-    .test_mode     (test_mode)
-  );
-
-  cal_channel u_channel1 (
-    .dclk          (channel_dclk[1]),
-    .adc_data      (adc1_data),
-    .adc_valid     (adc1_valid),
-    .core_clk      (core_clk),
-    .core_rst_n    (channel_rst_n[1]),
-    .rst_n         (rst_n),
-    .ddc_data      (ddc_data[1]),
-    .ddc_valid     (ddc_valid[1]),
-    .cap_data      (cap_data[1]),
-    .cap_valid     (cap_valid[1]),
-    .cfg_valid     (cfg_valid[1]),
-    .cfg_write     (cfg_write[1]),
-    .cfg_add       (cfg_add[1]),
-    .cfg_addr      (cfg_addr[1]),
-    .cfg_wdata     (cfg_wdata[1]),
-    .cfg_rdata     (cfg_rdata[1]),
-    .fifo_overflow (fifo_overflow[1]),
-    .fifo_underflow(fifo_underflow[1]),
-    .scan_in       (scan_in[TOP_SCAN_CHAINS+1*CHANNEL_SCAN_CHAINS +: CHANNEL_SCAN_CHAINS]),
-    .scan_out      (scan_out[TOP_SCAN_CHAINS+1*CHANNEL_SCAN_CHAINS +: CHANNEL_SCAN_CHAINS]),
-    .scan_en       (scan_en),
-    .test_mode     (test_mode)
-  );
-
-  cal_channel u_channel2 (
-    .dclk          (channel_dclk[2]),
-    .adc_data      (adc2_data),
-    .adc_valid     (adc2_valid),
-    .core_clk      (core_clk),
-    .core_rst_n    (channel_rst_n[2]),
-    .rst_n         (rst_n),
-    .ddc_data      (ddc_data[2]),
-    .ddc_valid     (ddc_valid[2]),
-    .cap_data      (cap_data[2]),
-    .cap_valid     (cap_valid[2]),
-    .cfg_valid     (cfg_valid[2]),
-    .cfg_write     (cfg_write[2]),
-    .cfg_add       (cfg_add[2]),
-    .cfg_addr      (cfg_addr[2]),
-    .cfg_wdata     (cfg_wdata[2]),
-    .cfg_rdata     (cfg_rdata[2]),
-    .fifo_overflow (fifo_overflow[2]),
-    .fifo_underflow(fifo_underflow[2]),
-    .scan_in       (scan_in[TOP_SCAN_CHAINS+2*CHANNEL_SCAN_CHAINS +: CHANNEL_SCAN_CHAINS]),
-    .scan_out      (scan_out[TOP_SCAN_CHAINS+2*CHANNEL_SCAN_CHAINS +: CHANNEL_SCAN_CHAINS]),
-    .scan_en       (scan_en),
-    .test_mode     (test_mode)
-  );
-
-  cal_channel u_channel3 (
-    .dclk          (channel_dclk[3]),
-    .adc_data      (adc3_data),
-    .adc_valid     (adc3_valid),
-    .core_clk      (core_clk),
-    .core_rst_n    (channel_rst_n[3]),
-    .rst_n         (rst_n),
-    .ddc_data      (ddc_data[3]),
-    .ddc_valid     (ddc_valid[3]),
-    .cap_data      (cap_data[3]),
-    .cap_valid     (cap_valid[3]),
-    .cfg_valid     (cfg_valid[3]),
-    .cfg_write     (cfg_write[3]),
-    .cfg_add       (cfg_add[3]),
-    .cfg_addr      (cfg_addr[3]),
-    .cfg_wdata     (cfg_wdata[3]),
-    .cfg_rdata     (cfg_rdata[3]),
-    .fifo_overflow (fifo_overflow[3]),
-    .fifo_underflow(fifo_underflow[3]),
-    .scan_in       (scan_in[TOP_SCAN_CHAINS+3*CHANNEL_SCAN_CHAINS +: CHANNEL_SCAN_CHAINS]),
-    .scan_out      (scan_out[TOP_SCAN_CHAINS+3*CHANNEL_SCAN_CHAINS +: CHANNEL_SCAN_CHAINS]),
-    .scan_en       (scan_en),
-    .test_mode     (test_mode)
-  );
-
-  assign ddc0_data = ddc_data[0];
-  assign ddc1_data = ddc_data[1];
-  assign ddc2_data = ddc_data[2];
-  assign ddc3_data = ddc_data[3];
-  assign ddc0_valid = ddc_valid[0];
-  assign ddc1_valid = ddc_valid[1];
-  assign ddc2_valid = ddc_valid[2];
-  assign ddc3_valid = ddc_valid[3];
 
   // Reference receiver
   logic [CHANNELS-1:0] channel_held;
@@ -478,26 +359,218 @@ module weaver_cal
     .beat_reference     (beat_reference)
   );
 
-  // Merge the stream's reads with the statistics pass, which runs only
-  // while the stream is held off
-  logic pass_active;
-  logic [CHANNELS-1:0] pass_read;
-  logic [WINDOW_ADDR_BITS-1:0] pass_address;
-  logic [CHANNELS-1:0] input_read;
-  logic [WINDOW_ADDR_BITS-1:0] input_read_address;
-  logic [CHANNELS-1:0] output_read;
-  logic [WINDOW_ADDR_BITS-1:0] output_read_address;
+  // Hide a held window from the receiver from its accept until the
+  // channel's new state has come back. The accept takes one cycle to
+  // reach the channel's state and two more to return as status, and the
+  // receiver masks only the accept's own cycle.
+  logic [CHANNELS-1:0] accept_sent;
+  logic [CHANNELS-1:0] accept_applied;
 
-  assign input_read = stream_input_read | pass_read;
-  assign input_read_address = pass_active ? pass_address : stream_input_address;
-  assign output_read = stream_output_read | pass_read;
-  assign output_read_address = pass_active ? pass_address : stream_output_address;
+  always_ff @(posedge core_clk) begin
+    if (!core_rst_n) begin
+      accept_sent <= '0;
+      accept_applied <= '0;
+    end else begin
+      accept_sent <= accept;
+      accept_applied <= accept_sent;
+    end
+  end
 
-  // Capture control and coefficient arbiter of each channel
+  for (genvar c = 0; c < CHANNELS; c++) begin : g_held
+    assign channel_held[c] = channel_states[c] == 3'd2 && !accept_sent[c] && !accept_applied[c];
+    assign channel_stamps[c] = stamps[c][REF_STAMP_BITS-1:0];
+  end
+
+  // Window commit, totals and tap update
+  logic window_end;
+  logic window_complete;
+  logic window_parity;
+  logic [1:0] window_channel;
+  logic [ABS_ERROR_BITS-1:0] abs_error;
+  logic pass_start;
+  logic pass_done;
+  logic totals_start;
+  logic totals_done;
+  logic taps_start;
+  logic taps_done;
+  logic [1:0] commit_channel;
   logic [CHANNELS-1:0] commit_begin;
   logic [CHANNELS-1:0] finish;
-  logic [CHANNELS-1:0] window_bad;
-  logic [CHANNELS-1:0] coefficient_event;
+
+  commit_control u_commit (
+    .clk             (core_clk),
+    .rst_n           (core_rst_n),
+    .window_end      (window_end),
+    .window_complete (window_complete),
+    .window_parity   (window_parity),
+    .window_channel  (window_channel),
+    .abs_error       (abs_error),
+    .window_bad      (window_bad),
+    .tap_update      (tap_update),
+    .pass_start      (pass_start),
+    .pass_done       (pass_done),
+    .totals_start    (totals_start),
+    .totals_done     (totals_done),
+    .taps_start      (taps_start),
+    .taps_done       (taps_done),
+    .commit_channel  (commit_channel),
+    .commit_begin    (commit_begin),
+    .finish          (finish),
+    .window_committed(window_committed),
+    .window_discarded(window_discarded),
+    .window_finished (window_finished),
+    .abs_write       (abs_write),
+    .abs_channel     (abs_channel),
+    .abs_value       (abs_value)
+  );
+
+  // Fetch each word of a statistics pass ahead of the engine, which wants
+  // a word two cycles after asking while a read takes five. The port holds
+  // a word until its next read returns, so word 0 is fetched at pass_start
+  // and word a+1 at the engine's second request for word a. The engine
+  // takes pass_start a cycle late to leave room for word 0.
+  // verilator lint_off UNUSEDSIGNAL
+  logic pass_active;
+  // verilator lint_on UNUSEDSIGNAL
+  logic [CHANNELS-1:0] pass_read;
+  logic [WINDOW_ADDR_BITS-1:0] pass_address;
+  logic pass_start_late;
+  logic pass_reading;
+  logic [1:0] pass_lane;
+  logic fetch;
+  logic [WINDOW_ADDR_BITS-1:0] fetch_address;
+
+  always_ff @(posedge core_clk) begin
+    if (!core_rst_n) begin
+      pass_start_late <= 1'b0;
+    end else begin
+      pass_start_late <= pass_start;
+    end
+  end
+
+  assign pass_reading = |pass_read;
+
+  always_ff @(posedge core_clk) begin
+    if (!core_rst_n || !pass_reading) begin
+      pass_lane <= '0;
+    end else begin
+      pass_lane <= pass_lane + 1'b1;
+    end
+  end
+
+  assign fetch = pass_start || (pass_reading && pass_lane == 2'd1 && pass_address != '1);
+  assign fetch_address = pass_start ? '0 : pass_address + 1'b1;
+
+  // Check that the engine reads each word on four cycles in a row, from
+  // word 0 up, which the fetch relies on
+  logic [WINDOW_ADDR_BITS-1:0] pass_word;
+
+  always_ff @(posedge core_clk) begin
+    if (!core_rst_n || !pass_reading) begin
+      pass_word <= '0;
+    end else if (pass_lane == 2'd3) begin
+      pass_word <= pass_word + 1'b1;
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    if (core_rst_n && pass_reading) begin
+      assert (pass_address == pass_word && pass_read[commit_channel]);
+    end
+    if (core_rst_n && fetch) begin
+      assert (stream_input_read == '0 && stream_output_read == '0);
+    end
+  end
+
+  // Send the memory reads to the channels from registers. A stream beat
+  // reads y and writes r in its place, and a pass fetch only reads.
+  logic [CHANNELS-1:0] fetch_select;
+  logic [CHANNELS-1:0] read_input;
+  logic [WINDOW_ADDR_BITS-1:0] read_input_address;
+  logic [CHANNELS-1:0] read_output;
+  logic [WINDOW_ADDR_BITS-1:0] read_output_address;
+  logic read_replace;
+  logic [REF_WORD_BITS-1:0] read_reference;
+
+  always_comb begin
+    fetch_select = '0;
+    fetch_select[commit_channel] = fetch;
+  end
+
+  always_ff @(posedge core_clk) begin
+    if (!core_rst_n) begin
+      read_input <= '0;
+      read_output <= '0;
+    end else begin
+      read_input <= stream_input_read | fetch_select;
+      read_output <= stream_output_read | fetch_select;
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    read_input_address <= fetch ? fetch_address : stream_input_address;
+    read_output_address <= fetch ? fetch_address : stream_output_address;
+    read_replace <= !fetch;
+    read_reference <= beat_reference;
+  end
+
+  // Send the window outcome to the channels from registers
+  logic [CHANNELS-1:0] commit_begin_sent;
+  logic [CHANNELS-1:0] finish_sent;
+
+  always_ff @(posedge core_clk) begin
+    if (!core_rst_n) begin
+      commit_begin_sent <= '0;
+      finish_sent <= '0;
+    end else begin
+      commit_begin_sent <= commit_begin;
+      finish_sent <= finish;
+    end
+  end
+
+  // Send the tap bursts to the channels from registers
+  logic [CHANNELS-1:0] burst_request;
+  logic [CHANNELS-1:0] burst_valid;
+  logic [CHANNELS-1:0] burst_last;
+  logic [CFG_ADDR_BITS-1:0] burst_address;
+  logic [CFG_DATA_BITS-1:0] burst_data;
+  logic [CHANNELS-1:0] burst_request_sent;
+  logic [CHANNELS-1:0] burst_valid_sent;
+  logic [CHANNELS-1:0] burst_last_sent;
+  logic [CFG_ADDR_BITS-1:0] burst_address_sent;
+  logic [CFG_DATA_BITS-1:0] burst_data_sent;
+
+  always_ff @(posedge core_clk) begin
+    if (!core_rst_n) begin
+      burst_request_sent <= '0;
+      burst_valid_sent <= '0;
+      burst_last_sent <= '0;
+    end else begin
+      burst_request_sent <= burst_request;
+      burst_valid_sent <= burst_valid;
+      burst_last_sent <= burst_last;
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    burst_address_sent <= burst_address;
+    burst_data_sent <= burst_data;
+  end
+
+  // Channel ports and partitions
+  logic [CHANNELS-1:0] partition_rst_n;
+  logic [CHANNELS-1:0][OUT_WORD_BITS-1:0] ddc_data;
+  logic [CHANNELS-1:0] ddc_valid;
+  logic [CHANNELS-1:0][ADC_WORD_BITS-1:0] cap_data;
+  logic [CHANNELS-1:0] cap_valid;
+  logic [CHANNELS-1:0] cfg_valid;
+  logic [CHANNELS-1:0] cfg_write;
+  logic [CHANNELS-1:0] cfg_add;
+  logic [CHANNELS-1:0][CFG_ADDR_BITS-1:0] cfg_addr;
+  logic [CHANNELS-1:0][CFG_DATA_BITS-1:0] cfg_wdata;
+  logic [CHANNELS-1:0][CFG_DATA_BITS-1:0] cfg_rdata;
+  logic [CHANNELS-1:0] partition_overflow;
+  logic [CHANNELS-1:0] partition_underflow;
   logic [CHANNELS-1:0] input_enable;
   logic [CHANNELS-1:0] input_write;
   logic [CHANNELS-1:0][WINDOW_ADDR_BITS-1:0] input_address;
@@ -508,40 +581,34 @@ module weaver_cal
   logic [CHANNELS-1:0][WINDOW_ADDR_BITS-1:0] output_address;
   logic [CHANNELS-1:0][63:0] output_write_data;
   logic [CHANNELS-1:0][63:0] output_read_data;
-  logic [CHANNELS-1:0][ADC_WORD_BITS-1:0] input_words;
-  logic [CHANNELS-1:0][REF_WORD_BITS-1:0] output_words;
-  logic [CHANNELS-1:0] burst_request;
-  logic [CHANNELS-1:0] burst_grant;
-  logic [CHANNELS-1:0] burst_valid;
-  logic [CHANNELS-1:0] burst_last;
-  logic [CFG_ADDR_BITS-1:0] burst_address;
-  logic [CFG_DATA_BITS-1:0] burst_data;
+  logic [CHANNELS-1:0][ADC_WORD_BITS-1:0] port_input_words;
+  logic [CHANNELS-1:0][REF_WORD_BITS-1:0] port_output_words;
+  logic [CHANNELS-1:0][2:0] port_states;
+  logic [CHANNELS-1:0] port_bad;
+  logic [CHANNELS-1:0][STAMP_BITS-1:0] port_stamps;
+  logic [CHANNELS-1:0] port_overflow;
+  logic [CHANNELS-1:0] port_underflow;
+  logic [CHANNELS-1:0] port_firmware_done;
+  logic [CHANNELS-1:0][CFG_DATA_BITS-1:0] port_firmware_read_data;
+  logic [CHANNELS-1:0] port_burst_grant;
 
   for (genvar c = 0; c < CHANNELS; c++) begin : g_channel
-    logic [2:0] state;
-
-    capture_control u_capture (
+    channel_port u_port (
       .clk                (core_clk),
-      .rst_n              (core_rst_n),
+      .core_reset_n       (core_reset_n),
+      .partition_rst_n    (partition_rst_n[c]),
       .cap_data           (cap_data[c]),
       .cap_valid          (cap_valid[c]),
       .ddc_data           (ddc_data[c]),
       .ddc_valid          (ddc_valid[c]),
-      .fifo_overflow      (fifo_overflow[c]),
-      .fifo_underflow     (fifo_underflow[c]),
-      .clock_switch       (clock_switch),
-      .coefficient_event  (coefficient_event[c]),
-      .arm                (arm[c]),
-      .auto_rearm         (auto_rearm[c]),
-      .accept             (accept[c]),
-      .commit_begin       (commit_begin[c]),
-      .finish             (finish[c]),
-      .input_read         (input_read[c]),
-      .input_read_address (input_read_address),
-      .output_read        (output_read[c]),
-      .output_replace     (!pass_active),
-      .output_read_address(output_read_address),
-      .reference_word     (beat_reference),
+      .fifo_overflow      (partition_overflow[c]),
+      .fifo_underflow     (partition_underflow[c]),
+      .cfg_valid          (cfg_valid[c]),
+      .cfg_write          (cfg_write[c]),
+      .cfg_add            (cfg_add[c]),
+      .cfg_addr           (cfg_addr[c]),
+      .cfg_wdata          (cfg_wdata[c]),
+      .cfg_rdata          (cfg_rdata[c]),
       .input_enable       (input_enable[c]),
       .input_write        (input_write[c]),
       .input_address      (input_address[c]),
@@ -552,40 +619,164 @@ module weaver_cal
       .output_address     (output_address[c]),
       .output_write_data  (output_write_data[c]),
       .output_read_data   (output_read_data[c]),
-      .input_word         (input_words[c]),
-      .output_word        (output_words[c]),
-      .state              (state),
-      .bad                (window_bad[c]),
-      .held               (channel_held[c]),
-      .stamp              (stamps[c])
-    );
-
-    assign channel_status[c] = {window_bad[c], state};
-    assign channel_stamps[c] = stamps[c][REF_STAMP_BITS-1:0];
-
-    cfg_arbiter u_cfg_arbiter (
-      .clk              (core_clk),
-      .rst_n            (core_rst_n),
-      .firmware_request (firmware_request[c]),
-      .firmware_write   (firmware_write),
-      .firmware_add     (firmware_add),
-      .firmware_address (firmware_address),
-      .firmware_data    (firmware_data),
-      .firmware_grant   (firmware_grant[c]),
-      .burst_request    (burst_request[c]),
-      .burst_grant      (burst_grant[c]),
-      .burst_valid      (burst_valid[c]),
-      .burst_last       (burst_last[c]),
-      .burst_address    (burst_address),
-      .burst_data       (burst_data),
-      .cfg_valid        (cfg_valid[c]),
-      .cfg_write        (cfg_write[c]),
-      .cfg_add          (cfg_add[c]),
-      .cfg_addr         (cfg_addr[c]),
-      .cfg_wdata        (cfg_wdata[c]),
-      .coefficient_event(coefficient_event[c])
+      .clock_switch       (clock_switch),
+      .arm                (arm[c]),
+      .auto_rearm         (auto_rearm[c]),
+      .accept             (accept[c]),
+      .commit_begin       (commit_begin_sent[c]),
+      .finish             (finish_sent[c]),
+      .input_read         (read_input[c]),
+      .input_read_address (read_input_address),
+      .output_read        (read_output[c]),
+      .output_read_address(read_output_address),
+      .output_replace     (read_replace),
+      .reference_word     (read_reference),
+      .firmware_request   (firmware_request[c]),
+      .firmware_write     (firmware_write),
+      .firmware_add       (firmware_add),
+      .firmware_address   (firmware_address),
+      .firmware_data      (firmware_data),
+      .burst_request      (burst_request_sent[c]),
+      .burst_valid        (burst_valid_sent[c]),
+      .burst_last         (burst_last_sent[c]),
+      .burst_address      (burst_address_sent),
+      .burst_data         (burst_data_sent),
+      .input_word         (port_input_words[c]),
+      .output_word        (port_output_words[c]),
+      .state              (port_states[c]),
+      .bad                (port_bad[c]),
+      .stamp              (port_stamps[c]),
+      .overflow           (port_overflow[c]),
+      .underflow          (port_underflow[c]),
+      .firmware_done      (port_firmware_done[c]),
+      .firmware_read_data (port_firmware_read_data[c]),
+      .burst_grant        (port_burst_grant[c])
     );
   end
+
+  // Register everything that comes back from the channels
+  always_ff @(posedge core_clk) begin
+    input_words <= port_input_words;
+    output_words <= port_output_words;
+    channel_states <= port_states;
+    window_bad <= port_bad;
+    stamps <= port_stamps;
+    fifo_overflow <= port_overflow;
+    fifo_underflow <= port_underflow;
+    firmware_done <= port_firmware_done;
+    firmware_read_data <= port_firmware_read_data;
+    burst_grant <= port_burst_grant;
+  end
+
+  // Channel partitions
+  cal_channel u_channel0 (
+    .dclk          (channel_dclk[0]),
+    .adc_data      (adc0_data),
+    .adc_valid     (adc0_valid),
+    .core_clk      (core_clk),
+    .core_rst_n    (partition_rst_n[0]),
+    .rst_n         (rst_n),
+    .ddc_data      (ddc_data[0]),
+    .ddc_valid     (ddc_valid[0]),
+    .cap_data      (cap_data[0]),
+    .cap_valid     (cap_valid[0]),
+    .cfg_valid     (cfg_valid[0]),
+    .cfg_write     (cfg_write[0]),
+    .cfg_add       (cfg_add[0]),
+    .cfg_addr      (cfg_addr[0]),
+    .cfg_wdata     (cfg_wdata[0]),
+    .cfg_rdata     (cfg_rdata[0]),
+    .fifo_overflow (partition_overflow[0]),
+    .fifo_underflow(partition_underflow[0]),
+    .scan_in       (scan_in[TOP_SCAN_CHAINS+0*CHANNEL_SCAN_CHAINS +: CHANNEL_SCAN_CHAINS]),
+    .scan_out      (scan_out[TOP_SCAN_CHAINS+0*CHANNEL_SCAN_CHAINS +: CHANNEL_SCAN_CHAINS]),
+    .scan_en       (scan_en),
+    .test_mode     (test_mode)
+  );
+
+  cal_channel u_channel1 (
+    .dclk          (channel_dclk[1]),
+    .adc_data      (adc1_data),
+    .adc_valid     (adc1_valid),
+    .core_clk      (core_clk),
+    .core_rst_n    (partition_rst_n[1]),
+    .rst_n         (rst_n),
+    .ddc_data      (ddc_data[1]),
+    .ddc_valid     (ddc_valid[1]),
+    .cap_data      (cap_data[1]),
+    .cap_valid     (cap_valid[1]),
+    .cfg_valid     (cfg_valid[1]),
+    .cfg_write     (cfg_write[1]),
+    .cfg_add       (cfg_add[1]),
+    .cfg_addr      (cfg_addr[1]),
+    .cfg_wdata     (cfg_wdata[1]),
+    .cfg_rdata     (cfg_rdata[1]),
+    .fifo_overflow (partition_overflow[1]),
+    .fifo_underflow(partition_underflow[1]),
+    .scan_in       (scan_in[TOP_SCAN_CHAINS+1*CHANNEL_SCAN_CHAINS +: CHANNEL_SCAN_CHAINS]),
+    .scan_out      (scan_out[TOP_SCAN_CHAINS+1*CHANNEL_SCAN_CHAINS +: CHANNEL_SCAN_CHAINS]),
+    .scan_en       (scan_en),
+    .test_mode     (test_mode)
+  );
+
+  cal_channel u_channel2 (
+    .dclk          (channel_dclk[2]),
+    .adc_data      (adc2_data),
+    .adc_valid     (adc2_valid),
+    .core_clk      (core_clk),
+    .core_rst_n    (partition_rst_n[2]),
+    .rst_n         (rst_n),
+    .ddc_data      (ddc_data[2]),
+    .ddc_valid     (ddc_valid[2]),
+    .cap_data      (cap_data[2]),
+    .cap_valid     (cap_valid[2]),
+    .cfg_valid     (cfg_valid[2]),
+    .cfg_write     (cfg_write[2]),
+    .cfg_add       (cfg_add[2]),
+    .cfg_addr      (cfg_addr[2]),
+    .cfg_wdata     (cfg_wdata[2]),
+    .cfg_rdata     (cfg_rdata[2]),
+    .fifo_overflow (partition_overflow[2]),
+    .fifo_underflow(partition_underflow[2]),
+    .scan_in       (scan_in[TOP_SCAN_CHAINS+2*CHANNEL_SCAN_CHAINS +: CHANNEL_SCAN_CHAINS]),
+    .scan_out      (scan_out[TOP_SCAN_CHAINS+2*CHANNEL_SCAN_CHAINS +: CHANNEL_SCAN_CHAINS]),
+    .scan_en       (scan_en),
+    .test_mode     (test_mode)
+  );
+
+  cal_channel u_channel3 (
+    .dclk          (channel_dclk[3]),
+    .adc_data      (adc3_data),
+    .adc_valid     (adc3_valid),
+    .core_clk      (core_clk),
+    .core_rst_n    (partition_rst_n[3]),
+    .rst_n         (rst_n),
+    .ddc_data      (ddc_data[3]),
+    .ddc_valid     (ddc_valid[3]),
+    .cap_data      (cap_data[3]),
+    .cap_valid     (cap_valid[3]),
+    .cfg_valid     (cfg_valid[3]),
+    .cfg_write     (cfg_write[3]),
+    .cfg_add       (cfg_add[3]),
+    .cfg_addr      (cfg_addr[3]),
+    .cfg_wdata     (cfg_wdata[3]),
+    .cfg_rdata     (cfg_rdata[3]),
+    .fifo_overflow (partition_overflow[3]),
+    .fifo_underflow(partition_underflow[3]),
+    .scan_in       (scan_in[TOP_SCAN_CHAINS+3*CHANNEL_SCAN_CHAINS +: CHANNEL_SCAN_CHAINS]),
+    .scan_out      (scan_out[TOP_SCAN_CHAINS+3*CHANNEL_SCAN_CHAINS +: CHANNEL_SCAN_CHAINS]),
+    .scan_en       (scan_en),
+    .test_mode     (test_mode)
+  );
+
+  assign ddc0_data = ddc_data[0];
+  assign ddc1_data = ddc_data[1];
+  assign ddc2_data = ddc_data[2];
+  assign ddc3_data = ddc_data[3];
+  assign ddc0_valid = ddc_valid[0];
+  assign ddc1_valid = ddc_valid[1];
+  assign ddc2_valid = ddc_valid[2];
+  assign ddc3_valid = ddc_valid[3];
 
   // Window memories
   sram_256x64 u_sram_in0 (
@@ -660,15 +851,49 @@ module weaver_cal
     .read_data   (output_read_data[3])
   );
 
+  // Delay the beats to the engine by the three registers on a read's way
+  // to a channel and back, so they meet their memory words
+  localparam int BEAT_DELAY = 3;
+
+  typedef struct packed {
+    logic       prefetch;
+    logic [1:0] prefetch_channel;
+    logic       valid;
+    logic       first;
+    logic       input_read;
+    logic       last;
+    logic       complete;
+    logic       parity;
+    logic [1:0] channel;
+  } beat_t;
+
+  beat_t beat_delay [BEAT_DELAY];
+  logic [REF_WORD_BITS-1:0] reference_delay [BEAT_DELAY-1];
+  beat_t engine_beat;
+
+  always_ff @(posedge core_clk) begin
+    if (!core_rst_n) begin
+      beat_delay <= '{default: '0};
+    end else begin
+      beat_delay[0] <= {prefetch, prefetch_channel, beat_valid, beat_first, beat_input_read, beat_end, beat_complete,
+                        beat_parity, beat_channel};
+      for (int stage = 1; stage < BEAT_DELAY; stage++) begin
+        beat_delay[stage] <= beat_delay[stage-1];
+      end
+    end
+  end
+
+  // Take the first delay of the reference from the channels' read register
+  always_ff @(posedge core_clk) begin
+    reference_delay[0] <= read_reference;
+    for (int stage = 1; stage < BEAT_DELAY - 1; stage++) begin
+      reference_delay[stage] <= reference_delay[stage-1];
+    end
+  end
+
+  assign engine_beat = beat_delay[BEAT_DELAY-1];
+
   // Error and statistics engine
-  logic [1:0] commit_channel;
-  logic window_end;
-  logic window_complete;
-  logic window_parity;
-  logic [1:0] window_channel;
-  logic [ABS_ERROR_BITS-1:0] abs_error;
-  logic pass_start;
-  logic pass_done;
   logic ring_home;
   logic [2:0] sum_kind;
   logic [TOTAL_BITS-1:0] sum_value;
@@ -679,16 +904,16 @@ module weaver_cal
     .clk             (core_clk),
     .rst_n           (core_rst_n),
     .threshold       (threshold),
-    .prefetch        (prefetch),
-    .prefetch_channel(prefetch_channel),
-    .beat_valid      (beat_valid),
-    .beat_first      (beat_first),
-    .beat_input_read (beat_input_read),
-    .beat_end        (beat_end),
-    .beat_complete   (beat_complete),
-    .beat_parity     (beat_parity),
-    .beat_channel    (beat_channel),
-    .beat_reference  (beat_reference),
+    .prefetch        (engine_beat.prefetch),
+    .prefetch_channel(engine_beat.prefetch_channel),
+    .beat_valid      (engine_beat.valid),
+    .beat_first      (engine_beat.first),
+    .beat_input_read (engine_beat.input_read),
+    .beat_end        (engine_beat.last),
+    .beat_complete   (engine_beat.complete),
+    .beat_parity     (engine_beat.parity),
+    .beat_channel    (engine_beat.channel),
+    .beat_reference  (reference_delay[BEAT_DELAY-2]),
     .input_words     (input_words),
     .output_words    (output_words),
     .window_end      (window_end),
@@ -696,7 +921,7 @@ module weaver_cal
     .window_parity   (window_parity),
     .window_channel  (window_channel),
     .abs_error       (abs_error),
-    .pass_start      (pass_start),
+    .pass_start      (pass_start_late),
     .pass_channel    (commit_channel),
     .pass_active     (pass_active),
     .pass_read       (pass_read),
@@ -707,39 +932,6 @@ module weaver_cal
     .sum_value       (sum_value),
     .gradient_select (gradient_select),
     .gradient_value  (gradient_value)
-  );
-
-  // Window commit, totals and tap update
-  logic totals_start;
-  logic totals_done;
-  logic taps_start;
-  logic taps_done;
-
-  commit_control u_commit (
-    .clk             (core_clk),
-    .rst_n           (core_rst_n),
-    .window_end      (window_end),
-    .window_complete (window_complete),
-    .window_parity   (window_parity),
-    .window_channel  (window_channel),
-    .abs_error       (abs_error),
-    .window_bad      (window_bad),
-    .tap_update      (tap_update),
-    .pass_start      (pass_start),
-    .pass_done       (pass_done),
-    .totals_start    (totals_start),
-    .totals_done     (totals_done),
-    .taps_start      (taps_start),
-    .taps_done       (taps_done),
-    .commit_channel  (commit_channel),
-    .commit_begin    (commit_begin),
-    .finish          (finish),
-    .window_committed(window_committed),
-    .window_discarded(window_discarded),
-    .window_finished (window_finished),
-    .abs_write       (abs_write),
-    .abs_channel     (abs_channel),
-    .abs_value       (abs_value)
   );
 
   totals_bank u_totals (
