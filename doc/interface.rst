@@ -461,9 +461,16 @@ each beat with ``ref_tlast``, is a first beat.
 Fields not listed are ignored on every beat. ``ref_tready`` is low while the
 core is in reset. Within a stream it is high until beat 254 is taken, and
 while beat 255 is awaited it can be low in alternate cycles. After a stream that ended on beat 255 it stays low until the window is
-finished, about 1,060 cycles for a passing window (the statistics pass, the
-totals add and the tap burst) and a few cycles for a failing one. The
+finished, about 1,070 cycles for a passing window (the statistics pass, the
+totals add and the tap burst) and about 13 cycles for a failing one. The
 generator must hold each beat until it is taken.
+
+A window becomes visible to the stream check four core cycles after its
+capture ends. If ``ddcN_valid`` of the window's last word is high after core
+edge X, a first beat taken at edge X+4 or later can match it, and an earlier
+first beat finds the channel without a held window. ``CHANNEL_STATE`` never
+reads HELD before that edge, so a generator that waits for firmware to see
+HELD is never early.
 
 Each stream is checked, first on its first beat and then on its length:
 

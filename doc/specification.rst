@@ -291,7 +291,10 @@ same sample times. The window is held when both memories are complete.
 Each channel keeps a 48-bit stamp, the count of valid capture words since
 reset. The first valid word after reset has index 0, and the window's stamp is
 the index of its first word. Because the stamp counts words, not cycles, a gap
-in the samples never shifts a later window against its reference.
+in the samples never shifts a later window against its reference. The count is
+kept as two 24-bit halves, and the carry out of the low half is registered
+before the upper half takes it. The stamp takes the upper half plus any carry
+still in that register, so it always holds the true count.
 
 A window is marked bad if any of these happens from 8 core cycles before its
 first word is captured until it is committed or discarded:
@@ -315,9 +318,11 @@ word b+1 of the input memory, forms the error per lane, adds the gradients and
 the sum of ``|e|``, and writes the beat's four reference samples over word b of
 the output memory in the same read-before-write access. After a stream that
 ended on beat 255 with its parity passed and its window not marked bad, a
-statistics pass reads x from the input memory and r from the output memory
+statistics pass takes x from the input memory and r from the output memory
 back, one lane of one word per cycle (1,024 cycles), and adds the offset and
-gain sums. A stream that fails skips the pass. For lane k and sample s = 4b+k:
+gain sums. Each word is read once and held for its four lanes, as described
+under Channel ports. A stream that fails skips the pass. For lane k and sample
+s = 4b+k:
 
 .. code-block:: text
 
@@ -343,7 +348,7 @@ from carry-propagate adders of at most 48 bits fed by registered products.
 
 The second pass keeps one squarer and one multiplier where a full-rate pass
 would need four of each and twenty accumulators, which put the top's own logic
-over its size limit at synthesis. It costs about 1,060 cycles per passing
+over its size limit at synthesis. It costs about 1,070 cycles per passing
 window, during which ``ref_tready`` is low. A window round of all four channels
 still takes about 5 us, far below the rate at which the skew and gain drift.
 
@@ -370,6 +375,82 @@ one channel into read registers in one cycle between window adds and clears
 them if asked. Totals saturate rather than wrap and flag it. Firmware solves
 each sub-ADC's gain and offset from the copy and writes them, as described in
 the Integration Notes.
+
+
+Channel ports
+-------------
+
+The top's logic is split by data flow. The logic that serves one channel sits
+in one module, ``channel_port``, instantiated once per channel as
+``g_channel[c].u_port``. It holds the channel's capture control, its
+coefficient port arbiter and the registers on the channel's side of every
+interface. Synthesis keeps it as its own hierarchy (``keep_hierarchy``), so the
+flow can place each copy in the logic channel between the channel's memory
+pair. The partitions (``u_channel0`` to ``u_channel3``) and the memories
+(``u_sram_in0`` to ``u_sram_out3``) stay at the top level under their own
+names. The shared logic, which is the APB slave, the register file, the
+reference receiver, the clock mux, the reset synchronizers, the statistics
+engine, the totals, the commit control and the tap sequencer, is placed in the
+west region.
+
+Every signal between the west region and a channel port leaves a register and
+arrives at a register with no logic between, in both directions. A crossing
+therefore has a whole cycle for up to about 300 um of wire, from the west region
+to the far end of channel 3. Inside the port, the partition outputs that the
+top reads (``cap_data``, ``cap_valid``, ``ddc_data`` and ``ddc_valid`` as the
+capture sees them, the FIFO flags and ``cfg_rdata``) are registered before any
+logic. The ``cfg`` bus leaves the arbiter's registers in the port, and the
+memory pins are driven by the port's registers through the selection between
+a capture write and a read. The ``ddc0_data`` to ``ddc3_data`` outputs come
+straight from the partitions.
+
+.. list-table:: Registers on each path
+   :header-rows: 1
+
+   * - Path
+     - Registers added
+     - Cycles seen by the logic around it
+   * - Partition outputs, clock switch and offset or gain writes into the
+       capture
+     - 1, on all of them
+     - none, since they move together
+   * - Memory read, from the request to the word at the engine
+     - 3 (west, port, and west again)
+     - 5 cycles, against 2 before, so every beat signal to the engine is
+       delayed by 3 cycles
+   * - ``ARM`` and the receiver's accept into the window state
+     - 1 (port)
+     - none seen by firmware
+   * - Commit begin and finish into the window state
+     - 2 (west and port)
+     - the channel leaves ACCUMULATE or COMMIT two cycles later
+   * - Window state, bad mark, stamp and FIFO flags to the west
+     - 1 (west), behind the port's own registers
+     - 1
+   * - Firmware coefficient access
+     - request and done each cross as one registered pulse
+     - 3 more core cycles for a read, 5 for a write
+   * - Tap burst
+     - request, grant and data each cross through 2
+     - the burst reaches the partition 6 cycles later
+
+The statistics engine expects a word two cycles after it asks for it, which a
+five-cycle read cannot serve on demand. The top therefore fetches each word of
+a pass ahead of the engine. It fetches word 0 of both memories when the pass is
+started, and word a+1 when the engine asks for word a the second time. The
+port's read registers load only when their own read returns, so each word stays
+in place for the engine's four requests, one for each lane, and the next word
+replaces it in the cycle after the engine has taken the last lane. The engine
+takes ``pass_start`` one cycle late, so its first request comes at least
+three cycles after word 0 was fetched. The fetch relies on the engine reading
+each word on four cycles in a row, from word 0 up, and an assertion in
+``weaver_cal`` checks this.
+
+The reference receiver checks a stream's first beat against the windows held
+at that time. A window's state returns from its port three cycles after the
+receiver accepts it, so the top hides the window from the receiver for the two
+cycles after the accept, and a stream that follows a misframed one at once
+cannot take the same window twice.
 
 
 Memories
