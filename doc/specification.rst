@@ -340,6 +340,9 @@ one address ahead and the two words before it are kept, so the gradient sees
 the same three-word window as the FIR. Terms outside the 256 captured words are
 left out. Every accumulator adds once per cycle in a single-cycle loop, built
 from carry-propagate adders of at most 48 bits fed by registered products.
+For the gradients, the sign of e selects x, -x or 0 for every tap of its lane
+one cycle ahead, so each gradient adds a registered 13-bit operand, and the
+first beat loads that operand in place of a cleared sum.
 
 The second pass keeps one squarer and one multiplier where a full-rate pass
 would need four of each and twenty accumulators, which put the top's own logic

@@ -254,50 +254,66 @@ module statistics_engine
 
   assign window_samples = {window_next, window_current, window_previous};
 
-  // Form the error of every lane and accumulate sign(e) times each regressor
-  logic [LANES-1:0] nonzero5;
+  // Negate each regressor ahead of the error, so that the sign only selects
+  localparam int OPERAND_BITS = ADC_BITS + 1;
+
+  logic [WINDOW_SAMPLES-1:0][OPERAND_BITS-1:0] positive4;
+  logic [WINDOW_SAMPLES-1:0][OPERAND_BITS-1:0] negated4;
+
+  for (genvar i = 0; i < WINDOW_SAMPLES; i++) begin : g_sample
+    assign positive4[i] = OPERAND_BITS'($signed(window_samples[FIRST_SAMPLE + i]));
+    assign negated4[i] = -positive4[i];
+  end
+
+  // Form the error of every lane and register sign(e) times each regressor.
+  // The accumulators then add a registered operand and nothing else, since
+  // the sign fans out to every tap of its lane.
   logic [LANES-1:0] negative5;
   logic [LANES-1:0][REF_BITS-1:0] folded5;
-  logic [WINDOW_SAMPLES-1:0][ADC_BITS-1:0] samples5;
+  logic [LANES*TAPS-1:0][OPERAND_BITS-1:0] operands5;
   logic [LANES*TAPS-1:0][GRADIENT_BITS-1:0] gradients;
-
-  always_ff @(posedge clk) begin
-    samples5 <= window_samples[FIRST_SAMPLE +: WINDOW_SAMPLES];
-  end
 
   for (genvar k = 0; k < LANES; k++) begin : g_lane
     logic signed [REF_BITS-1:0] reference4_lane;
     logic signed [OUT_BITS-1:0] output4_lane;
     logic signed [ERROR_BITS-1:0] error4;
+    logic nonzero4;
 
     assign reference4_lane = reference4[k*REF_BITS +: REF_BITS];
     assign output4_lane = output4[k*OUT_BITS +: OUT_BITS];
+    assign error4 = ERROR_BITS'(output4_lane) - ERROR_BITS'(reference4_lane);
+    assign nonzero4 = ERROR_BITS'(output4_lane) != ERROR_BITS'(reference4_lane);
 
     // Keep e xor sign, which gives |e| once the sign is added back
-    assign error4 = ERROR_BITS'(output4_lane) - ERROR_BITS'(reference4_lane);
-
     always_ff @(posedge clk) begin
-      nonzero5[k] <= error4 != '0;
       negative5[k] <= error4[ERROR_BITS-1];
       folded5[k] <= error4[REF_BITS-1:0] ^ {REF_BITS{error4[ERROR_BITS-1]}};
     end
 
     for (genvar j = 0; j < TAPS; j++) begin : g_tap
-      logic signed [ADC_BITS-1:0] regressor;
-      logic signed [GRADIENT_BITS-1:0] regressor_wide;
-      logic [GRADIENT_BITS-1:0] operand;
-      logic [GRADIENT_BITS-1:0] gradient_base;
-      logic subtract;
+      localparam int SAMPLE = k + TAPS - 1 - j;
 
-      assign regressor = samples5[k + TAPS - 1 - j];
-      assign regressor_wide = GRADIENT_BITS'(regressor);
-      assign subtract = nonzero5[k] && negative5[k];
-      assign operand = nonzero5[k] ? (regressor_wide ^ {GRADIENT_BITS{subtract}}) : '0;
-      assign gradient_base = stage5.first ? '0 : gradients[k*TAPS+j];
+      logic signed [GRADIENT_BITS-1:0] operand_wide;
 
       always_ff @(posedge clk) begin
-        if (stage5.valid) begin
-          gradients[k*TAPS+j] <= gradient_base + operand + GRADIENT_BITS'(subtract);
+        if (!nonzero4) begin
+          operands5[k*TAPS+j] <= '0;
+        end else if (error4[ERROR_BITS-1]) begin
+          operands5[k*TAPS+j] <= negated4[SAMPLE];
+        end else begin
+          operands5[k*TAPS+j] <= positive4[SAMPLE];
+        end
+      end
+
+      assign operand_wide = GRADIENT_BITS'($signed(operands5[k*TAPS+j]));
+
+      // Load the first term rather than clear the sum, so that the widely
+      // fanned-out first flag selects after the adder and not ahead of it
+      always_ff @(posedge clk) begin
+        if (stage5.valid && stage5.first) begin
+          gradients[k*TAPS+j] <= operand_wide;
+        end else if (stage5.valid) begin
+          gradients[k*TAPS+j] <= gradients[k*TAPS+j] + operand_wide;
         end
       end
     end
