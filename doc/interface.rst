@@ -825,9 +825,10 @@ Collision outcomes
      - A snapshot taken before the commit's totals add starts copies first,
        and the window then adds into the totals, cleared or not, so it is
        not in the copy and is not lost. A snapshot of the same channel that
-       arrives during the 20-cycle totals add waits for its end and includes
-       the window. Firmware that needs a defined split reads ``WINDOW_COUNT``
-       before and after the snapshot
+       arrives during the totals add, which holds the channel's totals for
+       22 cycles, waits for its end and includes the window. Firmware that
+       needs a defined split reads ``WINDOW_COUNT`` before and after the
+       snapshot
    * - ``ARM`` write to a channel not in IDLE
      - Ignored
    * - Offset or gain write, load or add, during a window's span

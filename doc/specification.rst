@@ -368,6 +368,31 @@ The clamp matters. A gradient of -2^19 at ``MU`` = 4 gives +32,768, which would
 wrap to -32,768. A failed window is discarded. The sum of ``|e|`` is kept for every
 stream that ended correctly, passed or not.
 
+Each channel keeps its twenty totals in a ring of registers that turns only
+while a commit writes it. One adder serves all channels and takes one total
+per cycle through four stages:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Work
+   * - Read
+     - the total and its window sum are registered, a cleared channel reading
+       as zero
+   * - Low add
+     - bits 23 to 0 are added and the carry is kept
+   * - High add
+     - bits 47 to 24 are added with the carry, one bit wider
+   * - Write
+     - the sum is saturated to 48 bits and written at the tail of the ring
+
+The ring turns two cycles behind the reads, so from the fourth read on the
+next total stands three places from the head. A commit holds the channel's
+totals for 22 cycles, from its first add to its last write. The commit is
+reported done after the last read, so the window can finish while its last two
+totals are still being written. A snapshot of that channel waits for them.
+
 Firmware reads the totals through a snapshot, which copies all twenty totals of
 one channel into read registers in one cycle between window adds and clears
 them if asked. Totals saturate rather than wrap and flag it. Firmware solves

@@ -43,13 +43,17 @@ module totals_bank
   logic [TOTAL_BITS-1:0] addend;
   logic [CHANNELS-1:0] cleared;
   logic last_rotation;
+  logic high_valid;
+  logic write_valid;
 
   assign last_rotation = phase == ROTATE && position == LAST_POSITION;
 
   // Sequence one commit. The window sums turn past the engine's read port
   // lane by lane, so the ring holds totals in kind-major order (position
   // 4q + k for lane k and kind q) and the add waits until lane 0 is at the
-  // head of the sums.
+  // head of the sums. commit_done follows the last read, two cycles ahead
+  // of the last write. Only a snapshot can see the ring in that time, and
+  // it waits for the writes. The next commit comes a statistics pass later.
   logic [1:0] lane;
 
   always_ff @(posedge clk) begin
@@ -108,44 +112,84 @@ module totals_bank
     channel_totals u_totals (
       .clk    (clk),
       .scan_en(scan_en),
-      .rotate (phase == ROTATE && channel == 2'(c)),
+      .rotate (write_valid && channel == 2'(c)),
       .tail   (tail),
       .totals (totals[c])
     );
   end
 
   // Take a snapshot whenever the channel's ring is at rest
+  logic busy;
   logic take;
 
-  assign take = snapshot_request && !(phase == ROTATE && channel == snapshot_channel);
+  assign busy = phase == ROTATE || high_valid || write_valid;
+  assign take = snapshot_request && !(busy && channel == snapshot_channel);
   assign snapshot_done = take;
 
-  // Fetch the total that reaches the head next, so that the channel
-  // select stays out of the add. A cleared channel reads as zero.
+  // Fetch the total that the next add needs, so that the channel select
+  // stays out of the add. The ring turns only as the sums are written, two
+  // cycles after their reads, so from the fourth read on the next total is
+  // three places from the head. A cleared channel reads as zero.
+  logic [1:0] slot;
   logic [TOTAL_BITS-1:0] head;
-  logic [CHANNELS-1:0][TOTAL_BITS-1:0] ring_heads;
-  logic [CHANNELS-1:0][TOTAL_BITS-1:0] ring_seconds;
 
-  for (genvar c = 0; c < CHANNELS; c++) begin : g_head
-    assign ring_heads[c] = totals[c][0];
-    assign ring_seconds[c] = totals[c][1];
+  always_comb begin
+    if (phase != ROTATE) begin
+      slot = 2'd0;
+    end else if (position == '0) begin
+      slot = 2'd1;
+    end else if (position == TOTAL_INDEX_BITS'(1)) begin
+      slot = 2'd2;
+    end else begin
+      slot = 2'd3;
+    end
   end
 
   always_ff @(posedge clk) begin
     if (cleared[channel] || (take && snapshot_clear && snapshot_channel == channel)) begin
       head <= '0;
-    end else if (phase == ROTATE) begin
-      head <= ring_seconds[channel];
     end else begin
-      head <= ring_heads[channel];
+      head <= totals[channel][slot];
     end
   end
 
-  // Add with saturation
+  // Add the low halves and keep the carry
+  localparam int LOW_BITS = TOTAL_BITS / 2;
+  localparam int HIGH_BITS = TOTAL_BITS - LOW_BITS;
+
+  logic [LOW_BITS:0] low_sum;
+  logic [HIGH_BITS-1:0] high_head;
+  logic [HIGH_BITS-1:0] high_addend;
+
+  always_ff @(posedge clk) begin
+    low_sum <= {1'b0, head[LOW_BITS-1:0]} + {1'b0, addend[LOW_BITS-1:0]};
+    high_head <= head[TOTAL_BITS-1:LOW_BITS];
+    high_addend <= addend[TOTAL_BITS-1:LOW_BITS];
+  end
+
+  // Add the high halves with the carry, one bit wider for the overflow
   logic [TOTAL_BITS:0] full_sum;
+
+  always_ff @(posedge clk) begin
+    full_sum[LOW_BITS-1:0] <= low_sum[LOW_BITS-1:0];
+    full_sum[TOTAL_BITS:LOW_BITS] <= {high_head[HIGH_BITS-1], high_head}
+                                   + {high_addend[HIGH_BITS-1], high_addend}
+                                   + (HIGH_BITS + 1)'(low_sum[LOW_BITS]);
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      high_valid <= 1'b0;
+      write_valid <= 1'b0;
+    end else begin
+      high_valid <= phase == ROTATE;
+      write_valid <= high_valid;
+    end
+  end
+
+  // Saturate on the way into the ring
   logic overflow;
 
-  assign full_sum = {head[TOTAL_BITS-1], head} + {addend[TOTAL_BITS-1], addend};
   assign overflow = full_sum[TOTAL_BITS] != full_sum[TOTAL_BITS-1];
   assign tail = overflow ? (full_sum[TOTAL_BITS] ? TOTAL_MIN : TOTAL_MAX) : full_sum[TOTAL_BITS-1:0];
 
@@ -169,7 +213,7 @@ module totals_bank
       saturated <= '0;
     end else begin
       for (int c = 0; c < CHANNELS; c++) begin
-        if (phase == ROTATE && channel == 2'(c) && overflow) begin
+        if (write_valid && channel == 2'(c) && overflow) begin
           saturated[c] <= 1'b1;
         end else if (saturation_clear[c] || (take && snapshot_clear && snapshot_channel == 2'(c))) begin
           saturated[c] <= 1'b0;
