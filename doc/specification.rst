@@ -385,7 +385,8 @@ per cycle through four stages:
    * - High add
      - bits 47 to 24 are added with the carry, one bit wider
    * - Write
-     - the sum is saturated to 48 bits and written at the tail of the ring
+     - the sum is saturated to 48 bits and written at the tail of the ring,
+       and a saturation sets the channel's flag
 
 The ring turns two cycles behind the reads, so from the fourth read on the
 next total stands three places from the head. A commit holds the channel's
