@@ -103,8 +103,8 @@ set_input_delay {*}$bus_outside -max 350 [get_ports {scan_in[0]}]
 set_input_delay {*}$bus_outside -min 0 [get_ports {scan_in[0]}]
 set_output_delay {*}$bus_outside -max 100 [get_ports {scan_out[0]}]
 set_output_delay {*}$bus_outside -min 0 [get_ports {scan_out[0]}]
-# Count the top's ten chains ahead of the partitions' three each
-set top_chains 10
+# Count the top's twelve chains ahead of the partitions' three each
+set top_chains 12
 foreach channel {0 1 2 3} {
   set first_chain [expr {$top_chains + 3 * $channel}]
   set_input_delay -clock dclk$channel -max 350 [get_ports "scan_in[$first_chain]"]

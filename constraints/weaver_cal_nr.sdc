@@ -94,8 +94,8 @@ set_output_delay {*}$bus_outside -min 0 $bus_outputs
 # core_clk.
 set_output_delay {*}$bus_outside -max 100 [get_ports {scan_out[0]}]
 set_output_delay {*}$bus_outside -min 0 [get_ports {scan_out[0]}]
-# Count the top's ten chains ahead of the partitions' three each
-set top_chains 10
+# Count the top's twelve chains ahead of the partitions' three each
+set top_chains 12
 set core_chains {}
 for {set chain 1} {$chain < $top_chains} {incr chain} {
   lappend core_chains "scan_out[$chain]"

@@ -891,7 +891,9 @@ Every flop except the synchronizers is a scan flop, in chains of at most about
 1,000 flops. The falling-edge capture flops use the kit's falling-edge scan
 flop. Each partition has its own three chains, with ports declared in its RTL.
 Chain 0 holds the ``dclk`` flops, falling-edge flops first, and chains 1 and 2
-hold the ``core_clk`` flops. The top has eight chains of its own. The RTL ties
+hold the ``core_clk`` flops. The top has twelve chains of its own: chain 0
+holds the ``pclk`` flops and chains 1 to 11 its 10,400 or so ``core_clk``
+flops, under 1,000 a chain. The RTL ties
 ``scan_out`` to 0 and the flow stitches the chains.
 
 A chain never passes from one clock tree to another without a lockup latch,

@@ -55,7 +55,7 @@ package weaver_pkg;
 
   // Scan chains
   localparam int CHANNEL_SCAN_CHAINS = 3;
-  localparam int TOP_SCAN_CHAINS = 10;
+  localparam int TOP_SCAN_CHAINS = 12;
   localparam int SCAN_PORTS = TOP_SCAN_CHAINS + CHANNELS * CHANNEL_SCAN_CHAINS;
 
 endpackage

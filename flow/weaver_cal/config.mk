@@ -12,7 +12,12 @@ export SDC_FILE = $(WEAVER_ROOT)/constraints/weaver_cal.sdc
 # builds the 48-bit adders as prefix trees. The adder map stays empty. With
 # -noabc the top held 33,150 cells without buffers, over the size check's
 # 32,100; with ABC it holds 31,355.
+# ABC_AREA selects the ABC script that maps for the shortest delay. The
+# stock speed script gave the pipelined totals adds 635 to 644 ps and the
+# gradient accumulators 711 ps of logic at SS, against 587, 568 and 575 ps
+# with this one, and 2,415 more cells (runs/08_top_engine_rtl.rst).
 export SYNTH_ARGS =
+export ABC_AREA = 1
 
 # Hardened partition and memories
 # The partition's views come from its own build. Synthesis leaves it a
