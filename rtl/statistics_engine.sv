@@ -137,8 +137,8 @@ module statistics_engine
   end
 
   // Step through a statistics pass, one lane of one word per cycle. The
-  // first word's lane 0 reaches the sums five cycles after its read, so
-  // the pass starts when lane 3 is at the head of the rotating sums.
+  // first word's lane 0 reaches the sums six cycles after its read, so
+  // the pass starts when lane 2 is at the head of the rotating sums.
   logic [1:0] ring_lane;
   logic pass_pending;
   logic [PASS_BITS-1:0] pass_count;
@@ -156,7 +156,7 @@ module statistics_engine
       if (pass_start) begin
         pass_pending <= 1'b1;
         pass_owner <= pass_channel;
-      end else if (pass_pending && ring_lane == 2'd2) begin
+      end else if (pass_pending && ring_lane == 2'd1) begin
         pass_pending <= 1'b0;
         pass_active <= 1'b1;
         pass_count <= '0;
@@ -181,6 +181,7 @@ module statistics_engine
   pass_info_t pass3;
   pass_info_t pass4;
   pass_info_t pass5;
+  pass_info_t pass6;
   logic [1:0] pass_lane1;
   logic [1:0] pass_lane2;
 
@@ -191,6 +192,7 @@ module statistics_engine
       pass3 <= '0;
       pass4 <= '0;
       pass5 <= '0;
+      pass6 <= '0;
       pass_done <= 1'b0;
     end else begin
       pass1 <= {pass_active, pass_count[PASS_BITS-1:2] == '0, pass_count == PASS_LAST};
@@ -198,7 +200,8 @@ module statistics_engine
       pass3 <= pass2;
       pass4 <= pass3;
       pass5 <= pass4;
-      pass_done <= pass5.valid && pass5.last;
+      pass6 <= pass5;
+      pass_done <= pass6.valid && pass6.last;
     end
   end
 
@@ -354,35 +357,48 @@ module statistics_engine
     window_channel <= stage6.channel;
   end
 
-  // Pass stage 3: take one lane and |r|
-  logic signed [ADC_BITS-1:0] sample2;
-  logic signed [REF_BITS-1:0] reference2_pass;
-  logic [REF_BITS-1:0] magnitude2;
+  // Pass stage 3: hold the pass word
+  // The channel select spans the words of all four channels, so the lane
+  // select and |r| take a cycle of their own after it.
+  logic [ADC_WORD_BITS-1:0] pass_input3;
+  logic [REF_WORD_BITS-1:0] pass_output3;
+  logic [1:0] pass_lane3;
+
+  always_ff @(posedge clk) begin
+    pass_input3 <= input_selected;
+    pass_output3 <= output_selected;
+    pass_lane3 <= pass_lane2;
+  end
+
+  // Pass stage 4: take one lane and |r|
   logic signed [ADC_BITS-1:0] sample3;
   logic signed [REF_BITS-1:0] reference3_pass;
   logic [REF_BITS-1:0] magnitude3;
+  logic signed [ADC_BITS-1:0] sample4;
+  logic signed [REF_BITS-1:0] reference4_pass;
+  logic [REF_BITS-1:0] magnitude4;
 
-  assign sample2 = input_selected[pass_lane2*ADC_BITS +: ADC_BITS];
-  assign reference2_pass = output_selected[pass_lane2*REF_BITS +: REF_BITS];
-  assign magnitude2 = reference2_pass[REF_BITS-1] ? REF_BITS'(-reference2_pass) : reference2_pass;
+  assign sample3 = pass_input3[pass_lane3*ADC_BITS +: ADC_BITS];
+  assign reference3_pass = pass_output3[pass_lane3*REF_BITS +: REF_BITS];
+  assign magnitude3 = reference3_pass[REF_BITS-1] ? REF_BITS'(-reference3_pass) : reference3_pass;
 
   always_ff @(posedge clk) begin
-    sample3 <= sample2;
-    reference3_pass <= reference2_pass;
-    magnitude3 <= magnitude2;
+    sample4 <= sample3;
+    reference4_pass <= reference3_pass;
+    magnitude4 <= magnitude3;
   end
 
-  // Pass stage 4: compress the partial products of |r|^2 to a carry-save pair
+  // Pass stage 5: compress the partial products of |r|^2 to a carry-save pair
   square_row_t [REF_BITS-1:0] square_rows;
   square_row_t [1:0] square_pair;
-  square_row_t [1:0] square_pair4;
+  square_row_t [1:0] square_pair5;
 
   for (genvar i = 0; i < REF_BITS; i++) begin : g_square_row
     for (genvar bit_index = 0; bit_index < SQUARE_BITS; bit_index++) begin : g_bit
       if (bit_index == 2 * i) begin : g_diagonal
-        assign square_rows[i][bit_index] = magnitude3[i];
+        assign square_rows[i][bit_index] = magnitude4[i];
       end else if (bit_index > 2 * i + 1 && bit_index - i - 1 < REF_BITS) begin : g_pair
-        assign square_rows[i][bit_index] = magnitude3[i] & magnitude3[bit_index-i-1];
+        assign square_rows[i][bit_index] = magnitude4[i] & magnitude4[bit_index-i-1];
       end else begin : g_zero
         assign square_rows[i][bit_index] = 1'b0;
       end
@@ -399,19 +415,19 @@ module statistics_engine
     .rows_out(square_pair)
   );
 
-  // Pass stage 4: compress the radix-4 Booth rows of x*r to a carry-save pair
+  // Pass stage 5: compress the radix-4 Booth rows of x*r to a carry-save pair
   product_row_t [DIGITS:0] product_rows;
   product_row_t [1:0] product_pair;
-  product_row_t [1:0] product_pair4;
+  product_row_t [1:0] product_pair5;
   booth_t digit;
   logic [MULTIPLE_BITS-1:0] multiple;
 
   always_comb begin
     product_rows[DIGITS] = CORRECTION;
     for (int d = 0; d < DIGITS; d++) begin
-      digit = booth_digit(sample3[2*d+1], sample3[2*d], (d == 0) ? 1'b0 : sample3[2*d-1]);
-      multiple = ({MULTIPLE_BITS{digit.times_one}} & {reference3_pass[REF_BITS-1], reference3_pass})
-               | ({MULTIPLE_BITS{digit.times_two}} & {reference3_pass, 1'b0});
+      digit = booth_digit(sample4[2*d+1], sample4[2*d], (d == 0) ? 1'b0 : sample4[2*d-1]);
+      multiple = ({MULTIPLE_BITS{digit.times_one}} & {reference4_pass[REF_BITS-1], reference4_pass})
+               | ({MULTIPLE_BITS{digit.times_two}} & {reference4_pass, 1'b0});
       multiple = multiple ^ {MULTIPLE_BITS{digit.negate}};
       product_rows[d] = product_row_t'({~multiple[MULTIPLE_BITS-1], multiple[MULTIPLE_BITS-2:0]}) << (2 * d);
       product_rows[DIGITS][2*d] = digit.negate;
@@ -428,40 +444,40 @@ module statistics_engine
     .rows_out(product_pair)
   );
 
-  logic signed [ADC_BITS-1:0] sample4;
-  logic signed [REF_BITS-1:0] reference4_pass;
-  logic include4;
-
-  always_ff @(posedge clk) begin
-    square_pair4 <= square_pair;
-    product_pair4 <= product_pair;
-    sample4 <= sample3;
-    reference4_pass <= reference3_pass;
-    include4 <= pass3.valid && magnitude3 >= threshold;
-  end
-
-  // Pass stage 5: resolve the products and zero the terms of samples
-  // under the threshold
-  logic [SQUARE_BITS-1:0] square_sum4;
-  logic [PRODUCT_BITS-1:0] product_sum4;
-  logic [SQUARE_BITS-1:0] square5;
-  logic [PRODUCT_BITS-1:0] product5;
-  logic [ADC_BITS-1:0] sample5;
-  logic [REF_BITS-1:0] reference5_pass;
+  logic signed [ADC_BITS-1:0] sample5;
+  logic signed [REF_BITS-1:0] reference5_pass;
   logic include5;
 
-  assign square_sum4 = square_pair4[0] + square_pair4[1];
-  assign product_sum4 = product_pair4[0] + product_pair4[1];
-
   always_ff @(posedge clk) begin
-    square5 <= include4 ? square_sum4 : '0;
-    product5 <= include4 ? product_sum4 : '0;
-    sample5 <= include4 ? sample4 : '0;
-    reference5_pass <= include4 ? reference4_pass : '0;
-    include5 <= include4;
+    square_pair5 <= square_pair;
+    product_pair5 <= product_pair;
+    sample5 <= sample4;
+    reference5_pass <= reference4_pass;
+    include5 <= pass4.valid && magnitude4 >= threshold;
   end
 
-  // Pass stage 6: add into the sums. Each sum is a ring of four lane slots
+  // Pass stage 6: resolve the products and zero the terms of samples
+  // under the threshold
+  logic [SQUARE_BITS-1:0] square_sum5;
+  logic [PRODUCT_BITS-1:0] product_sum5;
+  logic [SQUARE_BITS-1:0] square6;
+  logic [PRODUCT_BITS-1:0] product6;
+  logic [ADC_BITS-1:0] sample6;
+  logic [REF_BITS-1:0] reference6_pass;
+  logic include6;
+
+  assign square_sum5 = square_pair5[0] + square_pair5[1];
+  assign product_sum5 = product_pair5[0] + product_pair5[1];
+
+  always_ff @(posedge clk) begin
+    square6 <= include5 ? square_sum5 : '0;
+    product6 <= include5 ? product_sum5 : '0;
+    sample6 <= include5 ? sample5 : '0;
+    reference6_pass <= include5 ? reference5_pass : '0;
+    include6 <= include5;
+  end
+
+  // Pass stage 7: add into the sums. Each sum is a ring of four lane slots
   // that turns every cycle, and the head slot is the lane of the stage 5
   // term, so one adder serves all four lanes and no slot needs a hold mux.
   logic [LANES-1:0][COUNT_BITS-1:0] count_ring;
@@ -469,9 +485,9 @@ module statistics_engine
   logic [LANES-1:0][SUM_R_BITS-1:0] sum_r_ring;
   logic [LANES-1:0][SUM_RR_BITS-1:0] sum_rr_ring;
   logic [LANES-1:0][SUM_XR_BITS-1:0] sum_xr_ring;
-  logic clear5;
+  logic clear6;
 
-  assign clear5 = pass5.valid && pass5.first;
+  assign clear6 = pass6.valid && pass6.first;
 
   logic [COUNT_BITS-1:0] count_term;
   logic [SUM_X_BITS-1:0] sum_x_term;
@@ -479,18 +495,18 @@ module statistics_engine
   logic [SUM_RR_BITS-1:0] sum_rr_term;
   logic [SUM_XR_BITS-1:0] sum_xr_term;
 
-  assign count_term = COUNT_BITS'(include5);
-  assign sum_x_term = {{(SUM_X_BITS - ADC_BITS){sample5[ADC_BITS-1]}}, sample5};
-  assign sum_r_term = {{(SUM_R_BITS - REF_BITS){reference5_pass[REF_BITS-1]}}, reference5_pass};
-  assign sum_rr_term = SUM_RR_BITS'(square5);
-  assign sum_xr_term = {{(SUM_XR_BITS - PRODUCT_BITS){product5[PRODUCT_BITS-1]}}, product5};
+  assign count_term = COUNT_BITS'(include6);
+  assign sum_x_term = {{(SUM_X_BITS - ADC_BITS){sample6[ADC_BITS-1]}}, sample6};
+  assign sum_r_term = {{(SUM_R_BITS - REF_BITS){reference6_pass[REF_BITS-1]}}, reference6_pass};
+  assign sum_rr_term = SUM_RR_BITS'(square6);
+  assign sum_xr_term = {{(SUM_XR_BITS - PRODUCT_BITS){product6[PRODUCT_BITS-1]}}, product6};
 
   always_ff @(posedge clk) begin
-    count_ring <= {(clear5 ? '0 : count_ring[0]) + count_term, count_ring[LANES-1:1]};
-    sum_x_ring <= {(clear5 ? '0 : sum_x_ring[0]) + sum_x_term, sum_x_ring[LANES-1:1]};
-    sum_r_ring <= {(clear5 ? '0 : sum_r_ring[0]) + sum_r_term, sum_r_ring[LANES-1:1]};
-    sum_rr_ring <= {(clear5 ? '0 : sum_rr_ring[0]) + sum_rr_term, sum_rr_ring[LANES-1:1]};
-    sum_xr_ring <= {(clear5 ? '0 : sum_xr_ring[0]) + sum_xr_term, sum_xr_ring[LANES-1:1]};
+    count_ring <= {clear6 ? count_term : count_ring[0] + count_term, count_ring[LANES-1:1]};
+    sum_x_ring <= {clear6 ? sum_x_term : sum_x_ring[0] + sum_x_term, sum_x_ring[LANES-1:1]};
+    sum_r_ring <= {clear6 ? sum_r_term : sum_r_ring[0] + sum_r_term, sum_r_ring[LANES-1:1]};
+    sum_rr_ring <= {clear6 ? sum_rr_term : sum_rr_ring[0] + sum_rr_term, sum_rr_ring[LANES-1:1]};
+    sum_xr_ring <= {clear6 ? sum_xr_term : sum_xr_ring[0] + sum_xr_term, sum_xr_ring[LANES-1:1]};
   end
 
   // Read the head of one ring, widened to a total

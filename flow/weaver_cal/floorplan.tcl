@@ -135,56 +135,53 @@ place_ports_along {apb_*} west 32.0 62.0 M4
 place_ports_along {rst_n presetn pclk scan_clk clk_wb clk_nr core_clk_west} west 64.0 72.0 M4
 place_ports_along {ref_*} west 74.0 [expr {$die_height - 5.0}] M4
 
-# Keep each group of logic in its region
-# A region confines the named instances during global placement, and other
-# cells may still use its rows. Repair and clock buffers join no group.
-proc confine_to_region {name box patterns} {
+# Keep each channel's own logic in its region
+# The placer keeps a region's members inside its boxes and every other cell
+# outside them, and it does not see the macros inside a box, so the boxes
+# leave the memories out.
+proc confine_to_region {name boxes pattern} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
   set region [odb::dbRegion_create $block $name]
   $region setRegionType INCLUSIVE
-  lassign $box x0 y0 x1 y1
-  odb::dbBox_create $region [expr {round($x0 * $dbu)}] [expr {round($y0 * $dbu)}] \
-    [expr {round($x1 * $dbu)}] [expr {round($y1 * $dbu)}]
+  set area 0.0
+  foreach box $boxes {
+    lassign $box x0 y0 x1 y1
+    odb::dbBox_create $region [expr {round($x0 * $dbu)}] [expr {round($y0 * $dbu)}] \
+      [expr {round($x1 * $dbu)}] [expr {round($y1 * $dbu)}]
+    set area [expr {$area + ($x1 - $x0) * ($y1 - $y0)}]
+  }
   set group [odb::dbGroup_create $region $name]
   set members 0
   foreach inst [$block getInsts] {
-    if {[[$inst getMaster] isBlock]} {
-      continue
-    }
-    foreach pattern $patterns {
-      if {[regexp $pattern [$inst getName]]} {
-        $group addInst $inst
-        incr members
-        break
-      }
+    if {[regexp $pattern [$inst getName]]} {
+      $group addInst $inst
+      incr members
     }
   }
   if {$members == 0} {
     utl::error FLW 923 "Region $name has no member"
   }
-  puts [format "Region %s (%.3f %.3f %.3f %.3f) holds %d instances" $name $x0 $y0 $x1 $y1 $members]
+  puts [format "Region %s of %.1f um2 holds %d instances" $name $area $members]
 }
 
-# Place each channel's own logic over its memory pair
-# The box spans the strip above the partition and the logic channel
-# between the two memories, where the capture and read pipeline sit.
+# Place each channel's own logic beside its memory pair
+# One box is the strip between the partition and the memories, the other
+# the logic channel between the two memories, where the memory pins face.
+# The halo of 1 um keeps the boxes off the macros' edges.
 set core [$block getCoreArea]
 set core_top [expr {double([$core yMax]) / $dbu}]
 set band_y [expr {$partition_y + $partition_height}]
+set halo 1.0
 for {set channel 0} {$channel < 4} {incr channel} {
   set x0 $column_x($channel)
-  set x1 [expr {$x0 + $::column(corridor_x)}]
-  confine_to_region channel$channel [list $x0 $band_y $x1 $core_top] \
-    [list "^g_channel\\\\?\\\[$channel\\\\?\\\]\\.u_port/"]
+  set strip [list $x0 $band_y [expr {$x0 + $::column(corridor_x)}] [expr {$sram_y - $halo}]]
+  set logic_x0 [expr {$x0 + $::column(sram_in_x) + $::column(sram_width) + $halo}]
+  set logic_x1 [expr {$x0 + $::column(sram_out_x) - $halo}]
+  set logic [list $logic_x0 [expr {$sram_y - $halo}] $logic_x1 $core_top]
+  confine_to_region channel$channel [list $strip $logic] \
+    "^g_channel\\\\?\\\[$channel\\\\?\\\]\\.u_port/"
 }
-
-# Keep the port-side logic beside its pins on the west edge
-# The APB slave, the stream registers, the clock muxes and the reset
-# synchronizers are found by their flops, the only cells that keep their
-# module's name after flat synthesis.
-confine_to_region west [list 0.54 0.54 $west_width $core_top] \
-  {{^u_apb\.} {^u_receiver\.} {^u_clock_mux\.} {^u_[a-z]*_reset_sync\.}}
 
 # Swap the flops for scan flops
 scan_swap_flops
