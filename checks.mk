@@ -19,3 +19,9 @@ check-scan-weaver_cal:
 	  --database "$(call newest_database,weaver_cal)" --database "$(call newest_database,cal_channel)" \
 	  --chains build/weaver_cal/results/scan_chains.txt \
 	  --partition-chains build/cal_channel/results/scan_chains.txt --work build/weaver_cal/scan
+
+# Four-state reset simulation of the RTL
+.PHONY: check-reset
+check-reset:
+	@echo "== weaver_cal: four-state reset simulation"
+	FLOW_HOME=$(FLOW_HOME) scripts/reset_xcheck.sh
