@@ -25,3 +25,51 @@ check-scan-weaver_cal:
 check-reset:
 	@echo "== weaver_cal: four-state reset simulation"
 	FLOW_HOME=$(FLOW_HOME) scripts/reset_xcheck.sh
+
+# Clock insertion and skew, each mode and corner in a session of its own
+CHECK_MODES := wb nr
+CHECK_CORNERS := slow fast
+
+# Newest database of a level with a built clock tree
+tree_database = $(lastword $(sort $(wildcard $(addprefix build/$(1)/results/,4_cts.odb 5_route.odb 6_final.odb))))
+
+# Final netlists and parasitics of both levels, for the flat runs in sta
+FLAT_FILES = TOP_NETLIST=build/weaver_cal/results/6_final.v \
+  PARTITION_NETLIST=build/cal_channel/results/6_final.v \
+  TOP_SPEF=build/weaver_cal/results/6_final.spef \
+  PARTITION_SPEF=build/cal_channel/results/6_final.spef
+
+.PHONY: check-clocks check-clocks-cal_channel check-clocks-weaver_cal
+check-clocks: check-clocks-cal_channel check-clocks-weaver_cal
+
+check-clocks-cal_channel: build/cal_channel/objects/vars.sh
+	@echo "== cal_channel: clock insertion and skew on $(or $(call tree_database,cal_channel),no database)"
+	mkdir -p build/cal_channel/logs build/cal_channel/reports
+	status=0; \
+	for mode in $(CHECK_MODES); do \
+	  for corner in $(CHECK_CORNERS); do \
+	    ( source build/cal_channel/objects/vars.sh; \
+	      BLOCK=cal_channel MODE=$$mode CORNER=$$corner DATABASE="$(call tree_database,cal_channel)" \
+	        REPORT=build/cal_channel/reports/clocks_$${mode}_$$corner.txt \
+	        $(OPENROAD) -no_init -threads $(NUM_CORES) -exit scripts/clock_report.tcl \
+	        > build/cal_channel/logs/clocks_$${mode}_$$corner.log 2>&1 ) || status=1; \
+	    grep -E "^(Clock insertion|group|core_clk|dclk|PASS|FAIL)" build/cal_channel/logs/clocks_$${mode}_$$corner.log; \
+	  done; \
+	done; \
+	exit $$status
+
+check-clocks-weaver_cal: build/weaver_cal/objects/vars.sh
+	@echo "== weaver_cal: clock insertion and skew, flat over both levels"
+	mkdir -p build/weaver_cal/logs build/weaver_cal/reports
+	status=0; \
+	for mode in $(CHECK_MODES); do \
+	  for corner in $(CHECK_CORNERS); do \
+	    ( source build/weaver_cal/objects/vars.sh; \
+	      BLOCK=weaver_cal MODE=$$mode CORNER=$$corner $(FLAT_FILES) \
+	        REPORT=build/weaver_cal/reports/clocks_$${mode}_$$corner.txt \
+	        sta -no_init -threads $(NUM_CORES) -exit scripts/clock_report.tcl \
+	        > build/weaver_cal/logs/clocks_$${mode}_$$corner.log 2>&1 ) || status=1; \
+	    grep -E "^(Clock insertion|group|core_clk|dclk|pclk|clk_|PASS|FAIL)" build/weaver_cal/logs/clocks_$${mode}_$$corner.log; \
+	  done; \
+	done; \
+	exit $$status
