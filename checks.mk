@@ -73,3 +73,24 @@ check-clocks-weaver_cal: build/weaver_cal/objects/vars.sh
 	  done; \
 	done; \
 	exit $$status
+
+# Flat timing across the hierarchy: setup at SS and hold at FF in every mode
+FLAT_MODES := wb nr shift
+FLAT_REPORT := build/weaver_cal/reports/flat_timing.txt
+
+.PHONY: check-flat
+check-flat: build/weaver_cal/objects/vars.sh
+	@echo "== weaver_cal: flat timing with the four partitions"
+	mkdir -p build/weaver_cal/logs build/weaver_cal/reports
+	echo "# Flat timing of weaver_cal, written by scripts/flat_timing.tcl" > $(FLAT_REPORT)
+	status=0; \
+	for mode in $(FLAT_MODES); do \
+	  for corner in $(CHECK_CORNERS); do \
+	    ( source build/weaver_cal/objects/vars.sh; \
+	      MODE=$$mode CORNER=$$corner $(FLAT_FILES) REPORT=$(FLAT_REPORT) \
+	        sta -no_init -threads $(NUM_CORES) -exit scripts/flat_timing.tcl \
+	        > build/weaver_cal/logs/flat_$${mode}_$$corner.log 2>&1 ) || status=1; \
+	    grep -E "^(PASS|FAIL)" build/weaver_cal/logs/flat_$${mode}_$$corner.log; \
+	  done; \
+	done; \
+	exit $$status

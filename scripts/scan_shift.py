@@ -296,15 +296,14 @@ def chain_expectation(netlist, flops, scan_in, scan_out):
         elif int(time) % 2 == 0:
             time = int(time) + 1
     latency = int((time - 1.5) // 2) + 1
-    flop_count = sum(kind != "latch" for kind, name in stages)
-    return latency, inverters % 2, flop_count, faults
+    return latency, inverters % 2, faults
 
 
 def cell_library(path):
     """The kit's cell models in every threshold flavor, with a flop delay.
 
     The flops get 10 ps from clock to output. With zero delay, a flop deeper
-    in the clock tree would take its neighbour's new value in the same step."""
+    in the clock tree can take its neighbour's new value in the same step."""
     home = Path(os.environ.get("FLOW_HOME", "/opt/orfs/flow")) / "platforms/asap7/verilog/stdcell"
     parts = []
     for file_name in CELL_FILES:
@@ -366,11 +365,15 @@ def main():
         modules.update(Parser(Path(path).read_text()).modules())
     netlist = Netlist(modules, arguments.top)
     print(f"{len(netlist.cells)} cells, {len(chains)} chains in the stitch records")
+    ports = len(modules[arguments.top].bits("scan_in"))
+    if ports != len(chains):
+        print(f"FAIL: {ports} scan ports and {len(chains)} chains in the stitch records")
+        return 1
 
     expected = []
     failures = 0
     for index, flops in enumerate(chains):
-        latency, inversion, flop_count, faults = chain_expectation(
+        latency, inversion, faults = chain_expectation(
             netlist, flops, f"scan_in[{index}]", f"scan_out[{index}]")
         expected.append((len(flops), latency, inversion, faults))
         for fault in faults:

@@ -1,0 +1,84 @@
+# Flat timing of the top with its four partitions
+
+set root $::env(WEAVER_ROOT)
+set mode $::env(MODE)
+set corner $::env(CORNER)
+set prefix $::env(REPORTS_DIR)/flat_${mode}_${corner}
+
+proc stop {message} {
+  puts "FAIL: $message"
+  exit 1
+}
+
+# Check that both levels are routed and extracted
+foreach name {TOP_NETLIST PARTITION_NETLIST TOP_SPEF PARTITION_SPEF} {
+  if {![info exists ::env($name)] || ![file exists $::env($name)]} {
+    stop "$name [expr {[info exists ::env($name)] ? $::env($name) : {}}] is missing, so flat timing cannot run"
+  }
+}
+puts "Flat timing of weaver_cal in mode $mode at $corner"
+
+# Read the libraries of one corner
+# The partition's timing view is left out, because its netlist stands in its place.
+define_corners $corner
+foreach lib $::env([string toupper $corner]_LIB_FILES) {
+  if {![string match cal_channel_* [file tail $lib]]} {
+    read_liberty -corner $corner $lib
+  }
+}
+
+# Link the top over the partition's netlist
+read_verilog $::env(PARTITION_NETLIST)
+read_verilog $::env(TOP_NETLIST)
+link_design weaver_cal
+
+# Read the mode's constraints on the built trees
+set ::clock_tree_built 1
+read_sdc $root/constraints/weaver_cal_${mode}.sdc
+set_propagated_clock [all_clocks]
+
+# Restate each partition's own clock crossings
+# The top's SDC sees a partition only at its pins, so the FIFO crossings
+# between dclkN and core_clk inside it would be timed as synchronous paths.
+# They keep the bounds of constraints/cal_channel_MODE.sdc, 900 ps with no
+# hold check, because dclkN and core_clk have no fixed phase. No dclkN
+# register lies outside its partition. In shift both trees run on scan_clk,
+# so those paths are timed as they are.
+if {$mode ne "shift"} {
+  foreach channel {0 1 2 3} {
+    set_max_delay 900 -ignore_clock_latency -from [get_clocks dclk$channel] -to [get_clocks core_clk]
+    set_false_path -hold -from [get_clocks dclk$channel] -to [get_clocks core_clk]
+    set_max_delay 900 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks dclk$channel]
+    set_false_path -hold -from [get_clocks core_clk] -to [get_clocks dclk$channel]
+  }
+}
+
+# Read the parasitics, the partition's once for each copy
+# They are read after the SDC, because a load set later is timed wrongly
+# until the parasitics are read again.
+read_spef $::env(TOP_SPEF)
+foreach channel {0 1 2 3} {
+  read_spef -path u_channel$channel $::env(PARTITION_SPEF)
+}
+report_parasitic_annotation
+
+# Report setup at SS and hold at FF
+if {$corner eq "slow"} {
+  set check setup
+  set side max
+} else {
+  set check hold
+  set side min
+}
+set wns [worst_slack -$side]
+set tns [sta::total_negative_slack -$side]
+report_checks -path_delay $side -group_path_count 20 -format full_clock_expanded -digits 1 > $prefix.rpt
+report_checks -path_delay $side -group_path_count 1000 -format end -digits 1 > $prefix.endpoints.rpt
+
+set verdict [expr {$wns >= 0.0 ? "PASS" : "FAIL"}]
+set line [format "%s %-5s %-4s %-5s wns %8.1f ps  tns %10.1f ps" $verdict $mode $corner $check $wns $tns]
+puts $line
+set report [open $::env(REPORT) a]
+puts $report $line
+close $report
+exit [expr {$verdict eq "FAIL"}]
