@@ -34,6 +34,7 @@ CHECK_CORNERS := slow fast
 tree_database = $(lastword $(sort $(wildcard $(addprefix build/$(1)/results/,4_cts.odb 5_route.odb 6_final.odb))))
 
 # Final netlists and parasitics of both levels, for the flat runs in sta
+STA ?= sta
 FLAT_FILES = TOP_NETLIST=build/weaver_cal/results/6_final.v \
   PARTITION_NETLIST=build/cal_channel/results/6_final.v \
   TOP_SPEF=build/weaver_cal/results/6_final.spef \
@@ -67,14 +68,14 @@ check-clocks-weaver_cal: build/weaver_cal/objects/vars.sh
 	    ( source build/weaver_cal/objects/vars.sh; \
 	      BLOCK=weaver_cal MODE=$$mode CORNER=$$corner $(FLAT_FILES) \
 	        REPORT=build/weaver_cal/reports/clocks_$${mode}_$$corner.txt \
-	        sta -no_init -threads $(NUM_CORES) -exit scripts/clock_report.tcl \
+	        $(STA) -no_init -threads $(NUM_CORES) -exit scripts/clock_report.tcl \
 	        > build/weaver_cal/logs/clocks_$${mode}_$$corner.log 2>&1 ) || status=1; \
 	    grep -E "^(Clock insertion|group|core_clk|dclk|pclk|clk_|PASS|FAIL)" build/weaver_cal/logs/clocks_$${mode}_$$corner.log; \
 	  done; \
 	done; \
 	exit $$status
 
-# Flat timing across the hierarchy: setup at SS and hold at FF in every mode
+# Flat timing across the hierarchy, in every mode
 FLAT_MODES := wb nr shift
 FLAT_REPORT := build/weaver_cal/reports/flat_timing.txt
 
@@ -88,7 +89,7 @@ check-flat: build/weaver_cal/objects/vars.sh
 	  for corner in $(CHECK_CORNERS); do \
 	    ( source build/weaver_cal/objects/vars.sh; \
 	      MODE=$$mode CORNER=$$corner $(FLAT_FILES) REPORT=$(FLAT_REPORT) \
-	        sta -no_init -threads $(NUM_CORES) -exit scripts/flat_timing.tcl \
+	        $(STA) -no_init -threads $(NUM_CORES) -exit scripts/flat_timing.tcl \
 	        > build/weaver_cal/logs/flat_$${mode}_$$corner.log 2>&1 ) || status=1; \
 	    grep -E "^(PASS|FAIL)" build/weaver_cal/logs/flat_$${mode}_$$corner.log; \
 	  done; \
