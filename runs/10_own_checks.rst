@@ -253,9 +253,10 @@ estimates from a trial database that will not be handed on:
      - 103.3 ps
      - FAIL (100 ps)
 
-The trial top tree reaches the partitions' ``core_clk`` pins about 500 to
-620 ps after ``clk_wb``, so their flops end up to 190 ps over the 600 ps
-target and 130 ps apart from the top's own flops at SS. ``nr`` gives the
+The trial top tree reaches the partitions' ``core_clk`` pins about 520 to
+630 ps after ``clk_wb``, so the partitions' flops end up to 190 ps over the
+600 ps target at SS, and the late arrivals of all ``core_clk`` flops spread
+over 130 ps. ``nr`` gives the
 same to within 1.5 ps.
 
 Flat timing
