@@ -256,8 +256,7 @@ estimates from a trial database that will not be handed on:
 The trial top tree reaches the partitions' ``core_clk`` pins about 520 to
 630 ps after ``clk_wb``, so the partitions' flops end up to 190 ps over the
 600 ps target at SS, and the late arrivals of all ``core_clk`` flops spread
-over 130 ps. ``nr`` gives the
-same to within 1.5 ps.
+over 130 ps. ``nr`` gives the same to within 1.5 ps.
 
 Flat timing
 -----------
