@@ -28,13 +28,14 @@ once on a damaged input, to see it fail.
      - setup at SS and hold at FF, flat over both levels, in ``wb``,
        ``nr`` and ``shift``
 
-The runs below used the partition's clock-tree database ``4_cts.odb`` of
-the current flow (commit 741cdde), copied into this worktree's ``build/``.
-No routed database of either level existed yet. The top was taken through
-placement and a clock tree in this worktree only to exercise the top-level
-runs, as described under each check. The targets were run with
-``make -f Makefile -f checks.mk``, because the main Makefile does not include
-``checks.mk`` yet.
+The partition was checked on its clock-tree database ``4_cts.odb`` and
+again on its routed ``6_final.odb`` with ``6_final.spef`` (detailed routing
+with 0 violations), both from the main build of the flow at commit 741cdde
+and copied into this worktree's ``build/``. No routed top exists yet. The
+top was taken through placement and a clock tree in this worktree only to
+exercise the top-level runs, as described under each check. The targets
+were run with ``make -f Makefile -f checks.mk``, because the main Makefile
+does not include ``checks.mk`` yet.
 
 Scan shift
 ----------
@@ -79,6 +80,12 @@ extra clock buffer lost a bit that way in Icarus.
      - 828, 791, 791
      - PASS
      - 31 s
+   * - ``cal_channel``
+     - ``6_final``, 52,309 cells with fill
+     - 3
+     - 828, 791, 791
+     - PASS
+     - 29 s
    * - ``weaver_cal``
      - trial ``4_cts`` of the top, partitions at ``4_cts``
      - 22
@@ -86,7 +93,7 @@ extra clock buffer lost a bit that way in Icarus.
      - PASS
      - 3.5 min
 
-The partition's chains read::
+The routed partition's chains read::
 
    chain  flops cycles inverted  result
        0    828    827       no  PASS
@@ -95,7 +102,8 @@ The partition's chains read::
    Scan shift cal_channel: PASS, 3 chains
 
 In a scratch folder, the scan input of ``u_coef.taps[182]``, the 400th flop
-of chain 1, was cut in a copy of the partition's netlist::
+of chain 1, was cut in a copy of the partition's ``6_final.v`` (and before
+that in a netlist of ``4_cts``, with the same outcome)::
 
    sed '/^ *SDFHx1_ASAP7_75t_L \\u_coef\.taps\[182\]\$_SDFFE_PN0P_ /,/;/ s/\.SI(_01370_)/.SI()/'
 
@@ -152,44 +160,77 @@ arrivals. Clock gates, latches and macros are not counted. On a database
 before routing the wires are estimated from placement, a ``5_route``
 database is extracted, and ``6_final`` needs its ``6_final.spef``.
 
-.. list-table:: Partition, ``4_cts``, wires estimated, ``wb`` (``nr`` gives the same figures)
+.. list-table:: Partition, ``wb`` (``nr`` gives the same figures)
    :header-rows: 1
 
-   * - Clock
+   * - Clock and corner
      - Flops
      - Min
      - Max
      - Mean
      - Skew
      - Targets
-   * - ``core_clk``, SS
+   * - ``core_clk``, SS, ``4_cts``
      - 1594
      - 124.3 ps
      - 162.4 ps
      - 155.5 ps
      - 14.6 ps
      - skew 80 ps: PASS
-   * - ``dclk``, SS
+   * - ``core_clk``, SS, ``6_final``
+     - 1594
+     - 114.1 ps
+     - 153.8 ps
+     - 145.7 ps
+     - 17.6 ps
+     - skew 80 ps: PASS
+   * - ``dclk``, SS, ``4_cts``
      - 840
      - 163.0 ps
      - 208.6 ps
      - 197.4 ps
      - 15.6 ps
      - 130 to 290 ps, skew 80 ps: PASS
-   * - ``core_clk``, FF
+   * - ``dclk``, SS, ``6_final``
+     - 840
+     - 155.6 ps
+     - 202.0 ps
+     - 189.3 ps
+     - 17.4 ps
+     - 130 to 290 ps, skew 80 ps: PASS
+   * - ``core_clk``, FF, ``4_cts``
      - 1594
      - 72.2 ps
      - 96.4 ps
      - 90.4 ps
      - 12.5 ps
      - skew 80 ps: PASS
-   * - ``dclk``, FF
+   * - ``core_clk``, FF, ``6_final``
+     - 1594
+     - 67.2 ps
+     - 94.9 ps
+     - 86.7 ps
+     - 16.3 ps
+     - skew 80 ps: PASS
+   * - ``dclk``, FF, ``4_cts``
      - 840
      - 88.5 ps
      - 111.6 ps
      - 106.3 ps
      - 8.7 ps
      - 290 ps, skew 80 ps: PASS
+   * - ``dclk``, FF, ``6_final``
+     - 840
+     - 84.8 ps
+     - 108.9 ps
+     - 102.9 ps
+     - 10.3 ps
+     - 290 ps, skew 80 ps: PASS
+
+The ``4_cts`` figures rest on wires estimated from placement and the
+``6_final`` ones on the extracted SPEF. The four sessions on ``6_final``
+took 113 s. The flop counts include the synchronizers, which are on the
+trees but not in the chains.
 
 The partition's ``dclk`` limits of 130 and 290 ps are its share of the
 top's 75 to 350 ps. The lower one is what the falling-edge capture needed at
@@ -313,15 +354,17 @@ fails on the capture control's ``word_count``, as at placement
 because the trial top had no hold repair. Each session took about 1.5
 minutes. ``report_parasitic_annotation`` found 978 drivers without
 parasitics, all outputs that drive no net: the tree's dummy loads, the
-input memories' unused read bits and the unused APB write-data bits.
+input memories' unused read bits and the unused APB write-data bits. With
+the routed partition's ``6_final.v`` and ``6_final.spef`` in place of its
+trial files, ``wb`` at FF read the same annotation counts and gave
+-189.7 ps of hold, again at the trial top's SRAM inputs.
 
 Not run
 -------
 
-- No check has run on a routed database. The partition's and the top's
-  ``6_final`` databases, netlists and SPEF are needed for the figures that
-  count. Until the top is routed, ``check-flat`` and
-  ``check-clocks-weaver_cal`` fail.
+- The top has no routed database yet, so ``check-flat`` and
+  ``check-clocks-weaver_cal`` fail, and the top's figures above come from a
+  trial database with estimated wires.
 - ``check-scan-weaver_cal`` ran only on the trial top of this worktree.
 - The top's ``core_clk`` insertion and skew above are estimates from an
   unrepaired trial tree.
