@@ -49,8 +49,8 @@ polarity: every flop inverts, because the kit's scan flops have only QN, and
 so does every inverter on the way. The testbench holds ``test_mode`` and
 ``scan_en`` at 1 and runs a 100 MHz scan clock, on ``scan_clk`` at the top,
 where the test muxes pass it to every tree, and on both clock ports of the
-partition. It drives 96 pseudo-random bits into each chain 1 ns after the rising edge and
-strobes ``scan_out`` 2.5 ns before the next one. A chain passes when its
+partition. It drives 96 pseudo-random bits into each chain 1 ns after the
+rising edge and strobes ``scan_out`` 2.5 ns before the next one. A chain passes when its
 output stays X until the first bit can arrive and then matches every bit.
 The X check pins the length, since a shorter chain shows a known value
 early.
