@@ -145,11 +145,15 @@ module totals_bank
     end
   end
 
+  logic [TOTALS-1:0][TOTAL_BITS-1:0] channel_ring;
+
+  assign channel_ring = totals[channel];
+
   always_ff @(posedge clk) begin
     if (cleared[channel] || (take && snapshot_clear && snapshot_channel == channel)) begin
       head <= '0;
     end else begin
-      head <= totals[channel][slot];
+      head <= channel_ring[slot];
     end
   end
 

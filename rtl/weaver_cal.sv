@@ -873,7 +873,9 @@ module weaver_cal
 
   always_ff @(posedge core_clk) begin
     if (!core_rst_n) begin
-      beat_delay <= '{default: '0};
+      for (int stage = 0; stage < BEAT_DELAY; stage++) begin
+        beat_delay[stage] <= '0;
+      end
     end else begin
       beat_delay[0] <= {prefetch, prefetch_channel, beat_valid, beat_first, beat_input_read, beat_end, beat_complete,
                         beat_parity, beat_channel};
