@@ -15,6 +15,15 @@ read_sdc $::env(WEAVER_ROOT)/constraints/${block_name}_${mode}.sdc
 if {$block_name eq "cal_channel" && ![regexp {^[456]_} [file tail $::env(DATABASE)]]} {
   set_clock_latency 150 [all_registers -clock dclk -clock_pins]
 }
+
+# Give the partitions' dclk pins the same planned insertion at the top
+# With ideal clocks the timer clocks a partition's registers at the ideal
+# edge and takes its view's internal insertion off the pin. The dclk tree
+# is not balanced against the converter's launch, so its planned insertion
+# is added back at the pin.
+if {$block_name eq "weaver_cal" && ![regexp {^[456]_} [file tail $::env(DATABASE)]]} {
+  set_clock_latency 150 [get_pins u_channel*/dclk]
+}
 estimate_parasitics -placement
 puts "Timing $block_name at $stage in mode $mode"
 
