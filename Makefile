@@ -10,7 +10,9 @@ FLOW_HOME ?= /opt/orfs/flow
 OPENROAD ?= openroad
 PYTHON ?= python3
 
-# Thread count, fixed so that placement repeats exactly
+# Thread count, fixed so that placement repeats exactly. The environment
+# can't change it, and a value on the command line (make NUM_CORES=8) enters
+# every stamp, so each stage is redone once with it.
 NUM_CORES := 4
 
 BLOCKS := cal_channel weaver_cal
@@ -30,8 +32,6 @@ DONT_USE_SYNTH := $(DONT_USE) *_ASAP7_75t_SL
 json_files = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(1))
 RTL_cal_channel := $(call json_files,designs/cal_channel.json)
 RTL_weaver_cal := $(call json_files,design.json)
-FLOW_LIB := $(wildcard flow/lib/*.tcl) flow/lib/common.mk
-
 # Run ORFS steps for a block: $(call orfs,BLOCK,DONT_USE,TARGETS)
 # The steps are given as goals, so ORFS must run them one at a time.
 define orfs
@@ -51,46 +51,90 @@ endef
 .PHONY: all
 all: $(addprefix place-,$(BLOCKS))
 
-# Stages of one block
-# Each stage saves its database under build/BLOCK/results, and depends on
-# the scripts it reads, so a change restarts the flow at that stage.
-define block_rules
-$(1)_SETUP := flow/$(1)/config.mk flow/$(1)/setup.tcl $(FLOW_LIB)
+# Stage stamps
+# Every stage depends on a stamp of its committed inputs and of the
+# settings that change its result, and on the database before it. The
+# stamp is rewritten only when its content changes, so the dates of a fresh
+# checkout never restart a stage of a restored build/.
+.PHONY: FORCE
+FORCE:
 
-build/$(1)/results/1_2_yosys.v: $$(RTL_$(1)) constraints/$(1).sdc flow/$(1)/config.mk flow/lib/common.mk flow/lib/blackbox_hook.tcl
+STAMP_SETTINGS = 'FLOW_HOME=$(FLOW_HOME)' 'NUM_CORES=$(NUM_CORES)'
+
+# Write a stamp: $(call stamp,SETTINGS,FILES)
+stamp = scripts/stage_stamp.sh $@ $(STAMP_SETTINGS) $(1) -- $(2)
+
+# Stages of one block
+# Each stage saves its database under build/BLOCK/results as ORFS does.
+# Every stage after synthesis reads the block's setup, which brings in the
+# pin and scan procs, and the stage's own hooks.
+define block_rules
+$(1)_SETUP := flow/$(1)/config.mk flow/lib/common.mk flow/$(1)/setup.tcl flow/lib/setup.tcl flow/lib/pins.tcl flow/lib/scan.tcl
+$(1)_STAMPS := build/$(1)/stamps
+
+$$($(1)_STAMPS)/netlist.sha256: FORCE
+	@$$(call stamp,'DONT_USE=$(DONT_USE_SYNTH)',$$(RTL_$(1)) constraints/$(1).sdc flow/$(1)/config.mk flow/lib/common.mk flow/lib/blackbox_hook.tcl)
+
+build/$(1)/results/1_2_yosys.v: $$($(1)_STAMPS)/netlist.sha256
 	@echo "== $(1): synthesis"
 	rm -f build/$(1)/results/1_*
 	$(call orfs,$(1),$(DONT_USE_SYNTH),do-yosys-canonicalize do-yosys)
 
-build/$(1)/results/1_synth.odb: build/$(1)/results/1_2_yosys.v $$($(1)_SETUP)
+$$($(1)_STAMPS)/synth.sha256: FORCE
+	@$$(call stamp,'DONT_USE=$(DONT_USE_SYNTH)',$$($(1)_SETUP))
+
+build/$(1)/results/1_synth.odb: build/$(1)/results/1_2_yosys.v $$($(1)_STAMPS)/synth.sha256
 	$(call orfs,$(1),$(DONT_USE_SYNTH),do-1_synth)
 
-build/$(1)/results/2_1_floorplan.odb: build/$(1)/results/1_synth.odb flow/$(1)/floorplan.tcl $$($(1)_SETUP)
+$$($(1)_STAMPS)/floorplan.sha256: FORCE
+	@$$(call stamp,'DONT_USE=$(DONT_USE)',$$($(1)_SETUP) flow/$(1)/floorplan.tcl flow/lib/column.tcl)
+
+build/$(1)/results/2_1_floorplan.odb: build/$(1)/results/1_synth.odb $$($(1)_STAMPS)/floorplan.sha256
 	@echo "== $(1): floorplan, pins and scan flops"
 	$(call orfs,$(1),$(DONT_USE),do-2_1_floorplan)
 
-build/$(1)/results/2_2_floorplan_macro.odb: build/$(1)/results/2_1_floorplan.odb
+$$($(1)_STAMPS)/macro.sha256 $$($(1)_STAMPS)/tapcell.sha256: FORCE
+	@$$(call stamp,'DONT_USE=$(DONT_USE)',$$($(1)_SETUP))
+
+build/$(1)/results/2_2_floorplan_macro.odb: build/$(1)/results/2_1_floorplan.odb $$($(1)_STAMPS)/macro.sha256
 	$(call orfs,$(1),$(DONT_USE),do-2_2_floorplan_macro)
 
-build/$(1)/results/2_3_floorplan_tapcell.odb: build/$(1)/results/2_2_floorplan_macro.odb
+build/$(1)/results/2_3_floorplan_tapcell.odb: build/$(1)/results/2_2_floorplan_macro.odb $$($(1)_STAMPS)/tapcell.sha256
 	$(call orfs,$(1),$(DONT_USE),do-2_3_floorplan_tapcell)
 
-build/$(1)/results/2_floorplan.odb: build/$(1)/results/2_3_floorplan_tapcell.odb flow/$(1)/pdn.tcl
+$$($(1)_STAMPS)/pdn.sha256: FORCE
+	@$$(call stamp,'DONT_USE=$(DONT_USE)',$$($(1)_SETUP) flow/$(1)/pdn.tcl)
+
+build/$(1)/results/2_floorplan.odb: build/$(1)/results/2_3_floorplan_tapcell.odb $$($(1)_STAMPS)/pdn.sha256
 	@echo "== $(1): power grid"
 	$(call orfs,$(1),$(DONT_USE),do-2_4_floorplan_pdn do-2_floorplan do-2_floorplan.sdc)
 
-build/$(1)/results/3_3_place_gp.odb: build/$(1)/results/2_floorplan.odb flow/lib/stitch_hook.tcl
+$$($(1)_STAMPS)/globalplace.sha256: FORCE
+	@$$(call stamp,'DONT_USE=$(DONT_USE)',$$($(1)_SETUP) flow/lib/stitch_hook.tcl)
+
+build/$(1)/results/3_3_place_gp.odb: build/$(1)/results/2_floorplan.odb $$($(1)_STAMPS)/globalplace.sha256
 	@echo "== $(1): global placement and scan stitching"
 	$(call orfs,$(1),$(DONT_USE),do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp)
 
-build/$(1)/results/3_place.odb: build/$(1)/results/3_3_place_gp.odb
+$$($(1)_STAMPS)/place.sha256: FORCE
+	@$$(call stamp,'DONT_USE=$(DONT_USE)',$$($(1)_SETUP) flow/lib/connect_hook.tcl)
+
+build/$(1)/results/3_place.odb: build/$(1)/results/3_3_place_gp.odb $$($(1)_STAMPS)/place.sha256
 	@echo "== $(1): repair and detailed placement"
 	$(call orfs,$(1),$(DONT_USE),do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc)
 
-build/$(1)/objects/vars.sh: $$($(1)_SETUP)
+# The variable dump holds this checkout's paths, so it is written again
+# for another checkout. Reports take it as an order-only prerequisite.
+$$($(1)_STAMPS)/vars.sha256: FORCE
+	@$$(call stamp,'DONT_USE=$(DONT_USE)' 'WEAVER_ROOT=$(CURDIR)',flow/$(1)/config.mk flow/lib/common.mk)
+
+build/$(1)/objects/vars.sh: $$($(1)_STAMPS)/vars.sha256
 	$(call orfs,$(1),$(DONT_USE),vars) > /dev/null
 
-build/$(1)/reports/place_timing.txt: build/$(1)/results/3_place.odb build/$(1)/objects/vars.sh scripts/report_stage.tcl $(foreach mode,$(TIMED_MODES),constraints/$(1)_$(mode).sdc)
+$$($(1)_STAMPS)/place_timing.sha256: FORCE
+	@$$(call stamp,,$$($(1)_SETUP) flow/lib/session.tcl scripts/report_stage.tcl scripts/report_congestion.tcl constraints/$(1).sdc $(foreach mode,$(TIMED_MODES),constraints/$(1)_$(mode).sdc))
+
+build/$(1)/reports/place_timing.txt: build/$(1)/results/3_place.odb $$($(1)_STAMPS)/place_timing.sha256 | build/$(1)/objects/vars.sh
 	@echo "== $(1): timing at placement"
 	for mode in $(TIMED_MODES); do \
 	  source build/$(1)/objects/vars.sh; \
@@ -118,13 +162,15 @@ endef
 $(foreach block,$(BLOCKS),$(eval $(call block_rules,$(block))))
 
 # Partition views for the top
-# The views are written from the latest stage named here, one session a
-# corner, because several loaded corners give every view the slow
-# clock-to-output.
+# The views are written from the stage named here, one session a corner,
+# because several loaded corners give every view the slow clock-to-output.
 ABSTRACT_STAGE ?= 3_place
 PARTITION_VIEWS := $(addprefix build/$(PARTITION)/results/$(PARTITION),.lef _slow.lib _typical.lib _fast.lib)
 
-$(PARTITION_VIEWS) &: build/$(PARTITION)/results/$(ABSTRACT_STAGE).odb build/$(PARTITION)/objects/vars.sh scripts/write_views.tcl
+build/$(PARTITION)/stamps/views.sha256: FORCE
+	@$(call stamp,'ABSTRACT_STAGE=$(ABSTRACT_STAGE)',$($(PARTITION)_SETUP) flow/lib/session.tcl scripts/write_views.tcl constraints/$(PARTITION).sdc)
+
+$(PARTITION_VIEWS) &: build/$(PARTITION)/results/$(ABSTRACT_STAGE).odb build/$(PARTITION)/stamps/views.sha256 | build/$(PARTITION)/objects/vars.sh
 	@echo "== $(PARTITION): abstract and timing views from $(ABSTRACT_STAGE)"
 	source build/$(PARTITION)/objects/vars.sh; \
 	for corner in slow typical fast; do \
