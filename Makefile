@@ -123,6 +123,37 @@ build/$(1)/results/3_place.odb: build/$(1)/results/3_3_place_gp.odb $$($(1)_STAM
 	@echo "== $(1): repair and detailed placement"
 	$(call orfs,$(1),$(DONT_USE),do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc)
 
+# The repair after the tree reads the flow SDC again
+$$($(1)_STAMPS)/cts.sha256: FORCE
+	@$$(call stamp,'DONT_USE=$(DONT_USE)',$$($(1)_SETUP) $$(wildcard flow/$(1)/cts.tcl) flow/lib/clock.tcl flow/$(1)/eco.tcl flow/lib/eco_repair.tcl constraints/$(1).sdc)
+
+build/$(1)/results/4_cts.odb: build/$(1)/results/3_place.odb $$($(1)_STAMPS)/cts.sha256
+	@echo "== $(1): clock tree and repair"
+	$(call orfs,$(1),$(DONT_USE),do-4_1_cts do-4_cts)
+
+$$($(1)_STAMPS)/globalroute.sha256 $$($(1)_STAMPS)/route.sha256 $$($(1)_STAMPS)/fill.sha256 $$($(1)_STAMPS)/final.sha256 $$($(1)_STAMPS)/gds.sha256: FORCE
+	@$$(call stamp,'DONT_USE=$(DONT_USE)',$$($(1)_SETUP))
+
+build/$(1)/results/5_1_grt.odb: build/$(1)/results/4_cts.odb $$($(1)_STAMPS)/globalroute.sha256
+	@echo "== $(1): global route"
+	$(call orfs,$(1),$(DONT_USE),do-5_1_grt)
+
+build/$(1)/results/5_2_route.odb: build/$(1)/results/5_1_grt.odb $$($(1)_STAMPS)/route.sha256
+	@echo "== $(1): detailed route"
+	$(call orfs,$(1),$(DONT_USE),do-5_2_route)
+
+build/$(1)/results/5_route.odb: build/$(1)/results/5_2_route.odb $$($(1)_STAMPS)/fill.sha256
+	@echo "== $(1): filler cells"
+	$(call orfs,$(1),$(DONT_USE),do-5_3_fillcell do-5_route do-5_route.sdc)
+
+build/$(1)/results/6_final.odb: build/$(1)/results/5_route.odb $$($(1)_STAMPS)/final.sha256
+	@echo "== $(1): metal fill and final report"
+	$(call orfs,$(1),$(DONT_USE),do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report)
+
+build/$(1)/results/6_final.gds: build/$(1)/results/6_final.odb $$($(1)_STAMPS)/gds.sha256
+	@echo "== $(1): GDS merge"
+	$(call orfs,$(1),$(DONT_USE),do-gds $$(GDS_ARGS_$(1)))
+
 # The variable dump holds this checkout's paths, so it is written again
 # for another checkout. Reports take it as an order-only prerequisite.
 $$($(1)_STAMPS)/vars.sha256: FORCE
@@ -148,18 +179,25 @@ build/$(1)/reports/place_timing.txt: build/$(1)/results/3_place.odb $$($(1)_STAM
 	cat $(foreach mode,$(TIMED_MODES),build/$(1)/reports/place_$(mode).txt) | tee $$@
 	grep -A14 "Final congestion report" build/$(1)/logs/place_congestion.log | tee -a $$@
 
-.PHONY: synth-$(1) netlist-$(1) floorplan-$(1) globalplace-$(1) place-$(1) clean-$(1)
+.PHONY: synth-$(1) netlist-$(1) floorplan-$(1) globalplace-$(1) place-$(1) cts-$(1) route-$(1) final-$(1) clean-$(1)
 netlist-$(1): build/$(1)/results/1_2_yosys.v
 synth-$(1): build/$(1)/results/1_synth.odb
 	$(PYTHON) scripts/cell_count.py build/$(1)/reports/synth_stat.txt
 floorplan-$(1): build/$(1)/results/2_floorplan.odb
 globalplace-$(1): build/$(1)/results/3_3_place_gp.odb
 place-$(1): build/$(1)/reports/place_timing.txt
+cts-$(1): build/$(1)/results/4_cts.odb
+route-$(1): build/$(1)/results/5_route.odb
+final-$(1): build/$(1)/results/6_final.gds
 clean-$(1):
 	rm -rf build/$(1)
 endef
 
 $(foreach block,$(BLOCKS),$(eval $(call block_rules,$(block))))
+
+# The top's GDS takes in the partition's
+GDS_ARGS_weaver_cal := ADDITIONAL_GDS=$(CURDIR)/build/$(PARTITION)/results/6_final.gds
+build/weaver_cal/results/6_final.gds: build/$(PARTITION)/results/6_final.gds
 
 # Partition views for the top
 # The views are written from the stage named here, one session a corner,
