@@ -38,7 +38,7 @@ if cmp -s "$stamp.new" "$stamp"; then
   exit 0
 fi
 if [ -f "$stamp" ]; then
-  changed=$(diff "$stamp" "$stamp.new" | sed -n 's/^> //p' | sed -E 's/^[0-9a-f]{64}  //; s/=.*//' | tr '\n' ' ')
+  changed=$(grep -v -x -F -f "$stamp" "$stamp.new" | sed -E 's/^[0-9a-f]{64}  //; s/=.*//' | tr '\n' ' ' || true)
   echo "stamp: $stamp: changed ${changed% }"
 else
   echo "stamp: $stamp: new"
