@@ -69,15 +69,21 @@ foreach channel {0 1 2 3} {
 # Core interfaces
 set core_outside [at_mean_arrival core_clk]
 
+# The down-converter captures the corrected samples with core_clk_north,
+# so their budget counts from that port.
 set corrected [get_ports {ddc*_data[*] ddc*_valid}]
-set_output_delay {*}$core_outside -max 380 $corrected
-set_output_delay {*}$core_outside -min 0 $corrected
+set_output_delay -clock core_clk_north -max 380 $corrected
+set_output_delay -clock core_clk_north -min 0 $corrected
 
 set reference [get_ports {ref_tdata[*] ref_tvalid ref_tlast ref_tuser[*] ref_tdest[*]}]
+# The reference inputs count from the mean core_clk arrival, because the
+# timer launches no input path from a clock generated on an output port.
 set_input_delay {*}$core_outside -max 500 $reference
 set_input_delay {*}$core_outside -min 0 $reference
-set_output_delay {*}$core_outside -max 500 [get_ports ref_tready]
-set_output_delay {*}$core_outside -min 0 [get_ports ref_tready]
+# The generator captures tready with core_clk_west, so its budget counts
+# from that port.
+set_output_delay -clock core_clk_west -max 500 [get_ports ref_tready]
+set_output_delay -clock core_clk_west -min 0 [get_ports ref_tready]
 
 # APB
 set bus_outside [at_mean_arrival pclk]
@@ -163,7 +169,10 @@ set_false_path -hold -from [get_clocks clk_wb] -to [get_clocks pclk]
 set_max_delay 900 -ignore_clock_latency -from [get_ports {rst_n presetn}]
 # Release the removal checks, since each synchronizer retimes the release.
 set_false_path -hold -from [get_ports {rst_n presetn}]
-# Bound rst_n into each partition's dclk reset synchronizer.
-set_max_delay 900 -ignore_clock_latency -to [get_pins {u_channel*/rst_n}]
-# Release the removal check inside each partition for the same reason.
-set_false_path -hold -to [get_pins {u_channel*/rst_n}]
+# Bound rst_n into each partition's dclk reset synchronizer, as the
+# partition's own constraints do. Its timing view shows the synchronizer's
+# recovery check as a setup check on the rst_n pin against dclk.
+set_max_delay 900 -ignore_clock_latency -from [get_ports rst_n] -to [get_pins {u_channel*/rst_n}]
+# Release the removal check at those pins, since the synchronizer retimes
+# the release.
+set_false_path -hold -from [get_ports rst_n] -to [get_pins {u_channel*/rst_n}]

@@ -38,11 +38,50 @@ foreach line [split $messages "\n"] {
 sta::redirect_string_begin
 check_setup -verbose -unconstrained_endpoints -no_clock -generated_clocks -loops
 set messages [string trim [sta::redirect_string_end]]
-if {$messages ne ""} {
-  foreach line [lrange [split $messages "\n"] 0 20] {
-    puts "  $line"
+
+# Collect the source ports of generated clocks
+set clock_ports {}
+foreach clock [all_clocks] {
+  if {[get_property $clock is_generated]} {
+    foreach source [get_property $clock sources] {
+      lappend clock_ports [get_full_name $source]
+    }
   }
-  fail "check_setup reports [llength [split $messages "\n"]] lines"
+}
+
+# Pass two kinds of listed endpoint that are not timing faults
+# check_setup lists every output port without an output delay, although a
+# forwarded clock's port only defines the clock that its data counts from.
+# It also lists a setup check that no clocked path reaches, although a
+# hardened block's asynchronous reset pin is bounded by set_max_delay alone.
+set findings {}
+set kind ""
+foreach line [split $messages "\n"] {
+  if {[string match Warning:* $line]} {
+    set kind [expr {[string match "*unconstrained endpoint*" $line] ? "endpoint" : "other"}]
+    lappend findings $line
+    continue
+  }
+  set name [string trim $line]
+  if {$kind eq "endpoint" && [lsearch -exact $clock_ports $name] >= 0} {
+    puts "  $name: source of a generated clock"
+    continue
+  }
+  if {$kind eq "endpoint" && [llength [get_pins -quiet $name]] == 1} {
+    set ends [find_timing_paths -to [get_pins $name] -path_delay max]
+    if {[llength $ends] > 0 && [[lindex $ends 0] is_path_delay]} {
+      puts "  $name: bounded by set_max_delay"
+      continue
+    }
+  }
+  lappend findings $line
+}
+set count [llength [lsearch -all -not -glob $findings Warning:*]]
+if {$count > 0} {
+  foreach line [lrange $findings 0 20] {
+    puts "  [string trim $line]"
+  }
+  fail "check_setup reports $count findings"
 }
 
 # Check the macros

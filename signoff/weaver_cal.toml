@@ -22,6 +22,27 @@ sdc = ["constraints/weaver_cal_nr.sdc"]
 name = "shift"
 sdc = ["constraints/weaver_cal_shift.sdc"]
 
+# Forwarded core clocks
+# The down-converter and the reference generator capture ddc and
+# ref_tready with these, so they take core_clk's period and uncertainty.
+[[timing.clock]]
+name = "core_clk_*"
+modes = ["wb"]
+period_ns = 0.941176
+uncertainty_ns = [0.010, 0.030]
+
+[[timing.clock]]
+name = "core_clk_*"
+modes = ["nr"]
+period_ns = 1.017253
+uncertainty_ns = [0.010, 0.030]
+
+[[timing.clock]]
+name = "core_clk_*"
+modes = ["shift"]
+period_ns = 10.0
+uncertainty_ns = [0.010, 0.030]
+
 # Port budgets outside the specified modes
 # In shift the functional ports keep their budgets against the clocks that
 # replace theirs, and in the functional modes the scan outputs carry
