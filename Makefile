@@ -278,25 +278,39 @@ endif
 EARLY_cal_channel := build/cal_channel/results/3_3_place_gp.odb
 EARLY_weaver_cal := build/weaver_cal/results/1_2_yosys.v
 
-# The benches run beside the partition's flow and the top's synthesis,
-# which keeps CI near 20 minutes on 8 threads. The partition's views come
-# from its global placement, so that the top's early run times the paths
-# into the partitions.
-.PHONY: ci ci-bench
+# CI runs on 8 threads. The top's function checks with their mutants take
+# one half, about 20 minutes. The other half takes the partition through
+# global placement, synthesizes the top, writes the partition's views from
+# that placement, so that the top's early run times the paths into the
+# partitions, and runs the early checks and the floorplan check. The
+# partition's function checks and mutants then run on all 8 threads.
+CI_THREADS := 8
+CI_LANE_THREADS := 4
+
+.PHONY: ci ci-layout ci-function-cal_channel ci-function-weaver_cal
 ci:
-	@echo "== CI: lock, design and bench, beside the flow through global placement"
-	$(MAKE) -j3 ci-bench ci-flow $(EARLY_weaver_cal)
+	@echo "== CI: function checks of the top beside the layout checks"
+	$(MAKE) -j2 ci-function-weaver_cal ci-layout
+	@echo "== CI: function checks of the partition"
+	$(MAKE) ci-function-cal_channel
+
+ci-layout:
+	@echo "== CI: partition through global placement, then top synthesis"
+	$(MAKE) ci-flow
+	$(MAKE) $(EARLY_weaver_cal)
 	$(MAKE) views ABSTRACT_STAGE=3_3_place_gp
 	@echo "== CI: early sign-off of each level"
-	$(MAKE) -j2 $(addprefix ci-early-,$(BLOCKS))
+	$(MAKE) $(addprefix ci-early-,$(BLOCKS))
 	$(MAKE) check-floorplan
 
 ci-early-%:
-	signoff run -j $(NUM_CORES) signoff/$*.toml --early $(EARLY_$*) --out build/signoff_ci/$*.early
+	signoff run -j $(CI_LANE_THREADS) signoff/$*.toml --early $(EARLY_$*) --out build/signoff_ci/$*.early
 
-ci-bench:
-	signoff run -j 2 signoff/cal_channel.toml --only lock,design,bench --out build/signoff_ci/cal_channel
-	signoff run -j 2 signoff/weaver_cal.toml --only lock,design,bench --out build/signoff_ci/weaver_cal
+ci-function-weaver_cal:
+	signoff run -j $(CI_LANE_THREADS) signoff/weaver_cal.toml --only lock,design,bench,mutants --out build/signoff_ci/weaver_cal
+
+ci-function-cal_channel:
+	signoff run -j $(CI_THREADS) signoff/cal_channel.toml --only lock,design,bench,mutants --out build/signoff_ci/cal_channel
 
 .PHONY: clean
 clean:

@@ -76,19 +76,30 @@ The test command, which CI runs through `.ci/run`, is:
 
     make ci
 
-It runs `signoff` with `--only lock,design,bench` at both levels, takes the
-partition through global placement with the flow checks (unconstrained
-endpoints, constraints that match nothing, macros, supplies), runs
-`signoff --early` on both levels and checks the placed design against the
-floorplan and scan plan. Other targets:
+It runs `signoff` with `--only lock,design,bench,mutants` at both levels,
+takes the partition through global placement with the flow checks
+(unconstrained endpoints, constraints that match nothing, macros,
+supplies), runs `signoff --early` on both levels and checks the placed
+design against the floorplan and scan plan. It uses 8 threads. Other
+targets:
 
 | Target | What it does |
 |---|---|
 | `make bench` | all testbench runs with Verilator, including the local `totals_saturation` run |
 | `make synth-BLOCK` | synthesis of `cal_channel` or `weaver_cal` |
 | `make place-BLOCK` | floorplan, power grid, scan, placement and timing at SS in `wb` and `nr` |
-| `make views` | the partition's LEF and Liberty views for the top |
+| `make cts-BLOCK` | clock tree and the repair after it |
+| `make route-BLOCK` | global and detailed routing and filler cells |
+| `make final-BLOCK` | metal fill, the final report and the GDS |
+| `make views` | the partition's LEF and Liberty views for the top, from the stage in `ABSTRACT_STAGE` (default `3_place`) |
 | `make check-floorplan` | the floorplan and scan check on the placed databases |
+
+Each stage keeps its database in `build/BLOCK/results` and is redone only
+when the content of its inputs changes: the committed files that it reads
+and the settings `DONT_USE`, `NUM_CORES` and `FLOW_HOME`. A restored
+`build/` therefore serves a fresh checkout, whatever the dates of its
+files. The flow runs on 4 threads, and `make NUM_CORES=8` redoes every
+stage once with 8.
 
 `python3 -m unittest discover -s tests -p 'test_model.py'` runs the model's
 own tests. Builds go to `build/`, which you can point at a cache folder.
