@@ -10,3 +10,5 @@ run,block,stage,rtl_snapshot,outline_um,setup_wns_wb_ps,setup_tns_wb_ps,setup_wn
 9,cal_channel,place,6,79.38,-100.4,-3115.2,-62.3,-1.8,,,3249.5,53.5,23884,0.01,01_partition_outline.rst
 10,cal_channel,place,6,73.71,-96.4,-3109.3,-58.3,-2.3,0,,3250.9,62.1,23894,0.01,02_partition_place.rst
 11,weaver_cal,place,6,383.562 x 127.44,-499.5,-136984.7,-423.5,-2.2,0,,5466.7,,34904,0.01,05_top_place.rst
+12,cal_channel,globalplace,6,73.71,,,,,,,,,,,09_incremental_make.rst
+13,weaver_cal,globalplace,6,383.562 x 127.44,,,,,,,,,,,10_top_endpoints.rst
