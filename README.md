@@ -19,8 +19,9 @@ APB. It is built in ASAP7 at 1.0625 GHz (`clk_wb`) and 983.04 MHz (`clk_nr`).
 This is a trial netlist at full size, placed at both levels and not signed
 off. `TAPS` is 3 (see `runs/01_partition_outline.rst`). The figures below
 come from the runs named beside them (run numbers of
-`runs/runs.csv`) at commit 249ccec and after. `make ci` passed on 249ccec in a
-clean clone with an empty HOME in 16 minutes.
+`runs/runs.csv`) at commit 249ccec and after. `make ci`, with mutants at
+both levels, passed on 4bcfbe3 in a clean clone with an empty HOME in 26
+minutes on 8 threads (`runs/11_ci_mutants.rst`).
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -49,9 +50,16 @@ Open items:
   (`u_totals.addend` to `totals`, -370 ps) and the gradient accumulators
   (`u_engine.negative5` to `gradients`, -265 ps) also need RTL work
   (`runs/05_top_place.rst`).
-- On the placed top the flow checks still find six unconstrained
-  endpoints: the forwarded clocks and the partitions' `rst_n` pins.
-  `signoff/pending` lists the forwarded clocks' balance.
+- The top's mutants catch 24 of 30 over all modules, under the bar of 26,
+  and the six survivors need testbench runs that reach them
+  (`signoff/pending`, `runs/11_ci_mutants.rst`). The partition passes, its
+  control draw exactly on the bar.
+- On the globally placed top the flow checks pass in the flow SDC, `wb`
+  and `nr`. In `shift` they fail behind the totals' snapshot clock gate,
+  whose test enable `scan_en` holds it open, because OpenSTA passes no
+  edge through such a gate. Sign-off's early run passes all three modes
+  (`runs/10_top_endpoints.rst`). `signoff/pending` lists the forwarded
+  clocks' balance.
 - The partition's only misses are the 49 falling-edge converter capture
   flops, which need about 105 ps of `dclk` insertion, and one coefficient
   read path 4 ps short. Both wait for the clock tree.
@@ -59,7 +67,7 @@ Open items:
   125, because the partitions grew to 73.71 um and the west region to
   64 um for the top's own logic. It is not frozen yet.
 - Not built or run yet: clock trees, routing, GDS, the full `signoff` run,
-  coverage, mutants, gate simulation, the project's own scripts for scan
+  coverage, gate simulation, the project's own scripts for scan
   shift, reset, flat timing, clock insertion and skew, and the balance of
   the forwarded clocks `core_clk_north` and `core_clk_west`.
 - The `totals_saturation` run, which drives 512 windows until a total
