@@ -32,6 +32,7 @@ DONT_USE_SYNTH := $(DONT_USE) *_ASAP7_75t_SL
 json_files = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(1))
 RTL_cal_channel := $(call json_files,designs/cal_channel.json)
 RTL_weaver_cal := $(call json_files,design.json)
+
 # Run ORFS steps for a block: $(call orfs,BLOCK,DONT_USE,TARGETS)
 # The steps are given as goals, so ORFS must run them one at a time.
 define orfs
@@ -123,9 +124,10 @@ build/$(1)/results/3_place.odb: build/$(1)/results/3_3_place_gp.odb $$($(1)_STAM
 	@echo "== $(1): repair and detailed placement"
 	$(call orfs,$(1),$(DONT_USE),do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc)
 
-# The repair after the tree reads the flow SDC again
+# The repair after the tree reads the flow SDC again. Only the top has a
+# clock tree script, which brings in the clock procs.
 $$($(1)_STAMPS)/cts.sha256: FORCE
-	@$$(call stamp,'DONT_USE=$(DONT_USE)',$$($(1)_SETUP) $$(wildcard flow/$(1)/cts.tcl) flow/lib/clock.tcl flow/$(1)/eco.tcl flow/lib/eco_repair.tcl constraints/$(1).sdc)
+	@$$(call stamp,'DONT_USE=$(DONT_USE)',$$($(1)_SETUP) $$(if $$(wildcard flow/$(1)/cts.tcl),flow/$(1)/cts.tcl flow/lib/clock.tcl) flow/$(1)/eco.tcl flow/lib/eco_repair.tcl constraints/$(1).sdc)
 
 build/$(1)/results/4_cts.odb: build/$(1)/results/3_place.odb $$($(1)_STAMPS)/cts.sha256
 	@echo "== $(1): clock tree and repair"
