@@ -10,7 +10,9 @@ FLOW_HOME ?= /opt/orfs/flow
 OPENROAD ?= openroad
 PYTHON ?= python3
 
-# Thread count, fixed so that placement repeats exactly
+# Thread count, fixed so that placement repeats exactly. The environment
+# can't change it, and a value on the command line (make NUM_CORES=8) enters
+# every stamp, so each stage is redone once with it.
 NUM_CORES := 4
 
 BLOCKS := cal_channel weaver_cal
@@ -30,7 +32,6 @@ DONT_USE_SYNTH := $(DONT_USE) *_ASAP7_75t_SL
 json_files = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(1))
 RTL_cal_channel := $(call json_files,designs/cal_channel.json)
 RTL_weaver_cal := $(call json_files,design.json)
-FLOW_LIB := $(wildcard flow/lib/*.tcl) flow/lib/common.mk
 
 # Run ORFS steps for a block: $(call orfs,BLOCK,DONT_USE,TARGETS)
 # The steps are given as goals, so ORFS must run them one at a time.
@@ -51,46 +52,122 @@ endef
 .PHONY: all
 all: $(addprefix place-,$(BLOCKS))
 
-# Stages of one block
-# Each stage saves its database under build/BLOCK/results, and depends on
-# the scripts it reads, so a change restarts the flow at that stage.
-define block_rules
-$(1)_SETUP := flow/$(1)/config.mk flow/$(1)/setup.tcl $(FLOW_LIB)
+# Stage stamps
+# Every stage depends on a stamp of its committed inputs and of the
+# settings that change its result, and on the database before it. The
+# stamp is rewritten only when its content changes, so the dates of a fresh
+# checkout never restart a stage of a restored build/.
+.PHONY: FORCE
+FORCE:
 
-build/$(1)/results/1_2_yosys.v: $$(RTL_$(1)) constraints/$(1).sdc flow/$(1)/config.mk flow/lib/common.mk flow/lib/blackbox_hook.tcl
+STAMP_SETTINGS = 'FLOW_HOME=$(FLOW_HOME)' 'NUM_CORES=$(NUM_CORES)'
+
+# Write a stamp: $(call stamp,SETTINGS,FILES)
+stamp = scripts/stage_stamp.sh $@ $(STAMP_SETTINGS) $(1) -- $(2)
+
+# Stages of one block
+# Each stage saves its database under build/BLOCK/results as ORFS does.
+# Every stage after synthesis reads the block's setup, which brings in the
+# pin and scan procs, and the stage's own hooks.
+define block_rules
+$(1)_SETUP := flow/$(1)/config.mk flow/lib/common.mk flow/$(1)/setup.tcl flow/lib/setup.tcl flow/lib/pins.tcl flow/lib/scan.tcl
+$(1)_STAMPS := build/$(1)/stamps
+
+$$($(1)_STAMPS)/netlist.sha256: FORCE
+	@$$(call stamp,'DONT_USE=$(DONT_USE_SYNTH)',$$(RTL_$(1)) constraints/$(1).sdc flow/$(1)/config.mk flow/lib/common.mk flow/lib/blackbox_hook.tcl)
+
+build/$(1)/results/1_2_yosys.v: $$($(1)_STAMPS)/netlist.sha256
 	@echo "== $(1): synthesis"
 	rm -f build/$(1)/results/1_*
 	$(call orfs,$(1),$(DONT_USE_SYNTH),do-yosys-canonicalize do-yosys)
 
-build/$(1)/results/1_synth.odb: build/$(1)/results/1_2_yosys.v $$($(1)_SETUP)
+$$($(1)_STAMPS)/synth.sha256: FORCE
+	@$$(call stamp,'DONT_USE=$(DONT_USE_SYNTH)',$$($(1)_SETUP))
+
+build/$(1)/results/1_synth.odb: build/$(1)/results/1_2_yosys.v $$($(1)_STAMPS)/synth.sha256
 	$(call orfs,$(1),$(DONT_USE_SYNTH),do-1_synth)
 
-build/$(1)/results/2_1_floorplan.odb: build/$(1)/results/1_synth.odb flow/$(1)/floorplan.tcl $$($(1)_SETUP)
+$$($(1)_STAMPS)/floorplan.sha256: FORCE
+	@$$(call stamp,'DONT_USE=$(DONT_USE)',$$($(1)_SETUP) flow/$(1)/floorplan.tcl flow/lib/column.tcl)
+
+build/$(1)/results/2_1_floorplan.odb: build/$(1)/results/1_synth.odb $$($(1)_STAMPS)/floorplan.sha256
 	@echo "== $(1): floorplan, pins and scan flops"
 	$(call orfs,$(1),$(DONT_USE),do-2_1_floorplan)
 
-build/$(1)/results/2_2_floorplan_macro.odb: build/$(1)/results/2_1_floorplan.odb
+$$($(1)_STAMPS)/macro.sha256 $$($(1)_STAMPS)/tapcell.sha256: FORCE
+	@$$(call stamp,'DONT_USE=$(DONT_USE)',$$($(1)_SETUP))
+
+build/$(1)/results/2_2_floorplan_macro.odb: build/$(1)/results/2_1_floorplan.odb $$($(1)_STAMPS)/macro.sha256
 	$(call orfs,$(1),$(DONT_USE),do-2_2_floorplan_macro)
 
-build/$(1)/results/2_3_floorplan_tapcell.odb: build/$(1)/results/2_2_floorplan_macro.odb
+build/$(1)/results/2_3_floorplan_tapcell.odb: build/$(1)/results/2_2_floorplan_macro.odb $$($(1)_STAMPS)/tapcell.sha256
 	$(call orfs,$(1),$(DONT_USE),do-2_3_floorplan_tapcell)
 
-build/$(1)/results/2_floorplan.odb: build/$(1)/results/2_3_floorplan_tapcell.odb flow/$(1)/pdn.tcl
+$$($(1)_STAMPS)/pdn.sha256: FORCE
+	@$$(call stamp,'DONT_USE=$(DONT_USE)',$$($(1)_SETUP) flow/$(1)/pdn.tcl)
+
+build/$(1)/results/2_floorplan.odb: build/$(1)/results/2_3_floorplan_tapcell.odb $$($(1)_STAMPS)/pdn.sha256
 	@echo "== $(1): power grid"
 	$(call orfs,$(1),$(DONT_USE),do-2_4_floorplan_pdn do-2_floorplan do-2_floorplan.sdc)
 
-build/$(1)/results/3_3_place_gp.odb: build/$(1)/results/2_floorplan.odb flow/lib/stitch_hook.tcl
+$$($(1)_STAMPS)/globalplace.sha256: FORCE
+	@$$(call stamp,'DONT_USE=$(DONT_USE)',$$($(1)_SETUP) flow/lib/stitch_hook.tcl)
+
+build/$(1)/results/3_3_place_gp.odb: build/$(1)/results/2_floorplan.odb $$($(1)_STAMPS)/globalplace.sha256
 	@echo "== $(1): global placement and scan stitching"
 	$(call orfs,$(1),$(DONT_USE),do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp)
 
-build/$(1)/results/3_place.odb: build/$(1)/results/3_3_place_gp.odb
+$$($(1)_STAMPS)/place.sha256: FORCE
+	@$$(call stamp,'DONT_USE=$(DONT_USE)',$$($(1)_SETUP) flow/lib/connect_hook.tcl)
+
+build/$(1)/results/3_place.odb: build/$(1)/results/3_3_place_gp.odb $$($(1)_STAMPS)/place.sha256
 	@echo "== $(1): repair and detailed placement"
 	$(call orfs,$(1),$(DONT_USE),do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc)
 
-build/$(1)/objects/vars.sh: $$($(1)_SETUP)
+# The repair after the tree reads the flow SDC again. Only the top has a
+# clock tree script, which brings in the clock procs.
+$$($(1)_STAMPS)/cts.sha256: FORCE
+	@$$(call stamp,'DONT_USE=$(DONT_USE)',$$($(1)_SETUP) $$(if $$(wildcard flow/$(1)/cts.tcl),flow/$(1)/cts.tcl flow/lib/clock.tcl) flow/$(1)/eco.tcl flow/lib/eco_repair.tcl constraints/$(1).sdc)
+
+build/$(1)/results/4_cts.odb: build/$(1)/results/3_place.odb $$($(1)_STAMPS)/cts.sha256
+	@echo "== $(1): clock tree and repair"
+	$(call orfs,$(1),$(DONT_USE),do-4_1_cts do-4_cts)
+
+$$($(1)_STAMPS)/globalroute.sha256 $$($(1)_STAMPS)/route.sha256 $$($(1)_STAMPS)/fill.sha256 $$($(1)_STAMPS)/final.sha256 $$($(1)_STAMPS)/gds.sha256: FORCE
+	@$$(call stamp,'DONT_USE=$(DONT_USE)',$$($(1)_SETUP))
+
+build/$(1)/results/5_1_grt.odb: build/$(1)/results/4_cts.odb $$($(1)_STAMPS)/globalroute.sha256
+	@echo "== $(1): global route"
+	$(call orfs,$(1),$(DONT_USE),do-5_1_grt)
+
+build/$(1)/results/5_2_route.odb: build/$(1)/results/5_1_grt.odb $$($(1)_STAMPS)/route.sha256
+	@echo "== $(1): detailed route"
+	$(call orfs,$(1),$(DONT_USE),do-5_2_route)
+
+build/$(1)/results/5_route.odb: build/$(1)/results/5_2_route.odb $$($(1)_STAMPS)/fill.sha256
+	@echo "== $(1): filler cells"
+	$(call orfs,$(1),$(DONT_USE),do-5_3_fillcell do-5_route do-5_route.sdc)
+
+build/$(1)/results/6_final.odb: build/$(1)/results/5_route.odb $$($(1)_STAMPS)/final.sha256
+	@echo "== $(1): metal fill and final report"
+	$(call orfs,$(1),$(DONT_USE),do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report)
+
+build/$(1)/results/6_final.gds: build/$(1)/results/6_final.odb $$($(1)_STAMPS)/gds.sha256
+	@echo "== $(1): GDS merge"
+	$(call orfs,$(1),$(DONT_USE),do-gds $$(GDS_ARGS_$(1)))
+
+# The variable dump holds this checkout's paths, so it is written again
+# for another checkout. Reports take it as an order-only prerequisite.
+$$($(1)_STAMPS)/vars.sha256: FORCE
+	@$$(call stamp,'DONT_USE=$(DONT_USE)' 'WEAVER_ROOT=$(CURDIR)',flow/$(1)/config.mk flow/lib/common.mk)
+
+build/$(1)/objects/vars.sh: $$($(1)_STAMPS)/vars.sha256
 	$(call orfs,$(1),$(DONT_USE),vars) > /dev/null
 
-build/$(1)/reports/place_timing.txt: build/$(1)/results/3_place.odb build/$(1)/objects/vars.sh scripts/report_stage.tcl $(foreach mode,$(TIMED_MODES),constraints/$(1)_$(mode).sdc)
+$$($(1)_STAMPS)/place_timing.sha256: FORCE
+	@$$(call stamp,,$$($(1)_SETUP) flow/lib/session.tcl scripts/report_stage.tcl scripts/report_congestion.tcl constraints/$(1).sdc $(foreach mode,$(TIMED_MODES),constraints/$(1)_$(mode).sdc))
+
+build/$(1)/reports/place_timing.txt: build/$(1)/results/3_place.odb $$($(1)_STAMPS)/place_timing.sha256 | build/$(1)/objects/vars.sh
 	@echo "== $(1): timing at placement"
 	for mode in $(TIMED_MODES); do \
 	  source build/$(1)/objects/vars.sh; \
@@ -104,27 +181,36 @@ build/$(1)/reports/place_timing.txt: build/$(1)/results/3_place.odb build/$(1)/o
 	cat $(foreach mode,$(TIMED_MODES),build/$(1)/reports/place_$(mode).txt) | tee $$@
 	grep -A14 "Final congestion report" build/$(1)/logs/place_congestion.log | tee -a $$@
 
-.PHONY: synth-$(1) netlist-$(1) floorplan-$(1) globalplace-$(1) place-$(1) clean-$(1)
+.PHONY: synth-$(1) netlist-$(1) floorplan-$(1) globalplace-$(1) place-$(1) cts-$(1) route-$(1) final-$(1) clean-$(1)
 netlist-$(1): build/$(1)/results/1_2_yosys.v
 synth-$(1): build/$(1)/results/1_synth.odb
 	$(PYTHON) scripts/cell_count.py build/$(1)/reports/synth_stat.txt
 floorplan-$(1): build/$(1)/results/2_floorplan.odb
 globalplace-$(1): build/$(1)/results/3_3_place_gp.odb
 place-$(1): build/$(1)/reports/place_timing.txt
+cts-$(1): build/$(1)/results/4_cts.odb
+route-$(1): build/$(1)/results/5_route.odb
+final-$(1): build/$(1)/results/6_final.gds
 clean-$(1):
 	rm -rf build/$(1)
 endef
 
 $(foreach block,$(BLOCKS),$(eval $(call block_rules,$(block))))
 
+# The top's GDS takes in the partition's
+GDS_ARGS_weaver_cal := ADDITIONAL_GDS=$(CURDIR)/build/$(PARTITION)/results/6_final.gds
+build/weaver_cal/results/6_final.gds: build/$(PARTITION)/results/6_final.gds
+
 # Partition views for the top
-# The views are written from the latest stage named here, one session a
-# corner, because several loaded corners give every view the slow
-# clock-to-output.
+# The views are written from the stage named here, one session a corner,
+# because several loaded corners give every view the slow clock-to-output.
 ABSTRACT_STAGE ?= 3_place
 PARTITION_VIEWS := $(addprefix build/$(PARTITION)/results/$(PARTITION),.lef _slow.lib _typical.lib _fast.lib)
 
-$(PARTITION_VIEWS) &: build/$(PARTITION)/results/$(ABSTRACT_STAGE).odb build/$(PARTITION)/objects/vars.sh scripts/write_views.tcl
+build/$(PARTITION)/stamps/views.sha256: FORCE
+	@$(call stamp,'ABSTRACT_STAGE=$(ABSTRACT_STAGE)',$($(PARTITION)_SETUP) flow/lib/session.tcl scripts/write_views.tcl constraints/$(PARTITION).sdc)
+
+$(PARTITION_VIEWS) &: build/$(PARTITION)/results/$(ABSTRACT_STAGE).odb build/$(PARTITION)/stamps/views.sha256 | build/$(PARTITION)/objects/vars.sh
 	@echo "== $(PARTITION): abstract and timing views from $(ABSTRACT_STAGE)"
 	source build/$(PARTITION)/objects/vars.sh; \
 	for corner in slow typical fast; do \
@@ -194,26 +280,43 @@ endif
 EARLY_cal_channel := build/cal_channel/results/3_3_place_gp.odb
 EARLY_weaver_cal := build/weaver_cal/results/1_2_yosys.v
 
-# The benches run beside the partition's flow and the top's synthesis,
-# which keeps CI near 20 minutes on 8 threads. The partition's views come
-# from its global placement, so that the top's early run times the paths
-# into the partitions.
-.PHONY: ci ci-bench
+# CI runs on 8 threads. The top's function checks with their mutants take
+# one half, about 20 minutes. The other half takes the partition through
+# global placement, synthesizes the top, writes the partition's views from
+# that placement, so that the top's early run times the paths into the
+# partitions, and runs the early checks and the floorplan check. The
+# partition's function checks and mutants then run on all 8 threads.
+CI_THREADS := 8
+CI_LANE_THREADS := 4
+
+.PHONY: ci ci-layout ci-function-cal_channel ci-function-weaver_cal
 ci:
-	@echo "== CI: lock, design and bench, beside the flow through global placement"
-	$(MAKE) -j3 ci-bench ci-flow $(EARLY_weaver_cal)
+	@echo "== CI: function checks of the top beside the layout checks"
+	$(MAKE) -j2 ci-function-weaver_cal ci-layout
+	@echo "== CI: function checks of the partition"
+	$(MAKE) ci-function-cal_channel
+
+ci-layout:
+	@echo "== CI: partition through global placement, then top synthesis"
+	$(MAKE) ci-flow
+	$(MAKE) $(EARLY_weaver_cal)
 	$(MAKE) views ABSTRACT_STAGE=3_3_place_gp
 	@echo "== CI: early sign-off of each level"
-	$(MAKE) -j2 $(addprefix ci-early-,$(BLOCKS))
+	$(MAKE) $(addprefix ci-early-,$(BLOCKS))
 	$(MAKE) check-floorplan
 
 ci-early-%:
-	signoff run -j $(NUM_CORES) signoff/$*.toml --early $(EARLY_$*) --out build/signoff_ci/$*.early
+	signoff run -j $(CI_LANE_THREADS) signoff/$*.toml --early $(EARLY_$*) --out build/signoff_ci/$*.early
 
-ci-bench:
-	signoff run -j 2 signoff/cal_channel.toml --only lock,design,bench --out build/signoff_ci/cal_channel
-	signoff run -j 2 signoff/weaver_cal.toml --only lock,design,bench --out build/signoff_ci/weaver_cal
+ci-function-weaver_cal:
+	signoff run -j $(CI_LANE_THREADS) signoff/weaver_cal.toml --only lock,design,bench,mutants --out build/signoff_ci/weaver_cal
+
+ci-function-cal_channel:
+	signoff run -j $(CI_THREADS) signoff/cal_channel.toml --only lock,design,bench,mutants --out build/signoff_ci/cal_channel
 
 .PHONY: clean
 clean:
 	rm -rf $(addprefix build/,$(BLOCKS)) build/signoff_ci
+
+# Project checks beyond sign-off
+include checks.mk

@@ -13,3 +13,5 @@ run,block,stage,rtl_snapshot,outline_um,setup_wns_wb_ps,setup_tns_wb_ps,setup_wn
 12,weaver_cal,synth,6,,,,,,,,4737.0,,33864,0.00,08_top_engine_rtl.rst
 13,weaver_cal,synth,7,,,,,,,,5567.5,,38797,0.00,07_top_channel_rtl.rst
 14,weaver_cal,synth,8,,,,,,,,4867.3,,35135,0.00,08_top_engine_rtl.rst
+15,cal_channel,globalplace,6,73.71,,,,,,,,,,,09_incremental_make.rst
+16,weaver_cal,globalplace,6,383.562 x 127.44,,,,,,,,,,,10_top_endpoints.rst

@@ -19,8 +19,9 @@ APB. It is built in ASAP7 at 1.0625 GHz (`clk_wb`) and 983.04 MHz (`clk_nr`).
 This is a trial netlist at full size, placed at both levels and not signed
 off. `TAPS` is 3 (see `runs/01_partition_outline.rst`). The figures below
 come from the runs named beside them (run numbers of
-`runs/runs.csv`) at commit 249ccec and after. `make ci` passed on 249ccec in a
-clean clone with an empty HOME in 16 minutes.
+`runs/runs.csv`) at commit 249ccec and after. `make ci`, with mutants at
+both levels, passed on 4bcfbe3 in a clean clone with an empty HOME in 26
+minutes on 8 threads (`runs/11_ci_mutants.rst`).
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -49,9 +50,16 @@ Open items:
   (`u_totals.addend` to `totals`, -370 ps) and the gradient accumulators
   (`u_engine.negative5` to `gradients`, -265 ps) also need RTL work
   (`runs/05_top_place.rst`).
-- On the placed top the flow checks still find six unconstrained
-  endpoints: the forwarded clocks and the partitions' `rst_n` pins.
-  `signoff/pending` lists the forwarded clocks' balance.
+- The top's mutants catch 24 of 30 over all modules, under the bar of 26,
+  and the six survivors need testbench runs that reach them
+  (`signoff/pending`, `runs/11_ci_mutants.rst`). The partition passes, its
+  control draw exactly on the bar.
+- On the globally placed top the flow checks pass in the flow SDC, `wb`
+  and `nr`. In `shift` they fail behind the totals' snapshot clock gate,
+  whose test enable `scan_en` holds it open, because OpenSTA passes no
+  edge through such a gate. Sign-off's early run passes all three modes
+  (`runs/10_top_endpoints.rst`). `signoff/pending` lists the forwarded
+  clocks' balance.
 - The partition's only misses are the 49 falling-edge converter capture
   flops, which need about 105 ps of `dclk` insertion, and one coefficient
   read path 4 ps short. Both wait for the clock tree.
@@ -59,7 +67,7 @@ Open items:
   125, because the partitions grew to 73.71 um and the west region to
   64 um for the top's own logic. It is not frozen yet.
 - Not built or run yet: clock trees, routing, GDS, the full `signoff` run,
-  coverage, mutants, gate simulation, the project's own scripts for scan
+  coverage, gate simulation, the project's own scripts for scan
   shift, reset, flat timing, clock insertion and skew, and the balance of
   the forwarded clocks `core_clk_north` and `core_clk_west`.
 - The `totals_saturation` run, which drives 512 windows until a total
@@ -76,19 +84,30 @@ The test command, which CI runs through `.ci/run`, is:
 
     make ci
 
-It runs `signoff` with `--only lock,design,bench` at both levels, takes the
-partition through global placement with the flow checks (unconstrained
-endpoints, constraints that match nothing, macros, supplies), runs
-`signoff --early` on both levels and checks the placed design against the
-floorplan and scan plan. Other targets:
+It runs `signoff` with `--only lock,design,bench,mutants` at both levels,
+takes the partition through global placement with the flow checks
+(unconstrained endpoints, constraints that match nothing, macros,
+supplies), runs `signoff --early` on both levels and checks the placed
+design against the floorplan and scan plan. It uses 8 threads. Other
+targets:
 
 | Target | What it does |
 |---|---|
 | `make bench` | all testbench runs with Verilator, including the local `totals_saturation` run |
 | `make synth-BLOCK` | synthesis of `cal_channel` or `weaver_cal` |
 | `make place-BLOCK` | floorplan, power grid, scan, placement and timing at SS in `wb` and `nr` |
-| `make views` | the partition's LEF and Liberty views for the top |
+| `make cts-BLOCK` | clock tree and the repair after it |
+| `make route-BLOCK` | global and detailed routing and filler cells |
+| `make final-BLOCK` | metal fill, the final report and the GDS |
+| `make views` | the partition's LEF and Liberty views for the top, from the stage in `ABSTRACT_STAGE` (default `3_place`) |
 | `make check-floorplan` | the floorplan and scan check on the placed databases |
+
+Each stage keeps its database in `build/BLOCK/results` and is redone only
+when the content of its inputs changes: the committed files that it reads
+and the settings `DONT_USE`, `NUM_CORES` and `FLOW_HOME`. A restored
+`build/` therefore serves a fresh checkout, whatever the dates of its
+files. The flow runs on 4 threads, and `make NUM_CORES=8` redoes every
+stage once with 8.
 
 `python3 -m unittest discover -s tests -p 'test_model.py'` runs the model's
 own tests. Builds go to `build/`, which you can point at a cache folder.
