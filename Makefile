@@ -204,7 +204,7 @@ build/weaver_cal/results/6_final.gds: build/$(PARTITION)/results/6_final.gds
 # Partition views for the top
 # The views are written from the stage named here, one session a corner,
 # because several loaded corners give every view the slow clock-to-output.
-ABSTRACT_STAGE ?= 3_place
+ABSTRACT_STAGE ?= 6_final
 PARTITION_VIEWS := $(addprefix build/$(PARTITION)/results/$(PARTITION),.lef _slow.lib _typical.lib _fast.lib)
 
 build/$(PARTITION)/stamps/views.sha256: FORCE

@@ -161,24 +161,30 @@ module totals_bank
   localparam int LOW_BITS = TOTAL_BITS / 2;
   localparam int HIGH_BITS = TOTAL_BITS - LOW_BITS;
 
+  // Add the high halves beside them for either carry, one bit wider for
+  // the overflow. The high sum then only waits for the low carry's select,
+  // because a 25-bit add after the carry missed the period once placed.
   logic [LOW_BITS:0] low_sum;
-  logic [HIGH_BITS-1:0] high_head;
-  logic [HIGH_BITS-1:0] high_addend;
+  logic [HIGH_BITS:0] high_head;
+  logic [HIGH_BITS:0] high_addend;
+  logic [HIGH_BITS:0] high_sum;
+  logic [HIGH_BITS:0] high_sum_carry;
+
+  assign high_head = {head[TOTAL_BITS-1], head[TOTAL_BITS-1:LOW_BITS]};
+  assign high_addend = {addend[TOTAL_BITS-1], addend[TOTAL_BITS-1:LOW_BITS]};
 
   always_ff @(posedge clk) begin
     low_sum <= {1'b0, head[LOW_BITS-1:0]} + {1'b0, addend[LOW_BITS-1:0]};
-    high_head <= head[TOTAL_BITS-1:LOW_BITS];
-    high_addend <= addend[TOTAL_BITS-1:LOW_BITS];
+    high_sum <= high_head + high_addend;
+    high_sum_carry <= high_head + high_addend + (HIGH_BITS + 1)'(1);
   end
 
-  // Add the high halves with the carry, one bit wider for the overflow
+  // Select the high sum by the low carry
   logic [TOTAL_BITS:0] full_sum;
 
   always_ff @(posedge clk) begin
     full_sum[LOW_BITS-1:0] <= low_sum[LOW_BITS-1:0];
-    full_sum[TOTAL_BITS:LOW_BITS] <= {high_head[HIGH_BITS-1], high_head}
-                                   + {high_addend[HIGH_BITS-1], high_addend}
-                                   + (HIGH_BITS + 1)'(low_sum[LOW_BITS]);
+    full_sum[TOTAL_BITS:LOW_BITS] <= low_sum[LOW_BITS] ? high_sum_carry : high_sum;
   end
 
   always_ff @(posedge clk) begin

@@ -4,6 +4,12 @@ source $::env(WEAVER_ROOT)/flow/lib/session.tcl
 set corner $::env(CORNER)
 set results $::env(RESULTS_DIR)
 open_database $::env(DATABASE) [list $corner]
+
+# Read the constraints as after the tree from the clock tree stage on
+set tree_built [regexp {^[456]_} [file tail $::env(DATABASE)]]
+if {$tree_built} {
+  set ::clock_tree_built 1
+}
 read_sdc $::env(SDC_FILE)
 
 # Drop the input drivers, because write_timing_model would count their
@@ -11,10 +17,18 @@ read_sdc $::env(SDC_FILE)
 set_drive 0 [all_inputs]
 
 # Use the tree from the clock tree stage on
-if {[regexp {^[456]_} [file tail $::env(DATABASE)]]} {
+if {$tree_built} {
   set_propagated_clock [all_clocks]
 }
-estimate_parasitics -placement
+
+# Take the extracted parasitics of a routed database
+set spef [file rootname $::env(DATABASE)].spef
+if {[file exists $spef]} {
+  read_spef $spef
+  puts "Read $spef"
+} else {
+  estimate_parasitics -placement
+}
 
 # The model includes the source latency, which the top supplies itself
 set_clock_latency -source 0 [all_clocks]
