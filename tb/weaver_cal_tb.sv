@@ -388,7 +388,18 @@ module weaver_cal_tb;
   logic [ADC_WORD_BITS-1:0] push_adc [CHANNELS][RING];
   logic [REF_WORD_BITS-1:0] push_ref [CHANNELS][RING];
   longint push_edges [CHANNELS][RING];
+  longint push_cycles [CHANNELS][RING];
   longint push_count [CHANNELS];
+
+  // The first word that each dclk domain writes after rst_n
+  longint dclk_rises [CHANNELS];
+  realtime dclk_rise_time [CHANNELS];
+  longint release_rises [CHANNELS];
+  realtime release_time = -1.0;
+  bit first_word_pending [CHANNELS];
+  bit first_word_known [CHANNELS];
+  bit first_word_loose [CHANNELS];
+  longint first_word [CHANNELS];
 
   longint cycle = 0;
   longint core_edges = 0;
@@ -406,12 +417,23 @@ module weaver_cal_tb;
     return core_rise_time + (count - core_edges) * core_period_seen;
   endfunction
 
-  // Drive each converter on the rising edge, half a period before its capture
+  // Drive each converter on the rising edge, half a period before its capture.
+  // The dclk domain leaves reset on the second rising edge after rst_n, so
+  // the word driven on that edge or later is the first one written. An edge
+  // in the same time step as the release may count on either side.
   for (genvar c = 0; c < CHANNELS; c++) begin : g_converter
     always @(posedge dclk[c]) begin
       logic [ADC_WORD_BITS-1:0] word;
       logic [REF_WORD_BITS-1:0] reference;
+      dclk_rises[c] = dclk_rises[c] + 1;
+      dclk_rise_time[c] = $realtime;
+      if ($realtime == release_time) first_word_loose[c] = 1'b1;
       if (traffic_on[c]) begin
+        if (first_word_pending[c] && dclk_rises[c] >= release_rises[c] + 2) begin
+          first_word[c] = push_count[c];
+          first_word_pending[c] = 1'b0;
+          first_word_known[c] = 1'b1;
+        end
         if (source_mode[c] == SOURCE_CONSTANT) begin
           word = constant_adc[c];
           reference = constant_ref[c];
@@ -423,6 +445,7 @@ module weaver_cal_tb;
         push_adc[c][push_count[c] % RING] = word;
         push_ref[c][push_count[c] % RING] = reference;
         push_edges[c][push_count[c] % RING] = core_edges;
+        push_cycles[c][push_count[c] % RING] = cycle;
         push_count[c] = push_count[c] + 1;
         adc_data[c] <= word;
         adc_valid[c] <= 1'b1;
@@ -469,6 +492,12 @@ module weaver_cal_tb;
   logic [ADC_WORD_BITS-1:0] history_x [CHANNELS][RING];
   logic [OUT_WORD_BITS-1:0] history_y [CHANNELS][RING];
   bit history_known [CHANNELS][RING];
+
+  // Output cycle of each converter word, and the next word due when the
+  // scoreboard last lost its lock
+  longint output_cycles [CHANNELS][RING];
+  longint output_word [CHANNELS][RING];
+  longint unlock_push [CHANNELS];
 
   // Latency of the first word after reset
   bit latency_pending [CHANNELS];
@@ -607,6 +636,30 @@ module weaver_cal_tb;
     history_known[c][index % RING] = x_known;
   endfunction
 
+  function automatic void record_output(int c, longint p, longint out_cycle);
+    output_cycles[c][p % RING] = out_cycle;
+    output_word[c][p % RING] = p;
+  endfunction
+
+  // Words were lost between the last word out before a gap and the first
+  // after it, which only an overflow does. The write side then drops
+  // every word until it sees the fill at 8 or less, so the first word
+  // written again leaves the converter after the eighth-last word held
+  // before the gap was read.
+  function automatic void recentre_check(int c, longint last_before, longint first_after);
+    longint held;
+    longint margin;
+    held = last_before - 8;
+    if (output_word[c][held % RING] != held) return;
+    margin = push_cycles[c][first_after % RING] - (output_cycles[c][held % RING] - LATENCY);
+    if (margin < 0)
+      fail($sformatf("channel %0d wrote converter word %0d after an overflow %0d cycles before word %0d was read",
+                     c, first_after, -margin, held));
+    else
+      note($sformatf("channel %0d lost converter words %0d to %0d, and word %0d came %0d cycles after word %0d was read",
+                     c, last_before + 1, first_after - 1, first_after, margin, held));
+  endfunction
+
   // Find the pushed word that the buffered outputs continue from
   function automatic void try_lock(int c);
     longint low;
@@ -653,10 +706,17 @@ module weaver_cal_tb;
       ok = predict(c, found + i, lock_words[c][i], lock_cycles[c][i], dependency, i == 0 && after_reset[c],
                    x_word, x_known, expected, expected_before);
       record_history(c, lock_index[c][i], found + i, x_word, x_known && (i > 0 || after_reset[c]), lock_words[c][i]);
+      record_output(c, found + i, lock_cycles[c][i]);
     end
+    if (!after_reset[c] && found + 1 > unlock_push[c] + 1) recentre_check(c, unlock_push[c], found + 1);
     if (latency_pending[c] && after_reset[c]) begin
       latency_edges[c] = int'(first_output_edges[c] - (push_edges[c][(found + 7) % RING] + 1));
       latency_pending[c] = 1'b0;
+      if (!first_word_known[c])
+        fail($sformatf("channel %0d output started before the bench saw a word after the dclk reset", c));
+      else if (found != first_word[c] && !(first_word_loose[c] && (found == first_word[c] - 1 || found == first_word[c] + 1)))
+        fail($sformatf("channel %0d wrote converter word %0d first after rst_n, expected %0d from the second dclk edge",
+                       c, found, first_word[c]));
     end
     note($sformatf("channel %0d locked on converter word %0d after %0d unmatched words", c, found, lock_skipped[c]));
     locked[c] = 1'b1;
@@ -671,6 +731,7 @@ module weaver_cal_tb;
 
   function automatic void unlock(int c);
     locked[c] = 1'b0;
+    unlock_push[c] = next_push[c];
     lock_words[c].delete();
     lock_cycles[c].delete();
     lock_index[c].delete();
@@ -715,6 +776,7 @@ module weaver_cal_tb;
     end
     if (ok) begin
       record_history(c, index, p, x_word, x_known, observed);
+      record_output(c, p, out_cycle);
       next_push[c] = p + 1;
       out_cycle_2[c] = out_cycle_1[c];
       out_cycle_1[c] = out_cycle;
@@ -1097,6 +1159,9 @@ module weaver_cal_tb;
   longint stream_last_cycle = -1;
   longint stream_last_edge = -1;
   longint stream_finish_cycle = -1;
+  int stream_lead_beats = 0;
+  int stream_lead_channel = 0;
+  logic [15:0] stream_lead_stamp = '0;
 
   // Send beats 0 to beats-1 with tlast on beat last, holding each beat
   // until ref_tready is seen high just after the falling edge. A stream
@@ -1106,9 +1171,12 @@ module weaver_cal_tb;
   // window is finished.
   // An aligned stream starts on a core edge that is a multiple of
   // ALIGN_EDGES, so that the window's own timing repeats exactly in every
-  // trial of a collision search.
+  // trial of a collision search. A lead stream of a few beats, with tlast
+  // on its last, may go ahead of the requested one with no idle cycle.
   initial begin : stream_source
     int beat;
+    int lead;
+    int lead_beats;
     int waits;
     int gap;
     bit abandon;
@@ -1119,27 +1187,37 @@ module weaver_cal_tb;
       stream_last_edge = -1;
       stream_finish_cycle = -1;
       beat = 0;
+      lead_beats = stream_lead_beats;
+      lead = lead_beats;
       abandon = 1'b0;
-      while (beat < stream_request_beats && !stream_abort && !abandon) begin
+      while ((lead > 0 || beat < stream_request_beats) && !stream_abort && !abandon) begin
         @(negedge core_clk_west);
-        if (beat == 0 && stream_align)
+        if (beat == 0 && lead == lead_beats && stream_align)
           while ((core_edges + 1) % ALIGN_EDGES != 0) @(negedge core_clk_west);
         if (stream_abort) break;
-        if (stream_bubbles && (beat == WINDOW_WORDS - 1 ? gap < 3 : $urandom_range(0, 9) == 0)) begin
+        if (lead == 0 && stream_bubbles && (beat == WINDOW_WORDS - 1 ? gap < 3 : $urandom_range(0, 9) == 0)) begin
           ref_tvalid = 1'b0;
           if (beat == WINDOW_WORDS - 1) gap++;
           continue;
         end
         ref_tvalid = 1'b1;
-        ref_tdest = 2'(stream_request_channel);
-        ref_tdata = stream_data[beat];
-        ref_tlast = (beat == stream_request_last);
-        ref_tuser[16:1] = (beat == 0) ? stream_request_stamp : 16'($urandom);
-        ref_tuser[0] = (beat == stream_request_last) ? stream_request_parity : 1'($urandom);
+        if (lead > 0) begin
+          ref_tdest = 2'(stream_lead_channel);
+          ref_tdata = '0;
+          ref_tlast = (lead == 1);
+          ref_tuser[16:1] = (lead == lead_beats) ? stream_lead_stamp : 16'($urandom);
+          ref_tuser[0] = 1'($urandom);
+        end else begin
+          ref_tdest = 2'(stream_request_channel);
+          ref_tdata = stream_data[beat];
+          ref_tlast = (beat == stream_request_last);
+          ref_tuser[16:1] = (beat == 0) ? stream_request_stamp : 16'($urandom);
+          ref_tuser[0] = (beat == stream_request_last) ? stream_request_parity : 1'($urandom);
+        end
         #0.1;
         waits = 0;
         while (ref_tready !== 1'b1 && !stream_abort && !abandon) begin
-          if (beat > 0 && beat < WINDOW_WORDS - 1 && waits == 0)
+          if (lead == 0 && beat > 0 && beat < WINDOW_WORDS - 1 && waits == 0)
             fail($sformatf("ref_tready is low at beat %0d of a channel %0d stream", beat, stream_request_channel));
           if (beat == WINDOW_WORDS - 1 && waits == 1)
             fail($sformatf("ref_tready is low for two cycles in a row at beat 255 of a channel %0d stream",
@@ -1154,6 +1232,10 @@ module weaver_cal_tb;
           end
         end
         if (stream_abort || abandon) break;
+        if (lead > 0) begin
+          lead--;
+          continue;
+        end
         if (beat == stream_request_last) begin
           stream_last_cycle = cycle;
           stream_last_edge = core_edges + 1;
@@ -1197,6 +1279,17 @@ module weaver_cal_tb;
     wait (stream_taken);
     last_cycle = stream_last_cycle;
     stream_busy = 1'b0;
+  endtask
+
+  // Send a short stream for another channel right ahead of the requested one
+  task automatic send_stream_after_lead(input int lead_channel, input logic [15:0] lead_stamp, input int lead_beats,
+                                        input int c, input logic [15:0] stamp, input int beats, input int last,
+                                        input bit parity, output longint last_cycle);
+    stream_lead_channel = lead_channel;
+    stream_lead_stamp = lead_stamp;
+    stream_lead_beats = lead_beats;
+    send_stream(c, stamp, beats, last, parity, last_cycle);
+    stream_lead_beats = 0;
   endtask
 
   // Wait for the window end that follows the latest stream
@@ -1329,8 +1422,13 @@ module weaver_cal_tb;
     @(posedge pclk);
     #1;
     rst_n = 1'b1;
+    release_time = $realtime;
     expect_reset_state();
     for (int c = 0; c < CHANNELS; c++) begin
+      release_rises[c] = dclk_rises[c];
+      first_word_pending[c] = 1'b1;
+      first_word_known[c] = 1'b0;
+      first_word_loose[c] = dclk_rise_time[c] == release_time;
       ddc_count[c] = 0;
       after_reset[c] = 1'b1;
       search_from[c] = push_count[c] - 2;
@@ -1670,6 +1768,7 @@ module weaver_cal_tb;
   // ---------------------------------------------------------------------
 
   task automatic run_phases();
+    longint stamp;
     real phases [4][CHANNELS] = '{'{0.13, 0.36, 0.59, 0.82}, '{0.02, 0.27, 0.52, 0.77},
                                  '{0.45, 0.70, 0.95, 0.995}, '{0.05, 0.30, 0.55, 0.80}};
     dclk_follow = 1'b0;
@@ -1706,6 +1805,21 @@ module weaver_cal_tb;
       end
       status_check(32'h0, $sformatf("in steady state of phase set %0d", set));
     end
+
+    note("converter pause during a capture");
+    reg_write(REG_ARM, 32'h4);
+    core_cycles(100);
+    traffic_on[2] = 1'b0;
+    core_cycles(24);
+    traffic_on[2] = 1'b1;
+    window_hold(2, 1'b0, 1'b1, stamp);
+    status_check(32'h40, "after the converter pause");
+    window_finish(2, stamp, 1'b1, 1'b1, 1'b0);
+    wait_settled(2);
+    abs_error_check(2);
+    counters_check();
+    reg_write(REG_STATUS, 32'h40);
+    status_check(32'h0, "after clearing the underflow");
   endtask
 
   // ---------------------------------------------------------------------
@@ -2275,6 +2389,7 @@ module weaver_cal_tb;
 
   task automatic run_stream_errors();
     longint stamp;
+    longint lead_stamp;
     longint last_cycle;
     int state;
     bit bad;
@@ -2324,6 +2439,22 @@ module weaver_cal_tb;
     taps_check(1);
     channel_state(1, state, bad);
     if (state != STATE_IDLE) fail($sformatf("channel 1 is in state %0d after an early tlast", state));
+
+    note("one-beat stream for channel 0, then a stream for channel 1 in the next cycle");
+    window_hold(0, 1'b1, 1'b0, lead_stamp);
+    window_hold(1, 1'b1, 1'b0, stamp);
+    void'(window_gather(1, stamp, 1'b0, 1'b1));
+    send_stream_after_lead(0, lead_stamp[15:0], 1, 1, stamp[15:0], WINDOW_WORDS, WINDOW_WORDS - 1, 1'b1, last_cycle);
+    stream_errors++;
+    windows_discarded++;
+    stream_outcome(1, 1'b1, 1'b1, last_cycle, 1'b1);
+    wait_settled(0);
+    wait_settled(1);
+    counters_check();
+    abs_error_check(0);
+    abs_error_check(1);
+    taps_check(1);
+    totals_check(1, 1'b0);
 
     note("no tlast on beat 255");
     window_hold(1, 1'b1, 1'b0, stamp);
@@ -2743,6 +2874,7 @@ module weaver_cal_tb;
     release_rst_n();
     wait_core_ready();
     reg_check(REG_BUS_STATUS, 32'h1 << CORE_READY | 32'h1 << TIMEOUT_DONE, "BUS_STATUS after rst_n");
+    status_check(32'h0, "after rst_n, with one overflow before it");
     reg_write(REG_BUS_STATUS, 32'h2);
     reg_check(REG_BUS_STATUS, 32'h1 << CORE_READY, "BUS_STATUS after clearing TIMEOUT_DONE");
     wait_lock_all();
@@ -2775,6 +2907,33 @@ module weaver_cal_tb;
     for (int i = 0; i < TAP_COUNT; i++) if (window_increments[i] == value) count++;
     return count;
   endfunction
+
+  // Each set holds a sample, offset, gain and centre tap per lane, chosen so
+  // that d * gain sits one LSB under the half of its 17 rounded bits in the
+  // first set and exactly on it in the second, and the centre tap times x
+  // does the same at the 12 bits that the FIR rounds off
+  localparam int ROUNDING_SAMPLE [2][LANES] = '{'{62, -10, 456, -253}, '{12, -149, 816, -2048}};
+  localparam int ROUNDING_OFFSET [2][LANES] = '{'{7, -15, 3, -11}, '{-4, 12, -8, 0}};
+  localparam int ROUNDING_GAIN [2][LANES] = '{'{4079, 23593, 3275, 1113}, '{16384, 2048, 40960, 21848}};
+  localparam int ROUNDING_TAP [2][LANES] = '{'{10825, -11059, 10331, -10695}, '{10240, -10240, 10240, 10240}};
+
+  // Load one rounding set into every channel, with the other taps at zero
+  task automatic rounding_vectors(input int set);
+    logic [ADC_WORD_BITS-1:0] word;
+    for (int lane = 0; lane < LANES; lane++) word[lane*ADC_BITS +: ADC_BITS] = ADC_BITS'(ROUNDING_SAMPLE[set][lane]);
+    for (int c = 0; c < CHANNELS; c++) begin
+      constant_adc[c] = word;
+      source_mode[c] = SOURCE_CONSTANT;
+      for (int lane = 0; lane < LANES; lane++) begin
+        coef_write(c, CFG_OFFSET_BASE + lane, 16'(ROUNDING_OFFSET[set][lane]), 1'b0);
+        coef_write(c, CFG_GAIN_BASE + lane, 16'(ROUNDING_GAIN[set][lane]), 1'b0);
+        for (int tap = 0; tap < TAPS; tap++)
+          if (tap != CENTER && coef_final(c, tap_address(lane, tap)) != 0)
+            coef_write(c, tap_address(lane, tap), 16'h0, 1'b0);
+        coef_write(c, tap_address(lane, CENTER), 16'(ROUNDING_TAP[set][lane]), 1'b0);
+      end
+    end
+  endtask
 
   task automatic run_saturation();
     longint stamp;
@@ -2831,6 +2990,13 @@ module weaver_cal_tb;
     wait_settled(1);
     taps_check(1);
     abs_error_check(1);
+
+    note("products one LSB under the rounding half, then on it");
+    for (int set = 0; set < 2; set++) begin
+      rounding_vectors(set);
+      core_cycles(60);
+    end
+    for (int c = 0; c < CHANNELS; c++) coefs_check(c);
   endtask
 
   // Each window of full-scale r adds 2^38 to the sum of r squared of every
@@ -2867,6 +3033,8 @@ module weaver_cal_tb;
         if (data[10] != (w == 511)) fail($sformatf("STATUS is 0x%0h after %0d windows", data, w + 1));
       end
       if (w == 511) begin
+        reg_write(REG_SNAPSHOT, 32'h101);
+        status_check(32'h400, "after a clearing snapshot of channel 1");
         reg_write(REG_STATUS, 32'h400);
         status_check(32'h0, "after clearing the saturation flag");
       end
@@ -2914,6 +3082,14 @@ module weaver_cal_tb;
       constant_adc[c] = '0;
       constant_ref[c] = '0;
       push_count[c] = 0;
+      dclk_rises[c] = 0;
+      dclk_rise_time[c] = -1.0;
+      release_rises[c] = 0;
+      first_word_pending[c] = 1'b0;
+      first_word_known[c] = 1'b0;
+      first_word_loose[c] = 1'b0;
+      first_word[c] = 0;
+      unlock_push[c] = 0;
       check_enable[c] = 1'b1;
       resync_allowed[c] = 1'b0;
       locked[c] = 1'b0;
@@ -2934,6 +3110,9 @@ module weaver_cal_tb;
         history_index[c][slot] = -1;
         history_push[c][slot] = -1;
         push_edges[c][slot] = 0;
+        push_cycles[c][slot] = 0;
+        output_cycles[c][slot] = 0;
+        output_word[c][slot] = -1;
       end
     end
     expect_reset_state();
