@@ -1421,14 +1421,39 @@ module weaver_cal_tb;
   task automatic release_rst_n();
     @(posedge pclk);
     #1;
+    raise_rst_n();
+    restart_scoreboard();
+  endtask
+
+  // Assert rst_n for 0.3 ns between two core edges. The core domain then
+  // sees two cycles of reset, the shortest that the reset path gives, and
+  // the words already in the pipeline still leave until it acts.
+  task automatic pulse_rst_n();
+    @(posedge core_clk_north);
+    #0.2;
+    assert_rst_n();
+    #0.3;
+    raise_rst_n();
+    repeat (3) @(posedge core_clk_north);
+    restart_scoreboard();
+  endtask
+
+  // Raise rst_n and note the dclk edge count that the first word follows
+  task automatic raise_rst_n();
     rst_n = 1'b1;
     release_time = $realtime;
-    expect_reset_state();
     for (int c = 0; c < CHANNELS; c++) begin
       release_rises[c] = dclk_rises[c];
       first_word_pending[c] = 1'b1;
       first_word_known[c] = 1'b0;
       first_word_loose[c] = dclk_rise_time[c] == release_time;
+    end
+  endtask
+
+  // Expect reset values, and count output words from zero again
+  task automatic restart_scoreboard();
+    expect_reset_state();
+    for (int c = 0; c < CHANNELS; c++) begin
       ddc_count[c] = 0;
       after_reset[c] = 1'b1;
       search_from[c] = push_count[c] - 2;
@@ -2886,6 +2911,16 @@ module weaver_cal_tb;
     pulse_presetn(3);
     reg_check(REG_BUS_STATUS, 32'h1 << CORE_READY, "BUS_STATUS after presetn");
     status_settle();
+    wait_lock_all();
+
+    note("rst_n pulse shorter than a core cycle, one overflow after the last reset");
+    pulse_rst_n();
+    wait_core_ready();
+    status_check(32'h0, "after a short rst_n");
+    reg_check(REG_CONTROL, CONTROL_RESET, "CONTROL after a short rst_n");
+    reg_check(REG_THRESHOLD, 32'h0, "THRESHOLD after a short rst_n");
+    counters_check();
+    coefs_check(1);
     wait_lock_all();
     allow_resync(1'b0);
     core_cycles(300);
