@@ -2493,10 +2493,15 @@ module weaver_cal_tb;
     abs_error_check(1);
     taps_check(1);
 
-    note("parity fail");
+    note("parity fail with auto re-arm");
+    set_control(32'h0000_06F2);
     window_hold(1, 1'b1, 1'b0, stamp);
     window_finish(1, stamp, 1'b0, 1'b0, 1'b0);
     wait_settled(1);
+    channel_state(1, state, bad);
+    if (state != STATE_CAPTURE && state != STATE_HELD)
+      fail($sformatf("channel 1 is in state %0d after a discarded window with auto re-arm", state));
+    set_control(32'h0000_06F0);
     abs_error_check(1);
     counters_check();
     taps_check(1);
