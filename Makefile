@@ -229,6 +229,10 @@ runs/%_place.png: build/%/results/3_place.odb scripts/save_image.tcl
 	DATABASE=$< IMAGE=$@ QT_QPA_PLATFORM=offscreen \
 	  $(OPENROAD) -no_init -exit scripts/save_image.tcl > build/$*/logs/image.log
 
+runs/%_route.png: build/%/results/6_final.odb scripts/save_image.tcl
+	DATABASE=$< IMAGE=$@ QT_QPA_PLATFORM=offscreen \
+	  $(OPENROAD) -no_init -exit scripts/save_image.tcl > build/$*/logs/image_route.log
+
 .PHONY: images
 images: $(foreach block,$(BLOCKS),runs/$(block)_place.png)
 

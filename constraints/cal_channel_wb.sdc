@@ -67,8 +67,11 @@ set_output_delay {*}$outside -max 440 $corrected
 set_output_delay {*}$outside -min 0 $corrected
 
 # Scan outputs, chain 0 on dclk and chains 1 and 2 on core_clk
-set_output_delay -clock dclk -max 350 [get_ports {scan_out[0]}]
-set_output_delay -clock dclk -min 0 [get_ports {scan_out[0]}]
+# Chain 0 counts from the mean dclk arrival at its registers, as the
+# port budgets of the core interface do from core_clk's.
+set converter_side [at_mean_arrival dclk]
+set_output_delay {*}$converter_side -max 350 [get_ports {scan_out[0]}]
+set_output_delay {*}$converter_side -min 0 [get_ports {scan_out[0]}]
 set_output_delay {*}$outside -max 350 [get_ports {scan_out[1] scan_out[2]}]
 set_output_delay {*}$outside -min 0 [get_ports {scan_out[1] scan_out[2]}]
 

@@ -473,11 +473,18 @@ module weaver_cal
     end
   end
 
+  // The checks also wait for rst_n and its synchronizer, because the
+  // registered core reset and the state it clears start unknown until a
+  // reset has reached them.
+  logic checks_enabled;
+
+  assign checks_enabled = rst_n && core_reset_n && core_rst_n;
+
   always_ff @(posedge core_clk) begin
-    if (core_rst_n && pass_reading) begin
+    if (checks_enabled && pass_reading) begin
       assert (pass_address == pass_word && pass_read[commit_channel]);
     end
-    if (core_rst_n && fetch) begin
+    if (checks_enabled && fetch) begin
       assert (stream_input_read == '0 && stream_output_read == '0);
     end
   end

@@ -15,3 +15,10 @@ run,block,stage,rtl_snapshot,outline_um,setup_wns_wb_ps,setup_tns_wb_ps,setup_wn
 14,weaver_cal,synth,8,,,,,,,,4867.3,,35135,0.00,08_top_engine_rtl.rst
 15,cal_channel,globalplace,6,73.71,,,,,,,,,,,09_incremental_make.rst
 16,weaver_cal,globalplace,6,383.562 x 127.44,,,,,,,,,,,10_top_endpoints.rst
+17,cal_channel,place,6,73.71,27.2,0.0,65.2,-2.4,0,,3249.8,62.05,23887,0.00,13_partition_route.rst
+18,cal_channel,cts,6,73.71,2.4,0.0,,15.0,,,,,,,13_partition_route.rst
+19,cal_channel,final,6,73.71,-1.6,-1.6,74.5,-3.8,0,0,3350.8,63.97,24842,,13_partition_route.rst
+20,weaver_cal,place,9,383.562 x 127.44,-136.1,-16278.0,,-6.0,,,6420.9,,38971,0.00,14_top_place.rst
+21,weaver_cal,place,10,383.562 x 127.44,-107.6,-789.2,-31.5,-14.3,,,,,38567,,14_top_place.rst
+22,weaver_cal,place,10,383.562 x 127.44,-110.3,-4085.8,-34.2,-14.6,,,,,37839,,14_top_place.rst
+23,weaver_cal,place,11,383.562 x 127.44,-1.8,-1.8,74.2,-14.7,,,6417.5,,38708,0.00,14_top_place.rst

@@ -18,3 +18,15 @@ for {set stage 0} {$stage < 3} {incr stage} {
 }
 
 source $::env(WEAVER_ROOT)/flow/lib/eco_repair.tcl
+
+# Repair the crossings' hold as shift sees them
+# In shift both sides of the FIFO run on scan_clk, so each synchronizer's
+# first stage holds against the other domain's pointer register, which the
+# functional constraints release. Hold is repaired here with the release
+# taken back, for the shift mode's sake.
+unset_path_exceptions -hold -from [get_clocks dclk] -to [get_clocks core_clk]
+unset_path_exceptions -hold -from [get_clocks core_clk] -to [get_clocks dclk]
+repair_timing_helper -hold
+detailed_placement
+check_placement -verbose
+global_connect
