@@ -313,10 +313,10 @@ ci-early-%:
 	signoff run -j $(CI_LANE_THREADS) signoff/$*.toml --early $(EARLY_$*) --out build/signoff_ci/$*.early
 
 ci-function-weaver_cal:
-	signoff run -j $(CI_LANE_THREADS) signoff/weaver_cal.toml --only lock,design,bench,mutants --out build/signoff_ci/weaver_cal
+	signoff run -j $(CI_LANE_THREADS) signoff/weaver_cal.toml --only lock,design,bench,mutants,coverage --out build/signoff_ci/weaver_cal
 
 ci-function-cal_channel:
-	signoff run -j $(CI_THREADS) signoff/cal_channel.toml --only lock,design,bench,mutants --out build/signoff_ci/cal_channel
+	signoff run -j $(CI_THREADS) signoff/cal_channel.toml --only lock,design,bench,mutants,coverage --out build/signoff_ci/cal_channel
 
 .PHONY: clean
 clean:
