@@ -322,5 +322,19 @@ ci-function-cal_channel:
 clean:
 	rm -rf $(addprefix build/,$(BLOCKS)) build/signoff_ci
 
+# Sign-off of both levels
+# Each level is built to GDS and judged by the signoff command, the
+# partition first because the top's run needs its verdict, and each run
+# records its figures in runs/signoff.csv. The project's own checks
+# follow. make -k goes on past a failing level.
+.PHONY: signoff signoff-cal_channel signoff-weaver_cal
+signoff: signoff-weaver_cal check-scan check-reset check-clocks check-flat
+
+signoff-cal_channel: build/cal_channel/results/6_final.gds
+	signoff run -j $(NUM_CORES) signoff/cal_channel.toml --record
+
+signoff-weaver_cal: signoff-cal_channel build/weaver_cal/results/6_final.gds
+	signoff run -j $(NUM_CORES) signoff/weaver_cal.toml --record
+
 # Project checks beyond sign-off
 include checks.mk

@@ -16,62 +16,49 @@ APB. It is built in ASAP7 at 1.0625 GHz (`clk_wb`) and 983.04 MHz (`clk_nr`).
 
 ## Status
 
-This is a trial netlist at full size, placed at both levels and not signed
-off. `TAPS` is 3 (see `runs/01_partition_outline.rst`). The figures below
-come from the runs named beside them (run numbers of
-`runs/runs.csv`) at commit 249ccec and after. `make ci`, with mutants at
-both levels, passed on 4bcfbe3 in a clean clone with an empty HOME in 26
-minutes on 8 threads (`runs/11_ci_mutants.rst`).
+The partition is routed to GDS and has had its first full `signoff` run,
+which failed on five items with causes found (`runs/13_partition_route.rst`).
+The top meets placed timing but is not routed, because its read buses
+overflow the memory band (`runs/14_top_place.rst`). Nothing is signed off.
+`TAPS` is 3. The figures below come from the runs named beside them (run
+numbers of `runs/runs.csv`) at commit 4838593 and after.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Clock, `wb` | 941.176 ps at SS | partition -96.4 ps, top -499.5 ps (placed, ideal clocks) | place, runs 10 and 11 |
-| Clock, `nr` | 1017.253 ps at SS | partition -58.3 ps, top -423.5 ps (placed, ideal clocks) | place, runs 10 and 11 |
-| Hold at FF | 0 ps | not judged yet (ideal clocks before the tree) | |
+| Clock, `wb` | 941.176 ps at SS | partition -1.6 ps routed (sign-off); top -1.8 ps placed, ideal clocks | runs 19 and 23 |
+| Clock, `nr` | 1017.253 ps at SS | partition +74.5 ps routed (sign-off); top +74.2 ps placed | runs 19 and 23 |
+| Hold at FF | 0 ps | partition +13.1 ps in `wb` and `nr`, -3.8 ps in `shift`; top not judged (ideal clocks) | run 19 |
 | Throughput | at least 4.0 samples per cycle | 4.0000 | bench, workload run |
 | Latency, FIFO read to output | at most 11 cycles, equal in all channels | 10 in every channel | bench, reset_passthrough run |
-| `core_clk` pulses in a switch | at least 470 ps | 471 ps | bench, clock_switch run |
-| Partition utilization | 62% | 62.1% | place, run 10 |
-| Channels between partitions | at most 10 um | 8.046 um | `make check-floorplan`, run 11 |
-| SLVT share | at most 25% | 0.01% in either level | place, runs 10 and 11 |
-| Partition cells | about 26,000 placed | 23,894 | place, run 10 |
-| Top's own cells | about 16,000 placed | 34,904 | place, run 11 |
-| Top's own cells | at most 32,100 at synthesis, buffers aside | 31,355 | `signoff --only size` on the synthesized top |
-| `core_clk` insertion and skew, `dclk` insertion and skew | 600/100/80 ps, 350/80 ps | not built yet | |
-| Static IR drop | 2.0% top, 1.0% partition | not run | |
-| DRC, LVS, antennas | clean | not run | |
+| `core_clk` pulses in a switch | at least 470 ps | 471 ps (RTL) | bench, clock_switch run |
+| Partition utilization | 62% | 62.05% placed, 63.97% routed | runs 17 and 19 |
+| Channels between partitions | at most 10 um | 8.046 um | `make check-floorplan` |
+| SLVT share | at most 25% | 0.00% in either level | runs 19 and 23 |
+| `dclk` insertion and skew in a partition | 130 to 290 ps, 80 ps | 155.6 to 202.0 ps, 17.4 ps at SS | `make check-clocks` on run 19 |
+| `core_clk` skew in a partition | 80 ps | 17.6 ps at SS | `make check-clocks` on run 19 |
+| `core_clk` and `dclk` insertion from the block pins | 600 ps, 350 ps | not built (the top has no tree) | |
+| Static IR drop | 2.0% top, 1.0% partition | partition 0.17%; top not run | run 19 |
+| DRC, LVS, antennas | clean | partition clean (drc, lvs, routing); top not run | run 19 |
+| Top's own cells at synthesis | at most 64,050 | about 38,800 | run 23 |
 
 Open items:
 
-- Timing at the top. The 48-bit valid-word count of the capture control
-  takes `cap_valid` from the partition through a carry chain and misses by
-  about 500 ps, and 696 endpoints fail at placement. The count needs a
-  registered enable and a split carry in the RTL. The totals add
-  (`u_totals.addend` to `totals`, -370 ps) and the gradient accumulators
-  (`u_engine.negative5` to `gradients`, -265 ps) also need RTL work
-  (`runs/05_top_place.rst`).
-- The top's mutants catch 24 of 30 over all modules, under the bar of 26,
-  and the six survivors need testbench runs that reach them
-  (`signoff/pending`, `runs/11_ci_mutants.rst`). The partition passes, its
-  control draw exactly on the bar.
-- On the globally placed top the flow checks pass in the flow SDC, `wb`
-  and `nr`. In `shift` they fail behind the totals' snapshot clock gate,
-  whose test enable `scan_en` holds it open, because OpenSTA passes no
-  edge through such a gate. Sign-off's early run passes all three modes
-  (`runs/10_top_endpoints.rst`). `signoff/pending` lists the forwarded
-  clocks' balance.
-- The partition's only misses are the 49 falling-edge converter capture
-  flops, which need about 105 ps of `dclk` insertion, and one coefficient
-  read path 4 ps short. Both wait for the clock tree.
-- The top outline is 383.562 by 127.44 um, wider than the planned 358 by
-  125, because the partitions grew to 73.71 um and the west region to
-  64 um for the top's own logic. It is not frozen yet.
-- Not built or run yet: clock trees, routing, GDS, the full `signoff` run,
-  coverage, gate simulation, the project's own scripts for scan
-  shift, reset, flat timing, clock insertion and skew, and the balance of
-  the forwarded clocks `core_clk_north` and `core_clk_west`.
+- The top's four channel ports each send 112 bits of read words west to
+  the engine, and the global route of the placed top overflows in 5,952
+  gcells over the memory band of channels 0 to 2. One shared read bus
+  merged through the ports is the fix (`runs/14_top_place.rst`).
+- The partition's sign-off run failed on unbuffered scan ports, 1.6 ps of
+  setup on the coefficient read, 6.5 ps of hold in `shift` at the FIFO
+  synchronizers, the `scan_out[0]` budget and the gate-level runs. Each
+  cause is fixed in the committed flow and RTL and waits for the next run
+  of the partition (`signoff/pending`).
+- Not built or run yet at the top: clock tree, routing, GDS, `signoff`,
+  flat timing, clock insertion from the block pins, and the balance of the
+  forwarded clocks `core_clk_north` and `core_clk_west`.
+- The outlines are the locked ceilings of 383.562 by 127.44 um and 73.71 um
+  square. RTL freeze is not declared.
 - The `totals_saturation` run, which drives 512 windows until a total
-  saturates, takes 31 to 38 seconds and runs only from `make bench`.
+  saturates, takes 35 to 45 seconds and runs only from `make bench`.
 
 ## Using the repository
 
@@ -99,8 +86,13 @@ targets:
 | `make cts-BLOCK` | clock tree and the repair after it |
 | `make route-BLOCK` | global and detailed routing and filler cells |
 | `make final-BLOCK` | metal fill, the final report and the GDS |
-| `make views` | the partition's LEF and Liberty views for the top, from the stage in `ABSTRACT_STAGE` (default `3_place`) |
+| `make views` | the partition's LEF and Liberty views for the top, from the stage in `ABSTRACT_STAGE` (default `6_final`) |
 | `make check-floorplan` | the floorplan and scan check on the placed databases |
+| `make check-scan` | a scan shift simulation through every chain of each level's newest netlist |
+| `make check-reset` | a four-state Icarus simulation of the top's RTL, with no control output unknown after reset |
+| `make check-clocks` | `core_clk` and `dclk` insertion and skew against the specification's targets |
+| `make check-flat` | flat timing across both levels from the final netlists and SPEF, every mode and corner |
+| `make -k signoff` | both levels to GDS, `signoff run` on each with `--record`, then the checks above |
 
 Each stage keeps its database in `build/BLOCK/results` and is redone only
 when the content of its inputs changes: the committed files that it reads
