@@ -425,7 +425,9 @@ west region.
 Every signal between the west region and a channel port leaves a register and
 arrives at a register with no logic between, in both directions. A crossing
 therefore has a whole cycle for up to about 300 um of wire, from the west region
-to the far end of channel 3. Inside the port, the partition outputs that the
+to the far end of channel 3. The read bus is the one exception. Between its
+registers a word passes an AND and an OR gate in its own port and one OR gate
+in each port west of it, as described under Read bus below. Inside the port, the partition outputs that the
 top reads (``cap_data``, ``cap_valid``, ``ddc_data`` and ``ddc_valid`` as the
 capture sees them, the FIFO flags and ``cfg_rdata``) are registered before any
 logic. The ``cfg`` bus leaves the arbiter's registers in the port, and the
@@ -480,6 +482,49 @@ at that time. A window's state returns from its port three cycles after the
 receiver accepts it, so the top hides the window from the receiver for the two
 cycles after the accept, and a stream that follows a misframed one at once
 cannot take the same window twice.
+
+Read bus
+~~~~~~~~
+
+The memory words return to the west region on one bus shared by the four
+channels, 48 bits from the input memories and 64 bits from the output
+memories. The bus enters channel 3's port as zeros and runs west through the
+ports in channel order. Each port ORs in its held read word, ANDed with a
+registered flag, and passes the result to the port on its west. Channel 0's
+port drives the bus into the landing registers in the west region
+(``input_word`` and ``output_word``), which feed the error and statistics
+engine. The engine therefore takes one word of each kind and selects no
+channel.
+
+Each port keeps one flag for its input word and one for its output word.
+
+.. list-table:: Bus flag of a port, for each memory kind
+   :header-rows: 1
+
+   * - Event in the previous cycle
+     - Flag
+   * - The port's own read returned
+     - set
+   * - A read of another channel returned
+     - cleared
+   * - Core reset asserted
+     - cleared
+   * - None of these
+     - held
+
+The top sends ``any_input_read`` and ``any_output_read`` to every port with
+each read, through the same registers as the read itself, so a port sees
+another channel's read return in the same cycle as that channel's port does.
+The most recently read word of each kind is thus the only one on the bus. A
+stream beat's words are taken in the cycle after they return. A statistics
+pass reads no other channel, so its word stays on the bus until the next
+fetch returns. The flags are cleared by the core reset, because a word held
+from before a reset must never merge into a later read of another channel.
+
+The bus relies on no two channels reading the same kind of memory in one
+cycle. The reference receiver's prefetch for a new stream never meets the
+last input read of the previous one, pass fetches never meet stream reads,
+and an assertion in ``weaver_cal`` checks both kinds on every cycle.
 
 
 Memories
@@ -706,7 +751,7 @@ logic channel between them, where the channel's capture and read pipeline sit.
 A pair is 16.72 + 12 + 16.72 = 45.44 um wide, which leaves about 25 um of the
 71 um column for the channel's ``ddc`` bus to run north to the output buffers
 on the north edge. The 8 um channel along the partitions' north edges carries
-the pipelined read bus west from the memories to the error and statistics
+the shared 112-bit read bus west from the memories to the error and statistics
 engine and the ``cfg`` buses east from it. The west region holds the APB
 slave, the reference stream registers, the clock muxes, the reset
 synchronizers and that engine. The top's own 16,000 cells, at the partitions'

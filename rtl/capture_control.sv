@@ -29,6 +29,8 @@ module capture_control
   input  logic                        output_replace,
   input  logic [WINDOW_ADDR_BITS-1:0] output_read_address,
   input  logic [REF_WORD_BITS-1:0]    reference_word,
+  input  logic                        any_input_read,
+  input  logic                        any_output_read,
 
   output logic                        input_enable,
   output logic                        input_write,
@@ -45,6 +47,8 @@ module capture_control
 
   output logic [ADC_WORD_BITS-1:0]    input_word,
   output logic [REF_WORD_BITS-1:0]    output_word,
+  output logic                        input_on_bus,
+  output logic                        output_on_bus,
 
   output logic [2:0]                  state,
   output logic                        bad,
@@ -221,10 +225,14 @@ module capture_control
   // once and have it read four times.
   logic input_returned;
   logic output_returned;
+  logic any_input_returned;
+  logic any_output_returned;
 
   always_ff @(posedge clk) begin
     input_returned <= !capturing && input_read;
     output_returned <= !capturing && output_read;
+    any_input_returned <= any_input_read;
+    any_output_returned <= any_output_read;
   end
 
   always_ff @(posedge clk) begin
@@ -233,6 +241,27 @@ module capture_control
     end
     if (output_returned) begin
       output_word <= output_read_data;
+    end
+  end
+
+  // Drive each word onto the shared read bus from its return until a read
+  // of any other channel returns. The flags are reset, so that a word held
+  // from before a reset never merges into another channel's read.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      input_on_bus <= 1'b0;
+      output_on_bus <= 1'b0;
+    end else begin
+      if (input_returned) begin
+        input_on_bus <= 1'b1;
+      end else if (any_input_returned) begin
+        input_on_bus <= 1'b0;
+      end
+      if (output_returned) begin
+        output_on_bus <= 1'b1;
+      end else if (any_output_returned) begin
+        output_on_bus <= 1'b0;
+      end
     end
   end
 

@@ -48,6 +48,8 @@ module channel_port
   input  logic [WINDOW_ADDR_BITS-1:0] output_read_address,
   input  logic                        output_replace,
   input  logic [REF_WORD_BITS-1:0]    reference_word,
+  input  logic                        any_input_read,
+  input  logic                        any_output_read,
   input  logic                        firmware_request,
   input  logic                        firmware_write,
   input  logic                        firmware_add,
@@ -59,8 +61,10 @@ module channel_port
   input  logic [CFG_ADDR_BITS-1:0]    burst_address,
   input  logic [CFG_DATA_BITS-1:0]    burst_data,
 
-  output logic [ADC_WORD_BITS-1:0]    input_word,
-  output logic [REF_WORD_BITS-1:0]    output_word,
+  input  logic [ADC_WORD_BITS-1:0]    bus_input_word,
+  input  logic [REF_WORD_BITS-1:0]    bus_output_word,
+  output logic [ADC_WORD_BITS-1:0]    bus_input_word_west,
+  output logic [REF_WORD_BITS-1:0]    bus_output_word_west,
   output logic [2:0]                  state,
   output logic                        bad,
   output logic [STAMP_BITS-1:0]       stamp,
@@ -109,6 +113,8 @@ module channel_port
   logic [WINDOW_ADDR_BITS-1:0] output_read_address_seen;
   logic output_replace_seen;
   logic [REF_WORD_BITS-1:0] reference_word_seen;
+  logic any_input_read_seen;
+  logic any_output_read_seen;
   logic firmware_request_seen;
   logic firmware_write_seen;
   logic firmware_add_seen;
@@ -133,6 +139,8 @@ module channel_port
     output_read_address_seen <= output_read_address;
     output_replace_seen <= output_replace;
     reference_word_seen <= reference_word;
+    any_input_read_seen <= any_input_read;
+    any_output_read_seen <= any_output_read;
     firmware_request_seen <= firmware_request;
     firmware_write_seen <= firmware_write;
     firmware_add_seen <= firmware_add;
@@ -180,6 +188,11 @@ module channel_port
   end
 
   // Window capture
+  logic [ADC_WORD_BITS-1:0] input_word;
+  logic [REF_WORD_BITS-1:0] output_word;
+  logic input_on_bus;
+  logic output_on_bus;
+
   capture_control u_capture (
     .clk                (clk),
     .rst_n              (rst_n),
@@ -202,6 +215,8 @@ module channel_port
     .output_replace     (output_replace_seen),
     .output_read_address(output_read_address_seen),
     .reference_word     (reference_word_seen),
+    .any_input_read     (any_input_read_seen),
+    .any_output_read    (any_output_read_seen),
     .input_enable       (input_enable),
     .input_write        (input_write),
     .input_address      (input_address),
@@ -214,9 +229,17 @@ module channel_port
     .output_read_data   (output_read_data),
     .input_word         (input_word),
     .output_word        (output_word),
+    .input_on_bus       (input_on_bus),
+    .output_on_bus      (output_on_bus),
     .state              (state),
     .bad                (bad),
     .stamp              (stamp)
   );
+
+  // Merge this channel's read words into the bus from the east. Keep any
+  // other logic off the bus, because a word from channel 3 passes three
+  // more ports on its way to the landing registers in the same cycle.
+  assign bus_input_word_west = bus_input_word | (input_word & {ADC_WORD_BITS{input_on_bus}});
+  assign bus_output_word_west = bus_output_word | (output_word & {REF_WORD_BITS{output_on_bus}});
 
 endmodule

@@ -14,7 +14,6 @@ module statistics_engine
   input  logic [REF_BITS-1:0]                       threshold,
 
   input  logic                                      prefetch,
-  input  logic [1:0]                                prefetch_channel,
   input  logic                                      beat_valid,
   input  logic                                      beat_first,
   input  logic                                      beat_input_read,
@@ -24,8 +23,8 @@ module statistics_engine
   input  logic [1:0]                                beat_channel,
   input  logic [REF_WORD_BITS-1:0]                  beat_reference,
 
-  input  logic [CHANNELS-1:0][ADC_WORD_BITS-1:0]    input_words,
-  input  logic [CHANNELS-1:0][REF_WORD_BITS-1:0]    output_words,
+  input  logic [ADC_WORD_BITS-1:0]                  input_word,
+  input  logic [REF_WORD_BITS-1:0]                  output_word,
 
   output logic                                      window_end,
   output logic                                      window_complete,
@@ -102,7 +101,6 @@ module statistics_engine
   logic input_read2;
   logic input_read3;
   logic prefetch2;
-  logic [1:0] prefetch_channel2;
   logic [REF_WORD_BITS-1:0] reference2;
   logic [REF_WORD_BITS-1:0] reference3;
   logic [REF_WORD_BITS-1:0] reference4;
@@ -130,7 +128,6 @@ module statistics_engine
   end
 
   always_ff @(posedge clk) begin
-    prefetch_channel2 <= prefetch_channel;
     reference2 <= beat_reference;
     reference3 <= reference2;
     reference4 <= reference3;
@@ -210,24 +207,6 @@ module statistics_engine
     pass_lane2 <= pass_lane1;
   end
 
-  // Select the channel whose memory words are back
-  logic [1:0] read_channel;
-  logic [ADC_WORD_BITS-1:0] input_selected;
-  logic [REF_WORD_BITS-1:0] output_selected;
-
-  always_comb begin
-    if (pass2.valid) begin
-      read_channel = pass_owner;
-    end else if (prefetch2) begin
-      read_channel = prefetch_channel2;
-    end else begin
-      read_channel = stage3.channel;
-    end
-  end
-
-  assign input_selected = input_words[read_channel];
-  assign output_selected = output_words[read_channel];
-
   // Shift the three-word input window. A prefetch starts a stream with
   // zeros before word 0, and the last beat shifts in zeros after word 255.
   logic [ADC_WORD_BITS-1:0] window_previous;
@@ -239,16 +218,16 @@ module statistics_engine
     if (prefetch2) begin
       window_previous <= '0;
       window_current <= '0;
-      window_next <= input_selected;
+      window_next <= input_word;
     end else if (stage3.valid) begin
       window_previous <= window_current;
       window_current <= window_next;
-      window_next <= input_read3 ? input_selected : '0;
+      window_next <= input_read3 ? input_word : '0;
     end
   end
 
   always_ff @(posedge clk) begin
-    output4 <= output_selected[OUT_WORD_BITS-1:0];
+    output4 <= output_word[OUT_WORD_BITS-1:0];
   end
 
   // verilator lint_off UNUSEDSIGNAL
@@ -358,15 +337,13 @@ module statistics_engine
   end
 
   // Pass stage 3: hold the pass word
-  // The channel select spans the words of all four channels, so the lane
-  // select and |r| take a cycle of their own after it.
   logic [ADC_WORD_BITS-1:0] pass_input3;
   logic [REF_WORD_BITS-1:0] pass_output3;
   logic [1:0] pass_lane3;
 
   always_ff @(posedge clk) begin
-    pass_input3 <= input_selected;
-    pass_output3 <= output_selected;
+    pass_input3 <= input_word;
+    pass_output3 <= output_word;
     pass_lane3 <= pass_lane2;
   end
 

@@ -234,8 +234,8 @@ module weaver_cal
   logic [CHANNELS-1:0] firmware_done;
   logic [CHANNELS-1:0][CFG_DATA_BITS-1:0] firmware_read_data;
   logic [CHANNELS-1:0] burst_grant;
-  logic [CHANNELS-1:0][ADC_WORD_BITS-1:0] input_words;
-  logic [CHANNELS-1:0][REF_WORD_BITS-1:0] output_words;
+  logic [ADC_WORD_BITS-1:0] input_word;
+  logic [REF_WORD_BITS-1:0] output_word;
   logic [CHANNELS-1:0][3:0] channel_status;
 
   for (genvar c = 0; c < CHANNELS; c++) begin : g_status
@@ -319,7 +319,6 @@ module weaver_cal
   logic [CHANNELS-1:0] stream_output_read;
   logic [WINDOW_ADDR_BITS-1:0] stream_output_address;
   logic prefetch;
-  logic [1:0] prefetch_channel;
   logic beat_valid;
   logic beat_first;
   logic beat_input_read;
@@ -348,7 +347,7 @@ module weaver_cal
     .output_read        (stream_output_read),
     .output_read_address(stream_output_address),
     .prefetch           (prefetch),
-    .prefetch_channel   (prefetch_channel),
+    .prefetch_channel   (),
     .beat_valid         (beat_valid),
     .beat_first         (beat_first),
     .beat_input_read    (beat_input_read),
@@ -498,6 +497,8 @@ module weaver_cal
   logic [WINDOW_ADDR_BITS-1:0] read_output_address;
   logic read_replace;
   logic [REF_WORD_BITS-1:0] read_reference;
+  logic any_input_read;
+  logic any_output_read;
 
   always_comb begin
     fetch_select = '0;
@@ -508,9 +509,22 @@ module weaver_cal
     if (!core_rst_n) begin
       read_input <= '0;
       read_output <= '0;
+      any_input_read <= 1'b0;
+      any_output_read <= 1'b0;
     end else begin
       read_input <= stream_input_read | fetch_select;
       read_output <= stream_output_read | fetch_select;
+      any_input_read <= |(stream_input_read | fetch_select);
+      any_output_read <= |(stream_output_read | fetch_select);
+    end
+  end
+
+  // Check that no two channels read the same kind of memory in one cycle,
+  // because their words would merge on the shared read bus
+  always_ff @(posedge core_clk) begin
+    if (checks_enabled) begin
+      assert ((read_input & (read_input - 1'b1)) == '0);
+      assert ((read_output & (read_output - 1'b1)) == '0);
     end
   end
 
@@ -588,8 +602,8 @@ module weaver_cal
   logic [CHANNELS-1:0][WINDOW_ADDR_BITS-1:0] output_address;
   logic [CHANNELS-1:0][63:0] output_write_data;
   logic [CHANNELS-1:0][63:0] output_read_data;
-  logic [CHANNELS-1:0][ADC_WORD_BITS-1:0] port_input_words;
-  logic [CHANNELS-1:0][REF_WORD_BITS-1:0] port_output_words;
+  logic [CHANNELS:0][ADC_WORD_BITS-1:0] input_bus;
+  logic [CHANNELS:0][REF_WORD_BITS-1:0] output_bus;
   logic [CHANNELS-1:0][2:0] port_states;
   logic [CHANNELS-1:0] port_bad;
   logic [CHANNELS-1:0][STAMP_BITS-1:0] port_stamps;
@@ -598,6 +612,11 @@ module weaver_cal
   logic [CHANNELS-1:0] port_firmware_done;
   logic [CHANNELS-1:0][CFG_DATA_BITS-1:0] port_firmware_read_data;
   logic [CHANNELS-1:0] port_burst_grant;
+
+  // Start the shared read bus empty east of channel 3. Entry c is the bus
+  // as it leaves channel c's port for the west.
+  assign input_bus[CHANNELS] = '0;
+  assign output_bus[CHANNELS] = '0;
 
   for (genvar c = 0; c < CHANNELS; c++) begin : g_channel
     channel_port u_port (
@@ -638,6 +657,8 @@ module weaver_cal
       .output_read_address(read_output_address),
       .output_replace     (read_replace),
       .reference_word     (read_reference),
+      .any_input_read     (any_input_read),
+      .any_output_read    (any_output_read),
       .firmware_request   (firmware_request[c]),
       .firmware_write     (firmware_write),
       .firmware_add       (firmware_add),
@@ -648,8 +669,10 @@ module weaver_cal
       .burst_last         (burst_last_sent[c]),
       .burst_address      (burst_address_sent),
       .burst_data         (burst_data_sent),
-      .input_word         (port_input_words[c]),
-      .output_word        (port_output_words[c]),
+      .bus_input_word     (input_bus[c+1]),
+      .bus_output_word    (output_bus[c+1]),
+      .bus_input_word_west(input_bus[c]),
+      .bus_output_word_west(output_bus[c]),
       .state              (port_states[c]),
       .bad                (port_bad[c]),
       .stamp              (port_stamps[c]),
@@ -663,8 +686,8 @@ module weaver_cal
 
   // Register everything that comes back from the channels
   always_ff @(posedge core_clk) begin
-    input_words <= port_input_words;
-    output_words <= port_output_words;
+    input_word <= input_bus[0];
+    output_word <= output_bus[0];
     channel_states <= port_states;
     window_bad <= port_bad;
     stamps <= port_stamps;
@@ -864,7 +887,6 @@ module weaver_cal
 
   typedef struct packed {
     logic       prefetch;
-    logic [1:0] prefetch_channel;
     logic       valid;
     logic       first;
     logic       input_read;
@@ -884,8 +906,8 @@ module weaver_cal
         beat_delay[stage] <= '0;
       end
     end else begin
-      beat_delay[0] <= {prefetch, prefetch_channel, beat_valid, beat_first, beat_input_read, beat_end, beat_complete,
-                        beat_parity, beat_channel};
+      beat_delay[0] <= {prefetch, beat_valid, beat_first, beat_input_read, beat_end, beat_complete, beat_parity,
+                        beat_channel};
       for (int stage = 1; stage < BEAT_DELAY; stage++) begin
         beat_delay[stage] <= beat_delay[stage-1];
       end
@@ -914,7 +936,6 @@ module weaver_cal
     .rst_n           (core_rst_n),
     .threshold       (threshold),
     .prefetch        (engine_beat.prefetch),
-    .prefetch_channel(engine_beat.prefetch_channel),
     .beat_valid      (engine_beat.valid),
     .beat_first      (engine_beat.first),
     .beat_input_read (engine_beat.input_read),
@@ -923,8 +944,8 @@ module weaver_cal
     .beat_parity     (engine_beat.parity),
     .beat_channel    (engine_beat.channel),
     .beat_reference  (reference_delay[BEAT_DELAY-2]),
-    .input_words     (input_words),
-    .output_words    (output_words),
+    .input_word      (input_word),
+    .output_word     (output_word),
     .window_end      (window_end),
     .window_complete (window_complete),
     .window_parity   (window_parity),
