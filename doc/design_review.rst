@@ -7,7 +7,8 @@ that failed, its severity, the fix now in the Specification or the reason for
 none, and the test or run that must show it. A second reading of the fixed
 plan found the five cases S1 to S5. Row A1 is a later change to the
 architecture, checked the same way. The state column gives the outcome of the
-latest testbench and flow runs. No full sign-off run has been made yet.
+latest testbench and flow runs. The partition has had one full sign-off run
+(runs/13_partition_route.rst); the top has had none.
 
 .. list-table::
    :header-rows: 1
@@ -97,7 +98,7 @@ latest testbench and flow runs. No full sign-off run has been made yet.
      - serious for the flow, minor for sign-off
      - Each mode holds only the closed gate's enable at 0.
      - CI unconstrained-endpoint check in all three modes at both levels
-     - partition passes in all modes (runs/03_flow_checks.rst); the placed top still shows the forwarded clocks and the partitions' rst_n pins unconstrained (runs/06_ci.rst)
+     - passes at the partition in all modes; at the top the ddc and ref_tready budgets now count from the forwarded clocks, and the flow check passes the clock ports and the partitions' bounded rst_n pins by name (runs/10_top_endpoints.rst)
    * - R10
      - Counted from reset, the workload gives 3.997 samples per cycle because
        of the FIFO's start, and the goal of 4.0 is also the ceiling.
@@ -120,7 +121,7 @@ latest testbench and flow runs. No full sign-off run has been made yet.
      - The partition is sized at about 71 um square and the top at about 358
        by 125 um. The outline is fixed at RTL freeze.
      - utilization script on the placed partition
-     - open: 53.5% at TAPS = 3 on the 79.38 um outline sized for TAPS = 4 (runs/01_partition_outline.rst)
+     - placed at 62.05% on the 73.71 um outline, 63.97% after the tree and repair (runs/13_partition_route.rst)
    * - R13
      - A grid with straps on M7 to M9 only reaches neither the memories' M4
        supply pins nor the top's own rows.
@@ -153,7 +154,7 @@ latest testbench and flow runs. No full sign-off run has been made yet.
      - minor
      - The Specification derives and states these budgets.
      - placed timing at SS of the first trial netlist
-     - open: partition -100 ps at the falling-edge capture only, register paths met; top -351 ps (runs/02_partition_place.rst, runs/05_top_place.rst)
+     - the capture needs at least 130 ps of dclk insertion, derived in the Specification; the partition's tree gives 163 to 200 ps at SS and the routed partition meets the capture; the placed top meets -47 ps in both modes (runs/13_partition_route.rst, runs/14_top_place.rst)
    * - S1
      - A ``COEF_ADD`` is in flight when ``presetn`` asserts. If the request
        toggle copies the acknowledge in reset, the core sees the toggles
@@ -183,7 +184,7 @@ latest testbench and flow runs. No full sign-off run has been made yet.
        ``core_clk_west``.
      - port timing in ``wb`` and ``nr``, testbench neighbours clocked from
        the forwarded clocks
-     - open: ports added and used by the bench for pulse widths; their balance to the mean register arrival is not built yet
+     - open: the ddc and ref_tready budgets count from the forwarded clocks; their balance waits for the top's clock tree
    * - S4
      - A gain write times out with ``clk_nr`` stopped, firmware selects
        ``clk_wb`` again, and when the clock returns the held write lands
@@ -220,4 +221,28 @@ latest testbench and flow runs. No full sign-off run has been made yet.
        1,060 cycles per passing window.
      - calibration run, bit-exact totals and tap increments, and the size
        check of sign-off at the top
-     - bench passes (calibration run); open: the top's synthesis still holds 35,700 cells against 32,100
+     - bench passes (calibration run); the top's synthesis holds about 38,800 cells against the corrected limit of 64,050
+   * - A2
+     - The first placed top missed SS by 499.5 ps, and every long path ran
+       from a channel's pins or memories to the shared logic in one cycle
+       (runs/05_top_place.rst).
+     - serious
+     - Architecture change. Each channel's own logic is one module placed
+       beside its memories, every signal between it and the shared logic
+       is registered at both ends, the valid-word count has a split carry,
+       the totals add is pipelined over four stages and the gradient
+       operand is registered. A memory read reaches the engine five cycles
+       after its request, and a passing window holds ``ref_tready`` low
+       for 1,071 to 1,074 cycles.
+     - bench runs, bit-exact, and placed timing of the top
+     - passes: all bench runs, and -1.8 ps in wb and +74.2 ps in nr at
+       placement (runs/14_top_place.rst)
+   * - A3
+     - The four channel ports send 4 x 112 bits of read words west over the
+       memory band, where only M6 runs horizontally above the memories, and
+       the placed top's global route overflows in 5,952 gcells.
+     - serious
+     - One read bus, merged through the ports from east to west, since the
+       engine reads one channel at a time.
+     - global route of the placed top
+     - open (runs/14_top_place.rst)

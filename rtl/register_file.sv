@@ -67,6 +67,7 @@ module register_file
   typedef enum logic [2:0] {
     IDLE,
     EXECUTE,
+    READ,
     RESPOND,
     COEF_WAIT,
     SNAPSHOT_WAIT
@@ -139,8 +140,11 @@ module register_file
           end else if (command_write) begin
             state <= IDLE;
           end else begin
-            state <= RESPOND;
+            state <= READ;
           end
+        end
+        READ: begin
+          state <= RESPOND;
         end
         RESPOND: begin
           state <= IDLE;
@@ -336,54 +340,86 @@ module register_file
     end
   end
 
-  // Select the read value, and hold it for a cycle to keep the wide
-  // selects apart from the response register
-  logic [STAMP_BITS-1:0] stamp_selected;
+  // Read in two steps. The cycle after EXECUTE, the step named READ, is
+  // taken so that the wide selects of the stamps, totals and |e| sums end in
+  // registers of their own, and the hit flags are registered with them,
+  // because the sources lie across the whole die.
+  logic [STAMP_BITS-1:0] stamp_held;
+  logic [TOTAL_BITS-1:0] total_held;
+  logic [ABS_ERROR_BITS-1:0] abs_held;
+  logic read_control;
+  logic read_threshold;
+  logic read_status;
+  logic read_channel_state;
+  logic read_stream_errors;
+  logic read_window_count;
+  logic read_abs;
+  logic read_stamp_low;
+  logic read_stamp_high;
+  logic read_snapshot;
+  logic read_total_low;
+  logic read_total_high;
 
   always_ff @(posedge clk) begin
-    read_value_held <= read_value;
+    stamp_held <= stamps[stamp_channel];
+    total_held <= total_value;
+    abs_held <= abs_errors[command_word[1:0]];
+    read_control <= command_word == CONTROL_WORD;
+    read_threshold <= command_word == THRESHOLD_WORD;
+    read_status <= command_word == STATUS_WORD;
+    read_channel_state <= command_word == CHANNEL_STATE_WORD;
+    read_stream_errors <= command_word == STREAM_ERRORS_WORD;
+    read_window_count <= command_word == WINDOW_COUNT_WORD;
+    read_abs <= abs_hit;
+    read_stamp_low <= stamp_hit && !command_word[0];
+    read_stamp_high <= stamp_hit && command_word[0];
+    read_snapshot <= command_word == SNAPSHOT_WORD;
+    read_total_low <= total_hit && !command_word[0];
+    read_total_high <= total_hit && command_word[0];
   end
-
-  assign stamp_selected = stamps[stamp_channel];
 
   always_comb begin
     read_value = '0;
-    if (command_word == CONTROL_WORD) begin
+    if (read_control) begin
       read_value = {20'd0, mu, tap_update, auto_rearm};
     end
-    if (command_word == THRESHOLD_WORD) begin
+    if (read_threshold) begin
       read_value = {16'd0, threshold};
     end
-    if (command_word == STATUS_WORD) begin
+    if (read_status) begin
       read_value = {20'd0, totals_saturated, underflow_seen, overflow_seen};
     end
-    if (command_word == CHANNEL_STATE_WORD) begin
+    if (read_channel_state) begin
       read_value = {16'd0, channel_status};
     end
-    if (command_word == STREAM_ERRORS_WORD) begin
+    if (read_stream_errors) begin
       read_value = {16'd0, stream_errors};
     end
-    if (command_word == WINDOW_COUNT_WORD) begin
+    if (read_window_count) begin
       read_value = {windows_discarded, windows_committed};
     end
-    if (abs_hit) begin
-      read_value = 32'(abs_errors[command_word[1:0]]);
+    if (read_abs) begin
+      read_value = 32'(abs_held);
     end
-    if (stamp_hit && !command_word[0]) begin
-      read_value = stamp_selected[31:0];
+    if (read_stamp_low) begin
+      read_value = stamp_held[31:0];
     end
-    if (stamp_hit && command_word[0]) begin
-      read_value = {16'd0, stamp_selected[STAMP_BITS-1:32]};
+    if (read_stamp_high) begin
+      read_value = {16'd0, stamp_held[STAMP_BITS-1:32]};
     end
-    if (command_word == SNAPSHOT_WORD) begin
+    if (read_snapshot) begin
       read_value = {30'd0, last_snapshot};
     end
-    if (total_hit && !command_word[0]) begin
-      read_value = total_value[31:0];
+    if (read_total_low) begin
+      read_value = total_held[31:0];
     end
-    if (total_hit && command_word[0]) begin
-      read_value = {{16{total_value[TOTAL_BITS-1]}}, total_value[TOTAL_BITS-1:32]};
+    if (read_total_high) begin
+      read_value = {{16{total_held[TOTAL_BITS-1]}}, total_held[TOTAL_BITS-1:32]};
     end
+  end
+
+  always_ff @(posedge clk) begin
+    read_value_held <= read_value;
   end
 
 endmodule
