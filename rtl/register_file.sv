@@ -67,6 +67,7 @@ module register_file
   typedef enum logic [2:0] {
     IDLE,
     EXECUTE,
+    FETCH,
     READ,
     RESPOND,
     COEF_WAIT,
@@ -140,8 +141,11 @@ module register_file
           end else if (command_write) begin
             state <= IDLE;
           end else begin
-            state <= READ;
+            state <= FETCH;
           end
+        end
+        FETCH: begin
+          state <= READ;
         end
         READ: begin
           state <= RESPOND;
@@ -340,12 +344,12 @@ module register_file
     end
   end
 
-  // Read in two steps. The cycle after EXECUTE, the step named READ, is
-  // taken so that the wide selects of the stamps, totals and |e| sums end in
-  // registers of their own, and the hit flags are registered with them,
-  // because the sources lie across the whole die.
+  // Read in steps. The wide selects of the stamps and |e| sums end in
+  // registers of their own at the end of EXECUTE, with the hit flags, and a
+  // snapshot total takes two registered steps in the totals bank, which
+  // FETCH waits for. READ then selects among registers only, because the
+  // sources lie across the whole die.
   logic [STAMP_BITS-1:0] stamp_held;
-  logic [TOTAL_BITS-1:0] total_held;
   logic [ABS_ERROR_BITS-1:0] abs_held;
   logic read_control;
   logic read_threshold;
@@ -362,7 +366,6 @@ module register_file
 
   always_ff @(posedge clk) begin
     stamp_held <= stamps[stamp_channel];
-    total_held <= total_value;
     abs_held <= abs_errors[command_word[1:0]];
     read_control <= command_word == CONTROL_WORD;
     read_threshold <= command_word == THRESHOLD_WORD;
@@ -411,10 +414,10 @@ module register_file
       read_value = {30'd0, last_snapshot};
     end
     if (read_total_low) begin
-      read_value = total_held[31:0];
+      read_value = total_value[31:0];
     end
     if (read_total_high) begin
-      read_value = {{16{total_held[TOTAL_BITS-1]}}, total_held[TOTAL_BITS-1:32]};
+      read_value = {{16{total_value[TOTAL_BITS-1]}}, total_value[TOTAL_BITS-1:32]};
     end
   end
 

@@ -272,6 +272,28 @@ module totals_bank
     snapshot <= copy;
   end
 
-  assign total_value = snapshot[total_select];
+  // Select a snapshot total for a read in two registered steps, four
+  // totals to one in each of five groups and then one group, because the
+  // copy registers spread over much of the west region
+  localparam int GROUP_TOTALS = 4;
+  localparam int GROUPS = (TOTALS + GROUP_TOTALS - 1) / GROUP_TOTALS;
+
+  logic [GROUPS-1:0][TOTAL_BITS-1:0] group_value;
+  logic [TOTAL_INDEX_BITS-1:0] group_select;
+
+  for (genvar g = 0; g < GROUPS; g++) begin : g_group
+    logic [1:0] member;
+
+    assign member = total_select[1:0];
+
+    always_ff @(posedge clk) begin
+      group_value[g] <= snapshot[g*GROUP_TOTALS + member];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    group_select <= total_select;
+    total_value <= group_value[group_select[TOTAL_INDEX_BITS-1:2]];
+  end
 
 endmodule

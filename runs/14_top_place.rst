@@ -1,7 +1,7 @@
 Top placement by data flow
 ==========================
 
-The top was placed five times on the pipelined RTL (snapshots 9 to 11),
+The top was placed six times on the pipelined RTL (snapshots 9 to 12),
 with the partition's views from its clock-tree database and then from its
 routed one. Figures are at SS with estimated wires and ideal clocks, from
 ``scripts/report_stage.tcl``, which adds the partitions' planned 150 ps of
@@ -18,6 +18,7 @@ routed one. Figures are at SS with estimated wires and ideal clocks, from
    21    10        as run b, routability mode off              -107.6 ps    -31.5 ps     placed
    22    10        no regions, routability mode on             -110.3 ps    -34.2 ps     placed
    23    11        as run 21                                   -1.8 ps      +74.2 ps     placed
+   24    12        as run 21, one shared read bus              -128.3 ps    -52.2 ps     placed
    ====  ========  ==========================================  ===========  ===========  ======
 
 Where each group sits
@@ -87,11 +88,31 @@ over the memory band of channels 0, 1 and 2 and none over channel 3::
      comment: capacity:6 usage:8 overflow:2
      bbox = (190.3800, 88.9200) - (190.9500, 89.4900)
 
-Each channel port sends its own 112 bits of read words west to the engine,
-and over a memory only M6 runs horizontally, so the buses of channels 3, 2
-and 1 pile up over the columns west of them. The engine uses one channel's
-words at a time, so the fix is one shared read bus, merged through the
-ports from east to west, as the plan has it. That is an RTL change, and the
-top is not taken past placement until it is in.
+Each channel port sent its own 112 bits of read words west to the engine,
+and over a memory only M6 runs horizontally, so the first reading was that
+the buses of channels 3, 2 and 1 pile up over the columns west of them. The
+engine reads one channel at a time, so snapshot 12 merges the four buses
+into one, OR-ed through the ports from east to west, as the plan has it.
+
+The placed snapshot 12 overflows in 6,980 gcells, more than before, so the
+buses were not the main cause. Counting the nets named in the congestion
+report shows where the demand is::
+
+   4396 net:g_channel[1].u_port/...
+   2758 net:g_channel[0].u_port/...
+   1331 net:g_channel[2].u_port/...
+
+The overflow is the channel ports' own wiring in the 12 um logic channels
+between the memories of channels 0 to 2, where about 1,850 cells per port
+are confined beside the 2 x 140 memory pins and the partition's ``cap_``
+and ``cfg_`` pins. Channel 3, whose corridor the shared logic leaves empty,
+does not overflow. The next attempt widens the room of each port at global
+placement (a wider logic channel in the column plan, or the corridor as a
+third box) and is judged by the global route before the tree.
+
+The shared bus also moved the placement of the register file, whose read
+select of stamps, totals and ``|e|`` sums from across the die then missed by
+128.3 ps (run 24). Snapshot 13 reads the core registers in two steps, with
+the wide selects ending in registers; run 25 gives its placed timing.
 
 Not run: the clock tree, routing and sign-off of the top.
