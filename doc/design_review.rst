@@ -232,17 +232,21 @@ latest testbench and flow runs. The partition has had one full sign-off run
        is registered at both ends, the valid-word count has a split carry,
        the totals add is pipelined over four stages and the gradient
        operand is registered. A memory read reaches the engine five cycles
-       after its request, and a passing window holds ``ref_tready`` low
-       for 1,071 to 1,074 cycles.
+       after its request, a passing window holds ``ref_tready`` low for
+       about 1,070 cycles, and a core register read takes two more core
+       cycles.
      - bench runs, bit-exact, and placed timing of the top
-     - passes: all bench runs, and -1.8 ps in wb and +74.2 ps in nr at
+     - passes: all bench runs, and -27.5 ps in wb and +48.6 ps in nr at
        placement (runs/14_top_place.rst)
    * - A3
-     - The four channel ports send 4 x 112 bits of read words west over the
-       memory band, where only M6 runs horizontally above the memories, and
-       the placed top's global route overflows in 5,952 gcells.
+     - The placed top's global route overflows in 5,952 gcells over the
+       memory band of channels 0 to 2. Four channel ports sent 4 x 112 bits
+       of read words west, where only M6 runs horizontally above the
+       memories.
      - serious
      - One read bus, merged through the ports from east to west, since the
-       engine reads one channel at a time.
+       engine reads one channel at a time. The overflow stayed (6,493
+       gcells), and most of it is the ports' own wiring in the 12 um logic
+       channels, so each port needs more room at global placement.
      - global route of the placed top
      - open (runs/14_top_place.rst)

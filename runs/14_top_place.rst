@@ -1,7 +1,7 @@
 Top placement by data flow
 ==========================
 
-The top was placed six times on the pipelined RTL (snapshots 9 to 12),
+The top was placed eight times on the pipelined RTL (snapshots 9 to 14),
 with the partition's views from its clock-tree database and then from its
 routed one. Figures are at SS with estimated wires and ideal clocks, from
 ``scripts/report_stage.tcl``, which adds the partitions' planned 150 ps of
@@ -19,6 +19,8 @@ routed one. Figures are at SS with estimated wires and ideal clocks, from
    22    10        no regions, routability mode on             -110.3 ps    -34.2 ps     placed
    23    11        as run 21                                   -1.8 ps      +74.2 ps     placed
    24    12        as run 21, one shared read bus              -128.3 ps    -52.2 ps     placed
+   25    13        as run 21, register read in two steps       -141.2 ps                 placed
+   26    14        as run 21, total read in two more steps     -27.5 ps     +48.6 ps     placed
    ====  ========  ==========================================  ===========  ===========  ======
 
 Where each group sits
@@ -94,8 +96,8 @@ the buses of channels 3, 2 and 1 pile up over the columns west of them. The
 engine reads one channel at a time, so snapshot 12 merges the four buses
 into one, OR-ed through the ports from east to west, as the plan has it.
 
-The placed snapshot 12 overflows in 6,980 gcells, more than before, so the
-buses were not the main cause. Counting the nets named in the congestion
+The placed snapshot 12 overflows in 6,980 gcells, more than before, and
+snapshot 14 (run 26) in 6,493, so the buses were not the main cause. Counting the nets named in the congestion
 report shows where the demand is::
 
    4396 net:g_channel[1].u_port/...
@@ -113,6 +115,15 @@ third box) and is judged by the global route before the tree.
 The shared bus also moved the placement of the register file, whose read
 select of stamps, totals and ``|e|`` sums from across the die then missed by
 128.3 ps (run 24). Snapshot 13 reads the core registers in two steps, with
-the wide selects ending in registers; run 25 gives its placed timing.
+the wide selects ending in registers, which left the 20-to-1 select of the
+snapshot totals alone at -141.2 ps (run 25, ``u_registers.total_held``,
+12 endpoints). Snapshot 14 selects a total in two more registered steps in
+the totals bank, four to one in five groups and then one group. A core
+register read now takes two more core cycles, inside the handshake's
+variable wait.
+
+Run 26, on snapshot 14, meets the allowance in both modes: -27.5 ps in
+``wb`` on 4 endpoints of the totals' low add (``u_totals.low_sum``), which
+the repair after the tree is expected to recover, and +48.6 ps in ``nr``.
 
 Not run: the clock tree, routing and sign-off of the top.

@@ -23,3 +23,6 @@ run,block,stage,rtl_snapshot,outline_um,setup_wns_wb_ps,setup_tns_wb_ps,setup_wn
 22,weaver_cal,place,10,383.562 x 127.44,-110.3,-4085.8,-34.2,-14.6,,,,,37839,,14_top_place.rst
 23,weaver_cal,place,11,383.562 x 127.44,-1.8,-1.8,74.2,-14.7,,,6417.5,,38708,0.00,14_top_place.rst
 24,weaver_cal,place,12,383.562 x 127.44,-128.3,-1054.9,-52.2,-14.5,,,,69.89,38724,,14_top_place.rst
+25,weaver_cal,place,13,383.562 x 127.44,-141.2,-683.1,,-14.6,,,,69.98,38816,,14_top_place.rst
+26,weaver_cal,place,14,383.562 x 127.44,-27.5,-83.6,48.6,-14.6,,,6450.1,70.21,39488,0.00,14_top_place.rst
+27,weaver_cal,synth,14,,,,,,,,5529.4,,38311,0.00,14_top_place.rst

@@ -18,35 +18,37 @@ APB. It is built in ASAP7 at 1.0625 GHz (`clk_wb`) and 983.04 MHz (`clk_nr`).
 
 The partition is routed to GDS and has had its first full `signoff` run,
 which failed on five items with causes found (`runs/13_partition_route.rst`).
-The top meets placed timing but is not routed, because its read buses
-overflow the memory band (`runs/14_top_place.rst`). Nothing is signed off.
+The top meets placed timing but is not routed, because the channel ports'
+own wiring overflows the logic channels between the memories
+(`runs/14_top_place.rst`). Nothing is signed off.
 `TAPS` is 3. The figures below come from the runs named beside them (run
-numbers of `runs/runs.csv`) at commit 4838593 and after.
+numbers of `runs/runs.csv`) at commit 4838593 and after, the top's placement from fc31a02.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Clock, `wb` | 941.176 ps at SS | partition -1.6 ps routed (sign-off); top -1.8 ps placed, ideal clocks | runs 19 and 23 |
-| Clock, `nr` | 1017.253 ps at SS | partition +74.5 ps routed (sign-off); top +74.2 ps placed | runs 19 and 23 |
+| Clock, `wb` | 941.176 ps at SS | partition -1.6 ps routed (sign-off); top -27.5 ps placed, ideal clocks | runs 19 and 26 |
+| Clock, `nr` | 1017.253 ps at SS | partition +74.5 ps routed (sign-off); top +48.6 ps placed | runs 19 and 26 |
 | Hold at FF | 0 ps | partition +13.1 ps in `wb` and `nr`, -3.8 ps in `shift`; top not judged (ideal clocks) | run 19 |
 | Throughput | at least 4.0 samples per cycle | 4.0000 | bench, workload run |
 | Latency, FIFO read to output | at most 11 cycles, equal in all channels | 10 in every channel | bench, reset_passthrough run |
 | `core_clk` pulses in a switch | at least 470 ps | 471 ps (RTL) | bench, clock_switch run |
 | Partition utilization | 62% | 62.05% placed, 63.97% routed | runs 17 and 19 |
 | Channels between partitions | at most 10 um | 8.046 um | `make check-floorplan` |
-| SLVT share | at most 25% | 0.00% in either level | runs 19 and 23 |
+| SLVT share | at most 25% | 0.00% in either level | runs 19 and 26 |
 | `dclk` insertion and skew in a partition | 130 to 290 ps, 80 ps | 155.6 to 202.0 ps, 17.4 ps at SS | `make check-clocks` on run 19 |
 | `core_clk` skew in a partition | 80 ps | 17.6 ps at SS | `make check-clocks` on run 19 |
 | `core_clk` and `dclk` insertion from the block pins | 600 ps, 350 ps | not built (the top has no tree) | |
 | Static IR drop | 2.0% top, 1.0% partition | partition 0.17%; top not run | run 19 |
 | DRC, LVS, antennas | clean | partition clean (drc, lvs, routing); top not run | run 19 |
-| Top's own cells at synthesis | at most 64,050 | about 38,800 | run 23 |
+| Top's own cells at synthesis | at most 64,050 | 38,311 | run 27 |
 
 Open items:
 
-- The top's four channel ports each send 112 bits of read words west to
-  the engine, and the global route of the placed top overflows in 5,952
-  gcells over the memory band of channels 0 to 2. One shared read bus
-  merged through the ports is the fix (`runs/14_top_place.rst`).
+- The global route of the placed top overflows in 6,493 gcells over the
+  memory band of channels 0 to 2. Most of the demand is the channel ports'
+  own wiring, confined to the 12 um logic channels between the memories.
+  One shared read bus in place of four did not lower it. Each port needs
+  more room at global placement (`runs/14_top_place.rst`).
 - The partition's sign-off run failed on unbuffered scan ports, 1.6 ps of
   setup on the coefficient read, 6.5 ps of hold in `shift` at the FIFO
   synchronizers, the `scan_out[0]` budget and the gate-level runs. Each
