@@ -99,4 +99,22 @@ the check and passes. The survivors need testbench runs that reach them.
 
 The full lists, with each mutant's run, are in ``mutants/mutants.csv``
 under ``build/signoff_ci/cal_channel`` and ``build/signoff_ci/weaver_cal``.
-Coverage and gate simulation are not part of CI yet.
+CI with coverage
+----------------
+
+Coverage of both levels joined CI's function checks later in the session,
+and the bench gained the runs' new checks. ``make ci`` on commit fc31a02, in
+a clean clone with an empty HOME on 8 threads, passed in 29 min 29 s::
+
+   ci: passed in 29 min 29 s
+
+.. table:: CI's function figures on fc31a02
+
+   ===========  ==========  ===============  =======  ========
+   Level        Mutants     Control mutants  Lines    Branches
+   ===========  ==========  ===============  =======  ========
+   weaver_cal   90%         85%              99.4%    98.6%
+   cal_channel  90%         95%              100%     100%
+   ===========  ==========  ===============  =======  ========
+
+Gate simulation is not part of CI.

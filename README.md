@@ -73,12 +73,13 @@ The test command, which CI runs through `.ci/run`, is:
 
     make ci
 
-It runs `signoff` with `--only lock,design,bench,mutants` at both levels,
+It runs `signoff` with `--only lock,design,bench,mutants,coverage` at both levels,
 takes the partition through global placement with the flow checks
 (unconstrained endpoints, constraints that match nothing, macros,
 supplies), runs `signoff --early` on both levels and checks the placed
-design against the floorplan and scan plan. It uses 8 threads. Other
-targets:
+design against the floorplan and scan plan. It uses 8 threads, and passed
+on fc31a02 in a clean clone with an empty HOME in 29.5 minutes
+(`runs/11_ci_mutants.rst`). Other targets:
 
 | Target | What it does |
 |---|---|
