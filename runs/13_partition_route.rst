@@ -126,3 +126,45 @@ Causes and fixes, each in the next run of the partition:
 The partition's own checks (``runs/12_own_checks.rst``) passed on this
 database: scan shift through all three chains, and ``dclk`` insertion
 155.6 to 202.0 ps with 17.4 ps of skew at SS.
+
+Second run
+----------
+
+The partition was run again from placement with the scan port buffers and
+the shift hold repair (detailed route 0 violations, 77 minutes in all), and
+``signoff run --record`` judged it. The port buffers, the ``scan_out[0]``
+budget, the gate-level runs and the hold in every mode now pass, and
+``runs/signoff.csv`` holds the run's figures::
+
+   OPEN  electrical   13 of 19 items passed
+           fail slew/wb/TT: 11 pins over; worst _42115_/A1 0.3253 ns (at most 0.32)
+           fail slew/wb/FF: 21 pins over; worst _42115_/A1 0.345 ns (at most 0.32)
+   OPEN  slack        53 of 54 items passed
+           fail setup/wb/SS: -0.009122 ns (at least 0), core_rst_n to g_lane[0].u_gain_lane.result[7]$_SDFFE_PN0P_/D; 10 of 4840 endpoints miss
+   SIGNOFF FAIL cal_channel (not signed off): 23 passed; failed: gatesim, sdc, record; open: slack, electrical
+
+The three failed checks fail only on pending rows that no longer cover a
+miss, and those rows are removed. The slew misses lie on one 53-load net
+that a placement buffer (``place2606``, ``BUFx10``) drives. They show at TT
+and FF only, where Liberty's limit is 0.32 ns, and the flow's repair judges
+slew at the slow corner, so it needs a margin for the fast corners. The
+setup miss runs from ``core_rst_n``, whose input buffer drives 59 loads,
+through the gain lanes' reset logic. Both are left to the next run.
+
+.. table:: Sign-off figures, first and second run
+
+   =====================  ===============  ===============
+   Figure                 First run        Second run
+   =====================  ===============  ===============
+   Setup, wb, SS          -1.6 ps          -9.1 ps
+   Hold, worst            -6.5 ps (shift)  +13.3 ps
+   Port buffers           4 missing        all present
+   Slew                   met              11 to 21 pins over at TT and FF
+   Gate-level runs        0 of 22          22 of 22
+   Power, workload        14.9 mW          14.9 mW
+   =====================  ===============  ===============
+
+The second run also showed that the scan output buffers, inserted on the
+last flop's whole net, would take over that flop's functional loads.
+``flow/lib/connect_hook.tcl`` now gives an output port a buffer of its own
+net; the next run of the partition carries it.

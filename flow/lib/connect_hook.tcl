@@ -25,8 +25,22 @@ foreach name [ports_matching {scan_in[*] scan_out[*]}] {
   set x [expr {double([$box xMin] + [$box xMax]) / 2 / $dbu}]
   set y [expr {double([$box yMin] + [$box yMax]) / 2 / $dbu}]
   set suffix [string map {[ _ ] {}} $name]
-  insert_buffer -net [get_nets [$net getName]] -buffer_cell BUFx2_ASAP7_75t_R -location [list $x $y] \
-    -buffer_name ${suffix}_buffer -net_name ${suffix}_buffered
+  if {[$bterm getIoType] eq "INPUT"} {
+    insert_buffer -net [get_nets [$net getName]] -buffer_cell BUFx2_ASAP7_75t_R -location [list $x $y] \
+      -buffer_name ${suffix}_buffer -net_name ${suffix}_buffered
+  } else {
+    # Drive only the port from the new buffer, because the last flop's
+    # output also feeds the functional logic, which must keep its driver.
+    set master [[ord::get_db] findMaster BUFx2_ASAP7_75t_R]
+    set buffer [odb::dbInst_create $block $master ${suffix}_buffer]
+    set port_net [odb::dbNet_create $block ${suffix}_buffered]
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $port_net
+    $bterm disconnect
+    $bterm connect $port_net
+    $buffer setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
+    $buffer setPlacementStatus PLACED
+  }
   puts "Buffered scan port $name"
 }
 
