@@ -16,8 +16,9 @@ APB. It is built in ASAP7 at 1.0625 GHz (`clk_wb`) and 983.04 MHz (`clk_nr`).
 
 ## Status
 
-The partition is routed to GDS and has had its first full `signoff` run,
-which failed on five items with causes found (`runs/13_partition_route.rst`).
+The partition is routed to GDS and has had two full `signoff` runs. The
+second, recorded in `runs/signoff.csv`, leaves 9.1 ps of setup and a slew
+overshoot at the fast corners open (`runs/13_partition_route.rst`).
 The top meets placed timing but is not routed, because the channel ports'
 own wiring overflows the logic channels between the memories
 (`runs/14_top_place.rst`). Nothing is signed off.
@@ -26,20 +27,20 @@ numbers of `runs/runs.csv`) at commit 4838593 and after, the top's placement fro
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Clock, `wb` | 941.176 ps at SS | partition -1.6 ps routed (sign-off); top -27.5 ps placed, ideal clocks | runs 19 and 26 |
-| Clock, `nr` | 1017.253 ps at SS | partition +74.5 ps routed (sign-off); top +48.6 ps placed | runs 19 and 26 |
-| Hold at FF | 0 ps | partition +13.1 ps in `wb` and `nr`, -3.8 ps in `shift`; top not judged (ideal clocks) | run 19 |
+| Clock, `wb` | 941.176 ps at SS | partition -9.1 ps routed (sign-off); top -27.5 ps placed, ideal clocks | runs 28 and 26 |
+| Clock, `nr` | 1017.253 ps at SS | partition +67.0 ps routed (sign-off); top +48.6 ps placed | runs 28 and 26 |
+| Hold at FF | 0 ps | partition +13.3 ps in every mode; top not judged (ideal clocks) | run 28 |
 | Throughput | at least 4.0 samples per cycle | 4.0000 | bench, workload run |
 | Latency, FIFO read to output | at most 11 cycles, equal in all channels | 10 in every channel | bench, reset_passthrough run |
 | `core_clk` pulses in a switch | at least 470 ps | 471 ps (RTL) | bench, clock_switch run |
-| Partition utilization | 62% | 62.05% placed, 63.97% routed | runs 17 and 19 |
+| Partition utilization | 62% | 62.05% placed, 64.00% routed | runs 17 and 28 |
 | Channels between partitions | at most 10 um | 8.046 um | `make check-floorplan` |
 | SLVT share | at most 25% | 0.00% in either level | runs 19 and 26 |
 | `dclk` insertion and skew in a partition | 130 to 290 ps, 80 ps | 155.6 to 202.0 ps, 17.4 ps at SS | `make check-clocks` on run 19 |
 | `core_clk` skew in a partition | 80 ps | 17.6 ps at SS | `make check-clocks` on run 19 |
 | `core_clk` and `dclk` insertion from the block pins | 600 ps, 350 ps | not built (the top has no tree) | |
-| Static IR drop | 2.0% top, 1.0% partition | partition 0.17%; top not run | run 19 |
-| DRC, LVS, antennas | clean | partition clean (drc, lvs, routing); top not run | run 19 |
+| Static IR drop | 2.0% top, 1.0% partition | partition 0.17%; top not run | run 28 |
+| DRC, LVS, antennas | clean | partition clean (drc, lvs, routing); top not run | run 28 |
 | Top's own cells at synthesis | at most 64,050 | 38,311 | run 27 |
 
 Open items:
@@ -49,11 +50,9 @@ Open items:
   own wiring, confined to the 12 um logic channels between the memories.
   One shared read bus in place of four did not lower it. Each port needs
   more room at global placement (`runs/14_top_place.rst`).
-- The partition's sign-off run failed on unbuffered scan ports, 1.6 ps of
-  setup on the coefficient read, 6.5 ps of hold in `shift` at the FIFO
-  synchronizers, the `scan_out[0]` budget and the gate-level runs. Each
-  cause is fixed in the committed flow and RTL and waits for the next run
-  of the partition (`signoff/pending`).
+- The partition's second sign-off run misses setup by 9.1 ps from
+  `core_rst_n` and the slew limit at TT and FF on one placement buffer's
+  net. Both stand in `signoff/pending` for the next run of the partition.
 - Not built or run yet at the top: clock tree, routing, GDS, `signoff`,
   flat timing, clock insertion from the block pins, and the balance of the
   forwarded clocks `core_clk_north` and `core_clk_west`.
