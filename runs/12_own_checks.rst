@@ -250,11 +250,12 @@ missing`` and exit code 1.
 The top is measured flat in ``sta`` from both levels' final netlists and
 SPEF, because the 600 ps runs from the top's ``clk_wb`` or ``clk_nr`` pin
 through the mux and the partition pins to the partitions' flops.
-``check-clocks-weaver_cal`` fails until they exist. To try it, the top was
-placed and given a clock tree in this worktree (with the SRAMs hung on the
-tree, without the repair of ``flow/weaver_cal/eco.tcl``), and SPEF of both
-levels was written from wires estimated at placement. These figures are
-estimates from a trial database that will not be handed on:
+``check-clocks-weaver_cal`` fails until they exist. To try it, a top of
+RTL snapshot 6 was placed in a separate build and given a clock tree (with
+the SRAMs hung on the tree, without the repair of
+``flow/weaver_cal/eco.tcl``), and SPEF of both levels was written from wires
+estimated at placement. These figures are estimates from a trial database
+that is not part of the hand-off:
 
 .. list-table:: Top, trial clock tree, wires estimated, ``wb``
    :header-rows: 1
