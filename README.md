@@ -77,8 +77,8 @@ takes the partition through global placement with the flow checks
 (unconstrained endpoints, constraints that match nothing, macros,
 supplies), runs `signoff --early` on both levels and checks the placed
 design against the floorplan and scan plan. It uses 8 threads, and passed
-on fc31a02 in a clean clone with an empty HOME in 29.5 minutes
-(`runs/11_ci_mutants.rst`). Other targets:
+in a clean clone with an empty HOME on fc31a02 in 29.5 minutes and on
+f5a8ef6 in 30 minutes (`runs/11_ci_mutants.rst`). Other targets:
 
 | Target | What it does |
 |---|---|
