@@ -111,7 +111,7 @@ build/$(1)/results/2_floorplan.odb: build/$(1)/results/2_3_floorplan_tapcell.odb
 	$(call orfs,$(1),$(DONT_USE),do-2_4_floorplan_pdn do-2_floorplan do-2_floorplan.sdc)
 
 $$($(1)_STAMPS)/globalplace.sha256: FORCE
-	@$$(call stamp,'DONT_USE=$(DONT_USE)',$$($(1)_SETUP) flow/lib/stitch_hook.tcl)
+	@$$(call stamp,'DONT_USE=$(DONT_USE)',$$($(1)_SETUP) $$(wildcard flow/$(1)/place_hook.tcl) flow/lib/stitch_hook.tcl)
 
 build/$(1)/results/3_3_place_gp.odb: build/$(1)/results/2_floorplan.odb $$($(1)_STAMPS)/globalplace.sha256
 	@echo "== $(1): global placement and scan stitching"

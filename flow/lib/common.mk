@@ -47,9 +47,18 @@ export POST_RESIZE_TCL = $(WEAVER_ROOT)/flow/lib/connect_hook.tcl
 export CELL_PAD_IN_SITES_DETAIL_PLACEMENT = 0
 
 # Timing repair
+# Liberty limits slew to 0.32 ns at every corner, but the flow repairs at
+# the slow corner, where the routed partition's second run met the limit
+# and still read 0.325 and 0.345 ns at TT and FF on one 53-load net. The
+# margins keep the repair 20% inside the limits. The setup margin covers
+# the loss from the repair after the tree to the routed parasitics, which
+# was 9 ps on the partition's reset input in the same run
+# (runs/13_partition_route.rst).
 export TNS_END_PERCENT = 100
 export HOLD_SLACK_MARGIN = 15
-export SETUP_SLACK_MARGIN = 0
+export SETUP_SLACK_MARGIN = 15
+export SLEW_MARGIN = 20
+export CAP_MARGIN = 20
 
 # Clock tree
 # Port budgets are read from the propagated tree, so the timing repair after

@@ -16,3 +16,10 @@ foreach group [$block getGroups] {
 foreach region [$block getRegions] {
   odb::dbRegion_destroy $region
 }
+
+# Free the cells that the floorplan held in place
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "FIRM" && ![[$inst getMaster] isBlock] && [[$inst getMaster] getType] eq "CORE"} {
+    $inst setPlacementStatus PLACED
+  }
+}
