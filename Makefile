@@ -338,3 +338,5 @@ signoff-weaver_cal: signoff-cal_channel build/weaver_cal/results/6_final.gds
 
 # Project checks beyond sign-off
 include checks.mk
+
+include handoff.mk
