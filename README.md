@@ -106,6 +106,37 @@ stage once with 8.
 `python3 -m unittest discover -s tests -p 'test_model.py'` runs the model's
 own tests. Builds go to `build/`, which you can point at a cache folder.
 
+## Hand-off views
+
+The hand-off consists of the routed databases
+`build/cal_channel/results/6_final.odb` and
+`build/weaver_cal/results/6_final.odb` and of the views that `make handoff`
+writes from them into `build/handoff/`. The target reads each level's routed
+results in `build/BLOCK/results` and never runs a layout stage, so you build
+those first with `make final-BLOCK`. It stops on a missing or empty input or
+view and ends with a list of the files and their sizes.
+`make handoff-cal_channel` and `make handoff-weaver_cal` write one level,
+and `HANDOFF_RESULTS_BLOCK` points a level at another results folder.
+
+| File in `build/handoff/` | Contents | Written from |
+|---|---|---|
+| `BLOCK.gds` | layout | `6_final.gds` |
+| `BLOCK.lef` | abstract (`write_abstract_lef`) | `6_final.odb` |
+| `BLOCK_slow.lib`, `BLOCK_typical.lib`, `BLOCK_fast.lib` | timing views at SS, TT and FF, one OpenROAD session a corner, with the routed SPEF and no input drive | `6_final.odb`, `6_final.spef`, the flow SDC |
+| `BLOCK.v` | final netlist | `6_final.v` |
+| `BLOCK.spef` | parasitics | `6_final.spef` |
+| `BLOCK_wb.sdc`, `BLOCK_nr.sdc`, `BLOCK_shift.sdc` | constraints of each mode | `constraints/` |
+
+BLOCK is `cal_channel` or `weaver_cal`. ASAP7 has one extraction rules file,
+and each level therefore has one SPEF. The mode SDCs source the `signoff`
+command's `sdc.tcl` for the port budgets at the mean clock arrival.
+
+Until the top is routed, `make handoff` writes the partition's views and
+then stops at `weaver_cal`. Note that on the placed top the Liberty views
+written this way have no arcs on the `core_clk` ports (`ref_*`, `ddc*`),
+because `write_timing_model` makes arcs only for clocks defined on ports and
+`core_clk` is generated on the clock mux output.
+
 ## Layout of the repository
 
 | Folder | Contents |
