@@ -122,20 +122,49 @@ and `HANDOFF_RESULTS_BLOCK` points a level at another results folder.
 |---|---|---|
 | `BLOCK.gds` | layout | `6_final.gds` |
 | `BLOCK.lef` | abstract (`write_abstract_lef`) | `6_final.odb` |
-| `BLOCK_slow.lib`, `BLOCK_typical.lib`, `BLOCK_fast.lib` | timing views at SS, TT and FF, one OpenROAD session a corner, with the routed SPEF and no input drive | `6_final.odb`, `6_final.spef`, the flow SDC |
+| `cal_channel_CORNER.lib` | partition timing view | `6_final.odb`, `6_final.spef`, `constraints/cal_channel.sdc` |
+| `weaver_cal_MODE_CORNER.lib` | top timing view of `wb` or `nr` | `6_final.odb`, `6_final.spef`, `constraints/weaver_cal_MODE.sdc` |
 | `BLOCK.v` | final netlist | `6_final.v` |
 | `BLOCK.spef` | parasitics | `6_final.spef` |
 | `BLOCK_wb.sdc`, `BLOCK_nr.sdc`, `BLOCK_shift.sdc` | constraints of each mode | `constraints/` |
 
-BLOCK is `cal_channel` or `weaver_cal`. ASAP7 has one extraction rules file,
-and each level therefore has one SPEF. The mode SDCs source the `signoff`
-command's `sdc.tcl` for the port budgets at the mean clock arrival.
+BLOCK is `cal_channel` or `weaver_cal`, and CORNER is `slow`, `typical` or
+`fast` (SS, TT and FF). ASAP7 has one extraction rules file, and each level
+therefore has one SPEF. The mode SDCs source the `signoff` command's
+`sdc.tcl` for the port budgets at the mean clock arrival.
+
+Each timing view is written by `write_timing_model` in an OpenROAD session
+of its own, because with several corners loaded every view gets the slow
+clock-to-output. The session reads the routed SPEF and leaves out the
+input drivers. The model leaves out the port delays, loads and derates of
+the SDC, so you apply your own.
+
+The top has a set of views for each functional mode. `write_timing_model`
+relates arcs only to clocks defined on ports, while `core_clk` is generated
+on the clock mux output and `core_clk_north` and `core_clk_west` on output
+ports. The session therefore reads the mode SDC, removes these three
+clocks and keeps the case analysis that closes the other PLL clock's gate.
+The PLL clock of the mode then reaches the registers through the mux, and
+the `ref_*` and `ddc*` ports are timed against `clk_wb` in the `wb` views
+and against `clk_nr` in the `nr` views. Use the views of the mode in which
+you time the chip. The APB ports stand against `pclk` and each converter's
+ports against its `dclkN` in both. The input drivers are left out while the
+SDC is read, because a later `set_drive 0` does not replace a driving cell
+in OpenSTA.
+
+After the views of a level are written, the target prints the number of
+arcs of each view by related pin. It fails if a port family has no setup
+and hold arc or no clock-to-output arc against its clock, or has one
+against another clock. The families are `adc_*`, `cfg_*`, `cap_*` and
+`ddc_*` in the partition, and `ref_*`, `ddc*`, `apb_*` and `adcN_*` at the
+top. Some bits have no arc because the logic ignores them (`apb_penable`,
+`apb_paddr[1:0]`, `apb_pwdata[31:16]`). The top's views of both modes
+passed this check on the top placed in run 26, with ideal clocks and
+parasitics estimated from placement. The routed top has not been through
+the target.
 
 Until the top is routed, `make handoff` writes the partition's views and
-then stops at `weaver_cal`. Note that on the placed top the Liberty views
-written this way have no arcs on the `core_clk` ports (`ref_*`, `ddc*`),
-because `write_timing_model` makes arcs only for clocks defined on ports and
-`core_clk` is generated on the clock mux output.
+then stops at `weaver_cal`.
 
 ## Layout of the repository
 
