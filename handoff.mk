@@ -41,7 +41,7 @@ $$(addprefix $$($(1)_ROUTED)/,6_final.odb 6_final.spef 6_final.gds 6_final.v):
 	@exit 1
 
 $(HANDOFF)/stamps/$(1).sha256: FORCE
-	@$$(call stamp,'HANDOFF_RESULTS=$$($(1)_ROUTED)',$$($(1)_SETUP) flow/lib/session.tcl scripts/liberty_arcs.py $$(MODES:%=constraints/$(1)_%.sdc) $$(HANDOFF_READS_$(1)))
+	@$$(call stamp,'HANDOFF_RESULTS=$$($(1)_ROUTED)',$$($(1)_SETUP) flow/lib/session.tcl scripts/write_mode_sdc.tcl scripts/read_back_sdc.tcl scripts/liberty_arcs.py $$(MODES:%=constraints/$(1)_%.sdc) $$(HANDOFF_READS_$(1)))
 
 $(HANDOFF)/$(1).gds: $$($(1)_ROUTED)/6_final.gds $(HANDOFF)/stamps/$(1).sha256
 	@echo "== $(1): GDS"
@@ -113,9 +113,29 @@ $(weaver_cal_VIEWS) &: $(weaver_cal_ROUTED)/6_final.odb $(weaver_cal_ROUTED)/6_f
 	$(foreach mode,$(TIMED_MODES),$(PYTHON) scripts/liberty_arcs.py $(HANDOFF_CORNERS:%=$(HANDOFF)/weaver_cal_$(mode)_%.lib) \
 	  $(patsubst %,--require %,$(call top_arcs,$(MODE_CLOCK_$(mode))));)
 
-$(HANDOFF)/%.sdc: constraints/%.sdc
-	mkdir -p $(@D)
-	cp $< $@
+# Mode constraints
+# Write each mode's constraints from a session that holds the routed
+# database, so that the port budgets stand resolved and nothing is sourced,
+# then read them back into a fresh session.
+define handoff_sdc_rules
+$(HANDOFF)/$(1)_%.sdc: $$($(1)_ROUTED)/6_final.odb $$($(1)_ROUTED)/6_final.spef constraints/$(1)_%.sdc $(HANDOFF)/stamps/$(1).sha256 | build/$(1)/objects/vars.sh
+	@echo "== $(1): constraints of mode $$*"
+	mkdir -p $(HANDOFF)/logs
+	source build/$(1)/objects/vars.sh; \
+	  MODE=$$* DATABASE=$$< SDC=$$@ \
+	  $(OPENROAD) -no_init -threads $(NUM_CORES) -exit scripts/write_mode_sdc.tcl \
+	  > $(HANDOFF)/logs/$(1)_$$*_sdc.log
+	grep -E "^(Read|Estimated|Wrote) " $(HANDOFF)/logs/$(1)_$$*_sdc.log
+	source build/$(1)/objects/vars.sh; \
+	  status=0; \
+	  DATABASE=$$< SDC=$$@ \
+	  $(OPENROAD) -no_init -threads $(NUM_CORES) -exit scripts/read_back_sdc.tcl \
+	  > $(HANDOFF)/logs/$(1)_$$*_sdc_read_back.log || status=1; \
+	  grep -E "^(FAIL|Reading back|Read back|Error)" $(HANDOFF)/logs/$(1)_$$*_sdc_read_back.log; \
+	  exit $$$$status
+endef
+
+$(foreach block,$(BLOCKS),$(eval $(call handoff_sdc_rules,$(block))))
 
 .PHONY: handoff
 handoff: $(addprefix handoff-,$(BLOCKS))

@@ -126,12 +126,11 @@ and `HANDOFF_RESULTS_BLOCK` points a level at another results folder.
 | `weaver_cal_MODE_CORNER.lib` | top timing view of `wb` or `nr` | `6_final.odb`, `6_final.spef`, `constraints/weaver_cal_MODE.sdc` |
 | `BLOCK.v` | final netlist | `6_final.v` |
 | `BLOCK.spef` | parasitics | `6_final.spef` |
-| `BLOCK_wb.sdc`, `BLOCK_nr.sdc`, `BLOCK_shift.sdc` | constraints of each mode | `constraints/` |
+| `BLOCK_wb.sdc`, `BLOCK_nr.sdc`, `BLOCK_shift.sdc` | constraints of each mode, with the port budgets resolved | `6_final.odb`, `6_final.spef`, `constraints/BLOCK_MODE.sdc` |
 
 BLOCK is `cal_channel` or `weaver_cal`, and CORNER is `slow`, `typical` or
 `fast` (SS, TT and FF). ASAP7 has one extraction rules file, and each level
-therefore has one SPEF. The mode SDCs source the `signoff` command's
-`sdc.tcl` for the port budgets at the mean clock arrival.
+therefore has one SPEF.
 
 Each timing view is written by `write_timing_model` in an OpenROAD session
 of its own, because with several corners loaded every view gets the slow
@@ -162,6 +161,20 @@ top. Some bits have no arc because the logic ignores them (`apb_penable`,
 passed this check on the top placed in run 26, with ideal clocks and
 parasitics estimated from placement. The routed top has not been through
 the target.
+
+The mode SDCs in `constraints/` source the `signoff` command's `sdc.tcl`,
+which places each port budget at the mean clock arrival of the built tree.
+The hand-off SDCs source nothing. Each is written by `write_sdc` from a
+session that holds the routed database and SPEF at SS and FF, so every
+budget names the register clock pin that it counts from (`-reference_pin`),
+picked nearest the mean arrival at both corners. Times are in ps and
+capacitances in fF. The comments that give each exception its reason stay
+in `constraints/`. The target reads each written SDC back into a fresh
+session and fails on a `source` line or on any warning or error while it
+is read. The partition's three SDCs passed this on its routed database. On
+the top placed in run 26, which has no tree, the budgets were written
+against `core_clk` without a reference pin, and all three SDCs read back
+without a warning.
 
 Until the top is routed, `make handoff` writes the partition's views and
 then stops at `weaver_cal`.
