@@ -106,6 +106,79 @@ stage once with 8.
 `python3 -m unittest discover -s tests -p 'test_model.py'` runs the model's
 own tests. Builds go to `build/`, which you can point at a cache folder.
 
+## Hand-off views
+
+The hand-off consists of the routed databases
+`build/cal_channel/results/6_final.odb` and
+`build/weaver_cal/results/6_final.odb` and of the views that `make handoff`
+writes from them into `build/handoff/`. The target reads each level's routed
+results in `build/BLOCK/results` and never runs a layout stage, so you build
+those first with `make final-BLOCK`. It stops on a missing or empty input or
+view and ends with a list of the files and their sizes.
+`make handoff-cal_channel` and `make handoff-weaver_cal` write one level,
+and `HANDOFF_RESULTS_BLOCK` points a level at another results folder.
+
+| File in `build/handoff/` | Contents | Written from |
+|---|---|---|
+| `BLOCK.gds` | layout | `6_final.gds` |
+| `BLOCK.lef` | abstract (`write_abstract_lef`) | `6_final.odb` |
+| `cal_channel_CORNER.lib` | partition timing view | `6_final.odb`, `6_final.spef`, `constraints/cal_channel.sdc` |
+| `weaver_cal_MODE_CORNER.lib` | top timing view of `wb` or `nr` | `6_final.odb`, `6_final.spef`, `constraints/weaver_cal_MODE.sdc` |
+| `BLOCK.v` | final netlist | `6_final.v` |
+| `BLOCK.spef` | parasitics | `6_final.spef` |
+| `BLOCK_wb.sdc`, `BLOCK_nr.sdc`, `BLOCK_shift.sdc` | constraints of each mode, with the port budgets resolved | `6_final.odb`, `6_final.spef`, `constraints/BLOCK_MODE.sdc` |
+
+BLOCK is `cal_channel` or `weaver_cal`, and CORNER is `slow`, `typical` or
+`fast` (SS, TT and FF). ASAP7 has one extraction rules file, and each level
+therefore has one SPEF.
+
+Each timing view is written by `write_timing_model` in an OpenROAD session
+of its own, because with several corners loaded every view gets the slow
+clock-to-output. The session reads the routed SPEF and leaves out the
+input drivers. The model leaves out the port delays, loads and derates of
+the SDC, so you apply your own.
+
+The top has a set of views for each functional mode. `write_timing_model`
+relates arcs only to clocks defined on ports, while `core_clk` is generated
+on the clock mux output and `core_clk_north` and `core_clk_west` on output
+ports. The session therefore reads the mode SDC, removes these three
+clocks and keeps the case analysis that closes the other PLL clock's gate.
+The PLL clock of the mode then reaches the registers through the mux, and
+the `ref_*` and `ddc*` ports are timed against `clk_wb` in the `wb` views
+and against `clk_nr` in the `nr` views. Use the views of the mode in which
+you time the chip. The APB ports stand against `pclk` and each converter's
+ports against its `dclkN` in both. The input drivers are left out while the
+SDC is read, because a later `set_drive 0` does not replace a driving cell
+in OpenSTA.
+
+After the views of a level are written, the target prints the number of
+arcs of each view by related pin. It fails if a port family has no setup
+and hold arc or no clock-to-output arc against its clock, or has one
+against another clock. The families are `adc_*`, `cfg_*`, `cap_*` and
+`ddc_*` in the partition, and `ref_*`, `ddc*`, `apb_*` and `adcN_*` at the
+top. Some bits have no arc because the logic ignores them (`apb_penable`,
+`apb_paddr[1:0]`, `apb_pwdata[31:16]`). The top's views of both modes
+passed this check on the top placed in run 26, with ideal clocks and
+parasitics estimated from placement. The routed top has not been through
+the target.
+
+The mode SDCs in `constraints/` source the `signoff` command's `sdc.tcl`,
+which places each port budget at the mean clock arrival of the built tree.
+The hand-off SDCs source nothing. Each is written by `write_sdc` from a
+session that holds the routed database and SPEF at SS and FF, so every
+budget names the register clock pin that it counts from (`-reference_pin`),
+picked nearest the mean arrival at both corners. Times are in ps and
+capacitances in fF. The comments that give each exception its reason stay
+in `constraints/`. The target reads each written SDC back into a fresh
+session and fails on a `source` line or on any warning or error while it
+is read. The partition's three SDCs passed this on its routed database. On
+the top placed in run 26, which has no tree, the budgets were written
+against `core_clk` without a reference pin, and all three SDCs read back
+without a warning.
+
+Until the top is routed, `make handoff` writes the partition's views and
+then stops at `weaver_cal`.
+
 ## Layout of the repository
 
 | Folder | Contents |
