@@ -95,12 +95,10 @@ set_output_delay {*}$bus_outside -min 0 $bus_outputs
 
 # Test ports
 # scan_en and test_mode stay free here, so that placement and repair see
-# the shift paths and the test mux selects. The sign-off modes hold them.
-set test_controls [get_ports {scan_en test_mode}]
-set_input_delay {*}$core_outside -max 350 $test_controls
-set_input_delay {*}$core_outside -min 0 $test_controls
-set_input_delay {*}$bus_outside -max 350 -add_delay $test_controls
-set_input_delay {*}$bus_outside -min 0 -add_delay $test_controls
+# the shift paths and the test mux selects. They get no input delay, since
+# every sign-off mode holds them constant. Timed against core_clk, their
+# fanout into the partitions' dclk flops read -850 to -970 ps after the
+# tree (run 30) and held the repair on paths that no mode has.
 
 # Scan chains
 # Chain 0 of the top runs on pclk, chain 0 of each partition on its dclk

@@ -40,14 +40,17 @@ MACRO_TYPICAL_LIBS = $(SRAM_LIB) $(PARTITION_DIR)/cal_channel_typical.lib
 # are multiples of the 0.054 um site and the 0.27 um row.
 export DIE_AREA = 0 0 383.562 127.44
 export CORE_AREA = 0.54 0.54 383.022 126.9
-export PLACE_DENSITY = 0.60
+# The shared logic stays in the west region (flow/weaver_cal/floorplan.tcl),
+# where the cells fill about 72% of the free rows at global placement
+# (GPL-0019), so the density target stands above that.
+export PLACE_DENSITY = 0.75
 
 # Placement
 # Each channel's own logic is confined to a region during global placement.
 # With the routability mode on, its cell inflation made global placement
-# diverge twice (GPL-0307), and the top's global route had no overflow
-# without it (runs/14_top_place.rst).
+# diverge twice (GPL-0307) (runs/14_top_place.rst).
 export GPL_ROUTABILITY_DRIVEN = 0
+export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(DESIGN_DIR)/place_hook.tcl
 export MACRO_ROWS_HALO_X = 1.0
 export MACRO_ROWS_HALO_Y = 1.0
 

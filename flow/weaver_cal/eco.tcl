@@ -1,5 +1,9 @@
 # Top level repair after the clock tree
 
-# Hang the SRAMs on the register tree before timing them
+# Hang the SRAMs and the partitions on the register tree before timing them
+# Two stages of the tree make up about the partition's internal insertion
+# of 103 to 128 ps at SS.
 attach_sram_clocks
+attach_partition_clocks 2
+attach_forwarded_clocks
 source $::env(WEAVER_ROOT)/flow/lib/eco_repair.tcl

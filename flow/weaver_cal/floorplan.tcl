@@ -135,52 +135,44 @@ place_ports_along {apb_*} west 32.0 62.0 M4
 place_ports_along {rst_n presetn pclk scan_clk clk_wb clk_nr core_clk_west} west 64.0 72.0 M4
 place_ports_along {ref_*} west 74.0 [expr {$die_height - 5.0}] M4
 
-# Keep each channel's own logic in its region
-# The placer keeps a region's members inside its boxes and every other cell
-# outside them, and it does not see the macros inside a box, so the boxes
-# leave the memories out.
-proc confine_to_region {name boxes pattern} {
+# Keep the top's logic beside the memories and in the west region
+# Over a partition only M7 is free for the top's wires, and over a memory
+# only M6 and M7. In run 26 the placer spread the shared logic into the
+# corridors east of the output memories and along the south strip under the
+# partitions, and the global route overflowed in 6,493 gcells, all over the
+# memories and the partitions (runs/15_top_route.rst). Soft blockages close
+# the corridors, the rows over the memories and the south strip to global
+# placement, which leaves the west region and, in each column, the strip
+# under the memories and the logic channel between them. Legalization and
+# repair ignore soft blockages, so the port buffers still sit at their pins.
+# Placement regions did not serve here: the placer counts every blockage
+# into every region (GPL-0302), and with the shared logic in a region of
+# its own it diverged (GPL-0307).
+proc soft_blockage {x0 y0 x1 y1} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
-  set region [odb::dbRegion_create $block $name]
-  $region setRegionType INCLUSIVE
-  set area 0.0
-  foreach box $boxes {
-    lassign $box x0 y0 x1 y1
-    odb::dbBox_create $region [expr {round($x0 * $dbu)}] [expr {round($y0 * $dbu)}] \
-      [expr {round($x1 * $dbu)}] [expr {round($y1 * $dbu)}]
-    set area [expr {$area + ($x1 - $x0) * ($y1 - $y0)}]
-  }
-  set group [odb::dbGroup_create $region $name]
-  set members 0
-  foreach inst [$block getInsts] {
-    if {[regexp $pattern [$inst getName]]} {
-      $group addInst $inst
-      incr members
-    }
-  }
-  if {$members == 0} {
-    utl::error FLW 923 "Region $name has no member"
-  }
-  puts [format "Region %s of %.1f um2 holds %d instances" $name $area $members]
+  set blockage [odb::dbBlockage_create $block [expr {round($x0 * $dbu)}] [expr {round($y0 * $dbu)}] \
+    [expr {round($x1 * $dbu)}] [expr {round($y1 * $dbu)}]]
+  $blockage setSoft
 }
-
-# Place each channel's own logic beside its memory pair
-# One box is the strip between the partition and the memories, the other
-# the logic channel between the two memories, where the memory pins face.
-# The halo of 1 um keeps the boxes off the macros' edges.
 set core [$block getCoreArea]
+set core_y0 [expr {double([$core yMin]) / $dbu}]
 set core_top [expr {double([$core yMax]) / $dbu}]
 set band_y [expr {$partition_y + $partition_height}]
-set halo 1.0
+set sram_top [expr {$sram_y + $sram_height}]
 for {set channel 0} {$channel < 4} {incr channel} {
   set x0 $column_x($channel)
-  set strip [list $x0 $band_y [expr {$x0 + $::column(corridor_x)}] [expr {$sram_y - $halo}]]
-  set logic_x0 [expr {$x0 + $::column(sram_in_x) + $::column(sram_width) + $halo}]
-  set logic_x1 [expr {$x0 + $::column(sram_out_x) - $halo}]
-  set logic [list $logic_x0 [expr {$sram_y - $halo}] $logic_x1 $core_top]
-  confine_to_region channel$channel [list $strip $logic] \
-    "^g_channel\\\\?\\\[$channel\\\\?\\\]\\.u_port/"
+  if {$channel < 3} {
+    set next_x0 $column_x([expr {$channel + 1}])
+  } else {
+    set next_x0 $core_end
+  }
+  set logic_x0 [expr {$x0 + $::column(sram_in_x) + $::column(sram_width)}]
+  set logic_x1 [expr {$x0 + $::column(sram_out_x)}]
+  soft_blockage [expr {$x0 + $::column(corridor_x)}] $band_y $next_x0 $core_top
+  soft_blockage $x0 $sram_top $logic_x0 $core_top
+  soft_blockage $logic_x1 $sram_top [expr {$x0 + $::column(corridor_x)}] $core_top
+  soft_blockage $x0 $core_y0 $next_x0 $partition_y
 }
 
 # Swap the flops for scan flops
