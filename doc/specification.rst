@@ -783,7 +783,64 @@ edge.
    * - M8, M9
      - power mesh fed from the bumps
 
-The outline is fixed at RTL freeze.
+Outline at RTL freeze
+~~~~~~~~~~~~~~~~~~~~~
+
+The RTL was frozen at commit ``fc31a02`` with the outlines below. The core
+of each level keeps a margin of 0.54 um (two rows) inside its die, and all
+sizes are multiples of the 0.054 um site and the 0.27 um row.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Die (um)
+     - Die area (um2)
+     - Core (um)
+     - Core area (um2)
+   * - ``cal_channel``
+     - 73.71 x 73.71
+     - 5,433.2
+     - 72.63 x 72.63
+     - 5,275.1
+   * - ``weaver_cal``
+     - 383.562 x 127.44
+     - 48,881.1
+     - 382.482 x 126.36
+     - 48,330.4
+
+The partition outline follows from its placed cells. The synthesized
+partition placed 3,272 um2 of cells, 62.0% of its core, and the routed
+partition holds 3,373 um2, or 64.0%, with the clock tree, hold buffers and
+repair (the partition's third routed run, runs/17_partition_route.rst). A 71 um
+outline would have put the placed cells at 66.8%.
+
+The top's outline follows from the partitions and the memories:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Direction
+     - Parts
+     - Size (um)
+   * - West to east
+     - west region, four partitions, three channels
+     - 64.044 + 4 x 73.71 + 3 x 8.046 = 383.022, with the core's west
+       margin 383.562
+   * - South to north
+     - strip with margin, partition row, gap, memory band, strip with
+       margin
+     - 4.05 + 73.71 + 3.78 + 42.0 + 3.90 = 127.44
+
+The west region is 64 um wide rather than the planned 50 um, because the
+top's own logic came out at about 5,900 um2 at global placement, three
+times the estimate above. The placed top keeps every cell other than a
+channel's capture and read pipeline, its port buffers and the ``dclk`` test
+muxes in the west region, where the cells fill about 65% of the rows. The
+channels' pipelines sit in the strip under their memories and in the 12 um
+logic channels. The rows of the corridors east of each memory pair and of
+the south strip carry only port buffers, so they are closed to placement
+but kept, and the top is not made narrower.
 
 
 Power grid
