@@ -95,3 +95,6 @@ check-flat: build/weaver_cal/objects/vars.sh
 	  done; \
 	done; \
 	exit $$status
+
+# Mode switch simulation
+include modeswitch.mk
