@@ -155,7 +155,7 @@ def main():
         return 1
 
     # Check the tools and inputs
-    for tool in ["verilator", "make", "c++"]:
+    for tool in ["verilator", "make", "c++", "stdbuf"]:
         if shutil.which(tool) is None:
             return stop(f"{tool} is not installed")
     testbench = [ROOT / "tb/fakeram_256x64.sv", ROOT / "tb/clock_pulse_monitor.sv", ROOT / "tests/mode_switch_tb.sv"]
@@ -230,8 +230,9 @@ def main():
     verdict = None
     start = time.time()
     with open(work / "simulation.log", "w") as log:
-        process = subprocess.Popen([str(binary), "+verilator+rand+reset+2", f"+verilator+seed+{arguments.seed}"],
-                                   stdout=subprocess.PIPE, stderr=subprocess.STDOUT, text=True)
+        # Flush each line, so that the progress shows while the run goes on
+        command = ["stdbuf", "-oL", str(binary), "+verilator+rand+reset+2", f"+verilator+seed+{arguments.seed}"]
+        process = subprocess.Popen(command, stdout=subprocess.PIPE, stderr=subprocess.STDOUT, text=True)
         watchdog = threading.Timer(arguments.timeout, process.kill)
         watchdog.start()
         for line in process.stdout:
@@ -240,9 +241,12 @@ def main():
             note = NOTE.match(line)
             text = note.group("text") if note else line
             if line == "BENCH PASS":
-                verdict = "PASS"
+                verdict = line
             elif text.startswith("BENCH FAIL"):
-                failures.append(line.strip())
+                if note is None:
+                    verdict = line
+                else:
+                    failures.append(line.strip())
                 print(f"  {line.strip()}")
             elif any(pattern.match(line) for pattern in TOOL_LINES):
                 pass
@@ -277,8 +281,11 @@ def main():
         problems.append(f"the simulation ended with exit code {process.returncode}"
                         + (f" (stopped after {arguments.timeout} s)" if seconds >= arguments.timeout else ""))
     if verdict is None:
-        problems.append(f"the testbench did not finish with BENCH PASS, see {work / 'simulation.log'}")
-    problems += failures
+        problems.append(f"the testbench did not finish, see {work / 'simulation.log'}")
+    elif verdict != "BENCH PASS":
+        problems.append(f"the testbench ended with {verdict}")
+    if failures:
+        problems.append(f"{len(failures)} testbench failures, printed above")
     for line in unparsed:
         problems.append(f"unparsed line: {line}")
     for probe in PROBES:
