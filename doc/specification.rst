@@ -1048,3 +1048,60 @@ The project's own scripts measure what sign-off does not:
 A script that misses its limit has its own row, with a key without a colon, in
 ``signoff/pending`` until it passes. The figures in this document are derived
 from estimates. None of them is a measured result.
+
+Mode-switch simulation
+~~~~~~~~~~~~~~~~~~~~~~
+
+``make check-modeswitch`` switches ``core_clk`` from ``clk_wb`` to ``clk_nr``
+and back under traffic, first on the RTL and then on the gate-level netlists.
+By default it reads the routed netlists ``build/weaver_cal/results/6_final.v``
+and ``build/cal_channel/results/6_final.v``, the latter for all four
+partitions. You can name other netlists with ``TOP_NETLIST=`` and
+``PARTITION_NETLIST=``, for example a top netlist that ``write_verilog``
+wrote from ``3_place.odb`` while no routed top exists. The testbench is
+``tests/mode_switch_tb.sv`` and the script ``scripts/mode_switch.py``.
+
+After both resets the testbench loads taps that differ from their reset
+values into every channel and commits one window in channels 0 and 3, so that
+those channels' taps and totals move away from reset as well. It then reads
+all 48 taps and the 40 totals of channels 0 and 3 over APB. For each switch
+it arms one channel, writes ``CLK_SEL``, retunes the converters to the new
+clock, waits for ``CLK_STATUS`` to show the new gate open, lets the FIFOs
+re-centre for 600 core cycles and reads the taps and totals again. Channel 1
+captures across the switch to ``clk_nr`` and channel 2 across the return. Every
+converter delivers a word in every cycle throughout.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Limit
+   * - Shortest high and low pulse at the test mux cell's output, on the net
+       at the ``core_clk`` pin of ``u_channel0``, and on ``core_clk_north``
+       and ``core_clk_west``
+     - at least 470 ps
+   * - Taps and totals after each switch
+     - equal to those read before the first switch
+   * - Valid ``ddc`` words in the 256 core cycles that follow each switch's
+       settling time
+     - 256 in every channel
+   * - Window captured across a switch
+     - held and marked bad
+   * - The run
+     - ends within 200 us of simulated time and 300 s of wall time, and
+       prints no line that the script does not recognise
+
+The limit is half a wideband period rounded down to whole picoseconds. At zero
+delay every wideband pulse is exactly 470.588 ps wide, and the floating-point
+difference of two edge times can fall just below that, so the
+unrounded limit would fail a correct design.
+
+Both levels are built with Verilator from the kit's cell models, with the
+timing checks removed and each primitive flop and latch replaced by a plain
+register or latch. The partition is built once as a hierarchical block and
+used for all four instances, so its pin is probed on the top's net that
+drives it. Cells and wires have no delay, and Verilator holds no unknown
+values. The run therefore shows that the mux in the netlist never joins two
+clocks into a short pulse, and that no state is lost. It does not check pulse
+widths after the mux against real delays, which would need an annotated SDF.
+Icarus can read one but is too slow for this run at the netlist's size.

@@ -32,7 +32,7 @@ numbers of `runs/runs.csv`) at commit 4838593 and after, the top's placement fro
 | Hold at FF | 0 ps | partition +13.3 ps in every mode; top not judged (ideal clocks) | run 28 |
 | Throughput | at least 4.0 samples per cycle | 4.0000 | bench, workload run |
 | Latency, FIFO read to output | at most 11 cycles, equal in all channels | 10 in every channel | bench, reset_passthrough run |
-| `core_clk` pulses in a switch | at least 470 ps | 471 ps (RTL) | bench, clock_switch run |
+| `core_clk` pulses in a switch | at least 470 ps | 470.588 ps at zero delay on the RTL and on the placed top with the routed partitions; not checked with real delays | `make check-modeswitch` (`runs/16_mode_switch.rst`) |
 | Partition utilization | 62% | 62.05% placed, 64.00% routed | runs 17 and 28 |
 | Channels between partitions | at most 10 um | 8.046 um | `make check-floorplan` |
 | SLVT share | at most 25% | 0.00% in either level | runs 19 and 26 |
