@@ -98,7 +98,7 @@ set_output_delay {*}$bus_outside -min 0 $bus_outputs
 # the shift paths and the test mux selects. They get no input delay, since
 # every sign-off mode holds them constant. Timed against core_clk, their
 # fanout into the partitions' dclk flops read -850 to -970 ps after the
-# tree (run 30) and held the repair on paths that no mode has.
+# tree (run 31) and held the repair on paths that no mode has.
 
 # Scan chains
 # Chain 0 of the top runs on pclk, chain 0 of each partition on its dclk
