@@ -824,13 +824,17 @@ The top's outline follows from the partitions and the memories:
      - Parts
      - Size (um)
    * - West to east
-     - west region, four partitions, three channels
-     - 64.044 + 4 x 73.71 + 3 x 8.046 = 383.022, with the core's west
-       margin 383.562
+     - west region, four partitions, three channels, east margin
+     - 63.936 + 4 x 73.71 + 3 x 7.938 + 0.972 = 383.562
    * - South to north
      - strip with margin, partition row, gap, memory band, strip with
        margin
      - 4.05 + 73.71 + 3.78 + 42.0 + 3.90 = 127.44
+
+Each partition's west edge lies on a multiple of 0.432 um, the least common
+multiple of the 0.054 um site and the 0.048 um pitch of M4 and M5, so that
+its pins stand on the top's routing tracks. The column pitch is therefore
+81.648 um, and the channels between partitions are 7.938 um wide.
 
 The west region is 64 um wide rather than the planned 50 um, because the
 top's own logic came out at about 5,900 um2 at global placement, three

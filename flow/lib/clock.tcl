@@ -52,7 +52,7 @@ proc nearest_leaf_net {root x y} {
 
 # Take the forwarded clocks' port buffers off the net before the tree
 # The tree builder leaves them on the root, which put core_clk_north
-# 1,049 ps behind the mux at FF (run 30). Each is hung on the leaf nearest
+# 1,049 ps behind the mux at FF (run 31). Each is hung on the leaf nearest
 # its port after the tree is built, so that it arrives with the registers.
 proc detach_forwarded_clocks {} {
   set ::forwarded_clocks [dict create]
@@ -109,7 +109,7 @@ proc clock_root_net {net} {
 
 # Take the partitions' core_clk pins off the net before the tree is built
 # The tree builder clocked the partition pins about 190 ps after the top's
-# registers and so their flops about 320 ps after (run 30), since it counts
+# registers and so their flops about 320 ps after (run 31), since it counts
 # the partition's internal insertion the wrong way. The pins are hung on
 # the register tree after it is built instead.
 proc detach_partition_clocks {} {

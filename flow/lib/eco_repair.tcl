@@ -12,8 +12,13 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
 # Repair setup, then hold, and legalize the new cells
+# A hold repair that reaches the buffer limit (RSZ-0060) is reported and
+# the flow goes on, so that the misses show at sign-off. On the top's first
+# tree it stopped at -207 ps on scan hops across 250 ps of tree skew.
 repair_timing_helper -setup
-repair_timing_helper -hold
+if {[catch {repair_timing_helper -hold} message]} {
+  utl::warn FLW 930 "Hold repair stopped: $message"
+}
 detailed_placement
 check_placement -verbose
 global_connect

@@ -34,10 +34,11 @@ MACRO_FAST_LIBS = $(SRAM_LIB) $(PARTITION_DIR)/cal_channel_fast.lib
 MACRO_TYPICAL_LIBS = $(SRAM_LIB) $(PARTITION_DIR)/cal_channel_typical.lib
 
 # Outline
-# West to east: a 64 um region for the shared logic, then the four 73.71 um
-# partitions with 8.046 um channels, the last one flush with the core. South
-# to north: a 4.05 um strip, the partitions and the 49.68 um SRAM band. Sizes
-# are multiples of the 0.054 um site and the 0.27 um row.
+# West to east: a 63.936 um region for the shared logic, then the four
+# 73.71 um partitions with 7.938 um channels, on a column pitch of 81.648 um,
+# which leaves 0.432 um east of the last. South to north: a 4.05 um strip,
+# the partitions and the 49.68 um SRAM band. Sizes are multiples of the
+# 0.054 um site and the 0.27 um row.
 export DIE_AREA = 0 0 383.562 127.44
 export CORE_AREA = 0.54 0.54 383.022 126.9
 # The shared logic stays in the west region (flow/weaver_cal/floorplan.tcl),

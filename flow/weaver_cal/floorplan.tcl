@@ -10,9 +10,13 @@ set site 0.054
 set row 0.27
 
 # Floorplan sizes, in um
-set west_width 64.044
+# Each partition's west edge lies on a multiple of 0.432 um, the least
+# common multiple of the site and the M4 and M5 pitch, so that its pins
+# stand on the top's routing tracks. Off the grid, the router found no
+# access to one pin of each of three partitions (DRT-0073, run 32).
+set west_width 63.936
 set strip_height 4.05
-set channel_gap 8.046
+set channel_gap 7.938
 set band_gap 3.78
 
 proc snap {value step} {

@@ -1,0 +1,107 @@
+Top placement, clock tree and route
+===================================
+
+The top was placed again on snapshot 14 (the RTL at freeze) with the shared
+logic kept in the west region, given its clock tree, routed and signed off
+for the first time. The partition views were those of its second routed run,
+since its third run was routing at the same time. The LEF is the same in
+both.
+
+Routing demand
+--------------
+
+The global route of run 26 overflowed in 6,493 gcells. Sorting the
+congestion report by place shows where::
+
+   over the memories of channels 0 to 2   4,160  (M6 and M7 only)
+   over partitions 0 and 1                1,995  (M7 only, capacity 0 under the straps)
+   logic channels and strips                474
+   west region                                4
+
+None lay in the logic channels themselves, so the ports' own wiring was not
+the cause, as runs/14_top_place.rst had read it. The nets over the
+partitions ran from cells that the placer had put into the south strip under
+the partitions (``u_totals`` registers at y = 0 to 2 um) up to the memory
+band, and the nets over the memories from the shared logic in the corridors
+east of the output memories to the ports and the west region. In run 26 the
+west region held 3,240 um2 of cells, the corridors of channels 0 to 2
+2,340 um2 and the south strip 198 um2.
+
+Placement
+---------
+
+Three ways of keeping the shared logic in the west region were tried.
+
+.. table:: Placement attempts on snapshot 14
+
+   ====  ==========================================  =====================================
+   Run   Placement                                   Result
+   ====  ==========================================  =====================================
+   c     channel regions, soft blockages over the    GPL-0302 in every region, then
+         corridors and the south strip               GPL-0304 (diverged)
+   d     channel regions and a west region for       buffers inserted by the placer's
+         every other cell                            timing repair spread over the band
+                                                     (61,483 cells), then GPL-0307
+   30    no regions, soft blockages over the         placed, +44.8 ps wb, +82.8 ps nr
+         corridors, the rows over the memories
+         and the south strip
+   ====  ==========================================  =====================================
+
+In run c the placer counted the area of every blockage into every region
+(``Fixed instances area: 7627.658 um^2`` in a region of 2,282 um2) and found
+no free area in any. In run d the timing-driven repair inside global
+placement read -5 ns while the west region's cells were still spread, put
+43,644 buffers on 13,522 nets, and a later attempt without timing-driven
+placement diverged. Run 30 leaves regions out. Soft blockages close the
+corridors, the rows above the memories and the south strip to global
+placement only, so the port buffers that repair adds later still sit at
+their pins, and the ``dclk`` test muxes are held at their partitions'
+``dclk`` pins by ``flow/weaver_cal/place_hook.tcl``.
+
+.. table:: Where the cells sit (um2 of cell area)
+
+   ======================  ======  ======
+   Part                    Run 26  Run 30
+   ======================  ======  ======
+   west region             3,240   5,244
+   corridors 0 to 3        2,381      90
+   over the memories         144       2
+   logic channels            434     968
+   strips under memories     187     186
+   south strip               198      19
+   ======================  ======  ======
+
+The west region's rows are 65% full. Timing at placement improved with the
+shorter wires (``scripts/report_stage.tcl``, SS, estimated wires):
+
+.. table:: Placed timing
+
+   ======  ========  ========  ==========
+   Run     WNS wb    WNS nr    cells
+   ======  ========  ========  ==========
+   26      -27.5 ps  +48.6 ps  39,488
+   30      +44.8 ps  +82.8 ps  38,697
+   ======  ========  ========  ==========
+
+Clock tree
+----------
+
+The stock tree of run 31 put the partitions' ``core_clk`` pins about
+190 ps after the top's registers, so their flops were about 320 ps late,
+and it left the forwarded clocks' port buffers on the root net, which put
+``core_clk_north`` 1,049 ps behind the mux at FF::
+
+   Clock core_clk
+    863.06 source latency u_channel3/core_clk ^
+   -545.00 target latency g_channel[3].u_port/underflow$_DFF_P_/CLK ^
+
+``scan_en`` and ``test_mode``, timed against ``core_clk`` in the flow SDC,
+read -850 to -970 ps into the partitions' ``dclk`` flops and held the repair
+after the tree on 7,481 endpoints. Every sign-off mode holds both ports by
+case analysis, so the flow SDC now gives them no input delay.
+
+``flow/lib/clock.tcl`` now takes the partitions' ``core_clk`` pins and the
+forwarded clocks' port buffers off the net before the tree, like the
+memories' clock pins, and hangs them on the built tree: a partition two
+stages above the leaf nearest its pin, a forwarded clock on the leaf
+nearest its port.
