@@ -216,30 +216,95 @@ block's grid was analysed with.
 Hand-off views
 --------------
 
-The Makefile builds every view from the routed databases.
+``make handoff`` writes the views from each level's routed results into
+``build/handoff`` without running a layout stage. The README describes each
+file under Hand-off views.
 
 .. list-table::
    :header-rows: 1
 
    * - View
-     - Levels
+     - Top
+     - Partition
    * - Routed OpenROAD database
-     - top and partition
+     - ``6_final.odb``
+     - ``6_final.odb``
    * - GDS
-     - top, complete with the partitions, and partition
+     - yes
+     - yes
    * - LEF abstract
-     - top and partition
-   * - Liberty timing view, SS and FF
-     - top and partition
+     - yes
+     - yes
+   * - Liberty timing view
+     - one for each functional mode and corner (SS, TT, FF)
+     - one for each corner (SS, TT, FF)
    * - Gate netlist
-     - top and partition
+     - yes
+     - yes
    * - SPEF
-     - top and partition
+     - one, because ASAP7 has one extraction corner
+     - one
    * - SDC for ``wb``, ``nr`` and ``shift``
-     - top and partition
+     - with the port budgets resolved
+     - with the port budgets resolved
    * - Mode-switch record
-     - top
+     - ``runs/16_mode_switch.rst``
+     -
 
-The memory timing inside these views rests on a typical-only memory model, so
-those figures are estimates. The README gives the measured results against the
-targets and says whether the block is signed off.
+The top's Liberty views time ``ref_*`` and ``ddc*`` against ``clk_wb`` in the
+``wb`` views and against ``clk_nr`` in the ``nr`` views, because a view holds
+no clock generated inside the block. Use the views of the mode in which you
+time the chip. The memory timing inside these views rests on a typical-only
+memory model, so those figures are estimates. The top is not routed yet, so
+``make handoff`` writes the partition's views and then stops at
+``weaver_cal``.
+
+
+What is not signed off
+----------------------
+
+Neither level is signed off. The partition has had two full ``signoff`` runs,
+and both ended in SIGNOFF FAIL (``runs/13_partition_route.rst``). The top has
+not been routed and has had no ``signoff`` run. The figures in these notes
+that concern the top are therefore those of its scripts and constraints, not
+of a signed-off layout. ``signoff/pending`` lists the open items:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - State
+   * - ``cal_channel:slack``
+     - Setup misses by 9.1 ps in ``wb`` at SS on 10 endpoints, from
+       ``core_rst_n`` through the gain lanes' reset logic, whose input buffer
+       drives 59 loads (second routed run). Hold passes in all modes and
+       corner.
+   * - ``cal_channel:electrical``
+     - Slew reaches 0.325 ns at TT and 0.345 ns at FF against Liberty's
+       0.32 ns on 11 to 21 inputs of one 53-load net, driven by the placement
+       buffer ``place2606`` (``BUFx10``), in the second routed run. The flow's
+       repair judges slew at the slow corner only.
+   * - ``forwarded_clock_balance``
+     - ``core_clk_north`` and ``core_clk_west`` exist and carry ``core_clk``,
+       but are not balanced to the mean register arrival. The stock tree of
+       run 31 left their port buffers on the root net, 1,049 ps behind the
+       mux at FF, and the flow now hangs them on the built tree
+       (``runs/15_top_route.rst``). No tree of the top has been measured
+       since.
+   * - ``top_route``
+     - The placed top's global route overflows in 6,493 gcells over the
+       memory band of channels 0 to 2 (``runs/14_top_place.rst``). Run 30
+       placed the top again with the shared logic kept in the west region
+       (``runs/15_top_route.rst``), and no route of it is recorded. The top is
+       not routed.
+   * - ``flat_timing``
+     - Not run, because there is no final netlist and SPEF of the top.
+   * - ``clock_insertion_top``
+     - ``core_clk`` insertion from the block pin through the mux and the
+       partition pins, and ``dclk`` insertion from the south pins, are not
+       measured, because no routed top exists.
+   * - ``mode_switch``
+     - Not run on a routed top. On the placed top with the routed partitions
+       every ``core_clk`` pulse is 470.588 ps and taps and totals are kept,
+       at zero delay, so pulse widths after the mux are not checked against
+       real delays (``runs/16_mode_switch.rst``).
