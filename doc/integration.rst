@@ -3,9 +3,186 @@ Weaver-CAL Integration Notes
 
 Weaver-CAL sits between the four interleaved converters on its south edge and
 the down-converter on its north edge, with the reference generator, the APB
-bus, the clocks and scan on its west edge. These notes tell you what the block
-needs from the chip and how firmware drives it. Port and register details are
-in the Interface document.
+bus, the clocks and scan on its west edge. The east edge has no pins. Each
+converter abuts the south edge directly below the channel partition that
+serves it, and each channel's corrected samples leave straight north above
+that partition. Port and register definitions are in the Interface document.
+
+
+Outline and pins
+----------------
+
+The die is 383.562 um wide and 127.44 um tall (Specification, Outline at RTL
+freeze). The four partitions ``u_channel0`` to ``u_channel3`` are 73.71 um
+square and stand in channel order from west to east at y = 4.05 um. Their
+west edges lie at x0 = 63.936 + 81.648 c um for channel c, which leaves
+7.938 um channels between them. Above each partition stand its two memories.
+The 63.936 um region at the west end holds the shared logic.
+
+Every pin is placed by ``flow/weaver_cal/floorplan.tcl``. The positions in
+this section are the ones that the script's rules give on the kit's routing
+tracks (a 0.048 um pitch on M4 and M5, offset 0.012 um). They were computed
+from the script and not read back from a database. Each pin is 0.024 um wide
+and reaches 0.2 um into the die.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Layer
+     - Ports
+     - Pins
+   * - South
+     - M5
+     - ``dclk0`` to ``dclk3``, ``adc0_data`` to ``adc3_data``,
+       ``adc0_valid`` to ``adc3_valid``
+     - 200
+   * - North
+     - M5
+     - ``ddc0_data`` to ``ddc3_data``, ``ddc0_valid`` to ``ddc3_valid``,
+       ``core_clk_north``
+     - 229
+   * - West
+     - M4
+     - ``ref_*``, ``core_clk_west``, ``apb_*``, ``clk_wb``, ``clk_nr``,
+       ``pclk``, ``scan_clk``, ``rst_n``, ``presetn``, ``scan_in``,
+       ``scan_out``, ``scan_en``, ``test_mode``
+     - 224
+   * - East
+     -
+     - none
+     - 0
+
+South edge
+~~~~~~~~~~
+
+The script takes the x of each converter pin from the matching pin in the
+partition's abstract. Every top pin therefore stands on the same x as the
+partition pin that it feeds, 4.05 um further north across the strip that
+holds the input buffers and the ``dclkN`` test mux. The partition's FIFO
+write side lies along its south edge, so the capture registers are a few um
+from the converter. Within a column the pins keep these offsets from x0:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pins, west to east
+     - Offset from x0 (um)
+   * - ``adcN_data[0]`` to ``adcN_data[23]``
+     - 6.012 to 35.340, about 1.28 um apart
+   * - ``dclkN``
+     - 36.876
+   * - ``adcN_valid``
+     - 37.644
+   * - ``adcN_data[24]`` to ``adcN_data[47]``
+     - 38.892 to 67.692, about 1.25 um apart
+
+.. list-table:: South pin positions (x in um)
+   :header-rows: 1
+
+   * - Channel
+     - x0
+     - ``data[0]`` to ``data[23]``
+     - ``dclkN``
+     - ``valid``
+     - ``data[24]`` to ``data[47]``
+   * - 0
+     - 63.936
+     - 69.948 to 99.276
+     - 100.812
+     - 101.580
+     - 102.828 to 131.628
+   * - 1
+     - 145.584
+     - 151.596 to 180.924
+     - 182.460
+     - 183.228
+     - 184.476 to 213.276
+   * - 2
+     - 227.232
+     - 233.244 to 262.572
+     - 264.108
+     - 264.876
+     - 266.124 to 294.924
+   * - 3
+     - 308.880
+     - 314.892 to 344.220
+     - 345.756
+     - 346.524
+     - 347.772 to 376.572
+
+Bring each converter's outputs to these x on M5 at the die edge (y = 0).
+
+North edge
+~~~~~~~~~~
+
+Each channel's 57 output pins are spread evenly from x0 + 47.44 to
+x0 + 72.21 um, ``ddcN_valid`` at the west end followed by ``ddcN_data[0]``
+to ``ddcN_data[55]``. The partition places its ``ddc`` pins by the same
+rule, so each bus runs straight north through the corridor east of its
+column's output memory. ``core_clk_north`` stands over the channel between
+partitions 1 and 2, in the middle of the four buses.
+
+.. list-table:: North pin positions (x in um)
+   :header-rows: 1
+
+   * - Channel
+     - ``ddcN_valid``
+     - ``ddcN_data[0]`` to ``ddcN_data[55]``
+   * - 0
+     - 111.420
+     - 111.852 to 136.140
+   * - 1
+     - 193.068
+     - 193.500 to 217.788
+   * - 2
+     - 274.716
+     - 275.148 to 299.436
+   * - 3
+     - 356.364
+     - 356.796 to 381.084
+
+``core_clk_north`` is at x = 223.260 um. The down-converter abuts the north
+edge and meets these x on M5 at y = 127.44 um.
+
+West edge
+~~~~~~~~~
+
+The west pins form four groups. Within a group the pins are spread evenly
+over the M4 tracks of the group's span, in the order given, which is the
+script's dictionary order of the names.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group, south to north
+     - Order
+     - y (um)
+     - Pins
+   * - Test
+     - ``scan_en``, ``test_mode``, ``scan_in[0]`` to ``scan_in[23]``,
+       ``scan_out[0]`` to ``scan_out[23]``
+     - 5.004 to 29.964
+     - 50
+   * - APB
+     - ``apb_paddr[0]`` to ``apb_paddr[11]``, ``apb_penable``,
+       ``apb_prdata[0]`` to ``apb_prdata[31]``, ``apb_pready``,
+       ``apb_psel``, ``apb_pslverr``, ``apb_pwdata[0]`` to
+       ``apb_pwdata[31]``, ``apb_pwrite``
+     - 32.028 to 61.980
+     - 81
+   * - Clocks and resets
+     - ``rst_n`` (64.044), ``presetn`` (65.388), ``pclk`` (66.684),
+       ``scan_clk`` (68.028), ``clk_wb`` (69.324), ``clk_nr`` (70.668),
+       ``core_clk_west`` (71.964)
+     - 64.044 to 71.964
+     - 7
+   * - Reference stream
+     - ``ref_tdata[0]`` to ``ref_tdata[63]``, ``ref_tdest[0]``,
+       ``ref_tdest[1]``, ``ref_tlast``, ``ref_tready``, ``ref_tuser[0]`` to
+       ``ref_tuser[16]``, ``ref_tvalid``
+     - 74.028 to 122.412
+     - 86
 
 
 Clocks
