@@ -219,16 +219,208 @@ cycles during the switch, and it stops if the selected PLL clock stops.
 Forwarded clocks
 ~~~~~~~~~~~~~~~~
 
-The block forwards ``core_clk`` to its two synchronous neighbours. The
-down-converter must capture ``ddcN_data`` and ``ddcN_valid`` on the rising edge
-of ``core_clk_north``. The reference generator must launch ``ref_tdata``,
-``ref_tvalid``, ``ref_tlast``, ``ref_tuser`` and ``ref_tdest`` and sample
-``ref_tready`` on the rising edge of ``core_clk_west``. Do not clock these
-interfaces from ``clk_wb``, ``clk_nr`` or a copy of either, because the block's
-clock changes source and pauses at a mode switch. Both neighbours must accept
-a paused clock. The port budgets are against the block's own ``core_clk`` at
-its registers, so close the two interfaces with the block's timing views and
-your own clock arrival.
+The block forwards ``core_clk`` to its two synchronous neighbours as
+``core_clk_north`` and ``core_clk_west``. Both are branches of the
+``core_clk`` tree. The flow hangs each one's port buffer on the tree leaf
+nearest its port, so that it leaves the block at about the time the
+registers are clocked (``flow/lib/clock.tcl``). Do not clock these interfaces
+from ``clk_wb``, ``clk_nr`` or a copy of either, because ``core_clk`` changes
+source and pauses at a mode switch. Both neighbours must accept a paused
+clock.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Neighbour
+     - Clock and edge
+     - Ports
+     - The block's budget counts from
+   * - Down-converter
+     - ``core_clk_north``, rising
+     - captures ``ddcN_data`` and ``ddcN_valid``
+     - ``core_clk_north`` at its pin
+   * - Reference generator
+     - ``core_clk_west``, rising
+     - launches ``ref_tdata``, ``ref_tvalid``, ``ref_tlast``, ``ref_tuser``
+       and ``ref_tdest``
+     - the mean ``core_clk`` arrival at the block's registers
+   * - Reference generator
+     - ``core_clk_west``, rising
+     - samples ``ref_tready``
+     - ``core_clk_west`` at its pin
+
+The budgets themselves are listed under Port budgets.
+
+The down-converter's budget counts from ``core_clk_north`` at the block's
+pin. The block delivers the samples there no later than a period less 380 ps
+and the 30 ps setup uncertainty after a ``core_clk_north`` edge at that pin
+(531.2 ps in ``wb`` and 607.3 ps in ``nr``). It keeps each word at its pins
+until the edge that captures it. The 380 ps are yours for wire, setup time
+and the insertion of your capture clock. For hold, your clock insertion from
+the ``core_clk_north`` pin plus the hold time of your registers must stay
+below the delay of your data path from the ``ddcN`` pins.
+
+``ref_tready`` is timed the same way against ``core_clk_west``. It settles
+at the pin within 411.2 ps in ``wb`` and 487.3 ps in ``nr`` after a
+``core_clk_west`` edge there.
+
+The reference inputs count from the mean arrival of ``core_clk`` at the
+block's registers, not from ``core_clk_west``, because the timer launches no
+input path from a clock generated on an output port. Your data must reach the
+block's pins no later than 500 ps after that arrival and not before it. Your
+side of the path is the offset of ``core_clk_west`` at its pin from the mean
+register arrival, your clock insertion, your clock-to-output and the wire back
+to the west edge. That offset is not known yet, because the forwarded clocks
+have not been balanced to the mean register arrival
+(``forwarded_clock_balance`` under What is not signed off). Close this
+interface on the routed top's views.
+
+
+Port budgets
+------------
+
+The budgets below are those of ``constraints/weaver_cal_wb.sdc``,
+``weaver_cal_nr.sdc`` and ``weaver_cal_shift.sdc``, and the limits behind
+them stand in ``signoff/weaver_cal.limits.toml``. Every clock carries 30 ps
+of setup and 10 ps of hold uncertainty. A budget at the mean arrival counts
+from the clock's mean arrival at the block's registers, which the SDC
+resolves with ``at_mean_arrival`` to the register clock pin nearest the mean.
+The hand-off SDCs name that pin as ``-reference_pin``. A budget at a pin
+counts from the clock's edge at that port.
+
+``wb`` and ``nr`` differ only in their periods. ``core_clk`` and ``dclkN``
+run at 941.176 ps in ``wb`` and 1017.253 ps in ``nr``, and ``pclk`` at 10 ns
+in both. In the scan rows, c is the partition, from 0 to 3.
+
+.. list-table:: Functional modes, ``wb`` and ``nr``
+   :header-rows: 1
+
+   * - Ports
+     - Dir
+     - Clock and reference
+     - Max (ps)
+     - Min (ps)
+   * - ``adcN_data``, ``adcN_valid``
+     - in
+     - ``dclkN`` at its pin
+     - 420
+     - 60
+   * - ``ddcN_data``, ``ddcN_valid``
+     - out
+     - ``core_clk_north`` at its pin
+     - 380
+     - 0
+   * - ``ref_tdata``, ``ref_tvalid``, ``ref_tlast``, ``ref_tuser``,
+       ``ref_tdest``
+     - in
+     - ``core_clk`` at the mean arrival
+     - 500
+     - 0
+   * - ``ref_tready``
+     - out
+     - ``core_clk_west`` at its pin
+     - 500
+     - 0
+   * - ``apb_psel``, ``apb_penable``, ``apb_pwrite``, ``apb_paddr``,
+       ``apb_pwdata``
+     - in
+     - ``pclk`` at the mean arrival
+     - 5000
+     - 0
+   * - ``apb_prdata``, ``apb_pready``, ``apb_pslverr``
+     - out
+     - ``pclk`` at the mean arrival
+     - 5000
+     - 0
+   * - ``scan_out[0]``
+     - out
+     - ``pclk`` at the mean arrival
+     - 100
+     - 0
+   * - ``scan_out[1]`` to ``scan_out[11]``, ``scan_out[13+3c]``,
+       ``scan_out[14+3c]``
+     - out
+     - ``core_clk`` at the mean arrival
+     - 100
+     - 0
+   * - ``scan_out[12+3c]``
+     - out
+     - ``dclkc`` at its pin
+     - 100
+     - 0
+   * - ``scan_in``, ``scan_en``, ``test_mode``
+     - in
+     - held at 0 by case analysis
+     -
+     -
+
+The scan outputs carry functional values in these modes, so they are timed
+there.
+
+.. list-table:: Scan shift, ``shift``
+   :header-rows: 1
+
+   * - Ports
+     - Dir
+     - Clock and reference
+     - Max (ps)
+     - Min (ps)
+   * - ``scan_in[0]`` to ``scan_in[23]``
+     - in
+     - ``scan_clk`` at the mean arrival
+     - 3000
+     - 0
+   * - ``scan_out[0]`` to ``scan_out[23]``
+     - out
+     - ``scan_clk`` at the mean arrival
+     - 3000
+     - 0
+   * - ``adcN_data``, ``adcN_valid``
+     - in
+     - ``scan_clk`` at the mean arrival
+     - 420
+     - 60
+   * - ``ddcN_data``, ``ddcN_valid``
+     - out
+     - ``core_clk_north`` at its pin
+     - 380
+     - 0
+   * - ``ref_tdata``, ``ref_tvalid``, ``ref_tlast``, ``ref_tuser``,
+       ``ref_tdest``
+     - in
+     - ``core_clk`` at the mean arrival
+     - 500
+     - 0
+   * - ``ref_tready``
+     - out
+     - ``core_clk_west`` at its pin
+     - 500
+     - 0
+   * - ``apb_*`` inputs
+     - in
+     - ``scan_clk`` at the mean arrival
+     - 5000
+     - 0
+   * - ``apb_*`` outputs
+     - out
+     - ``scan_clk`` at the mean arrival
+     - 5000
+     - 0
+   * - ``scan_en``, ``test_mode``
+     - in
+     - held at 1 by case analysis
+     -
+     -
+
+In ``shift`` the test muxes pass ``scan_clk`` at 10 ns, so ``core_clk``,
+the forwarded clocks, the ``dclkN`` and ``pclk`` run on it. The functional
+budgets stay, because the neighbours shift too.
+
+The functional modes drive ``adcN_*`` from ``BUFx2_ASAP7_75t_R`` and the
+other inputs from ``BUFx4_ASAP7_75t_R``, and load ``ddcN_*`` with 4 fF and
+the other outputs with 10 fF. In ``shift`` all inputs have the
+``BUFx4_ASAP7_75t_R`` driver and all outputs the 10 fF load. Your drivers
+must be at least as strong and your loads no larger.
 
 
 Resets
