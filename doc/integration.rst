@@ -427,17 +427,27 @@ Resets
 ------
 
 Hold ``rst_n`` and ``presetn`` low for at least 8 ``pclk`` cycles with
-``clk_wb``, ``pclk`` and every ``dclkN`` running. The resets inside each
-domain are synchronous, so they need clock edges, and ``rst_n`` returns the
-clock mux to ``clk_wb``. You can release the two resets in either order. Then
-poll ``BUS_STATUS.CORE_READY`` before you access a core register, or let the
-access wait for it.
+``clk_wb``, ``pclk`` and every ``dclkN`` running. Each reset synchronizer
+asserts its domain's reset at once and releases it after two edges of the
+domain's clock, and the registers behind it reset synchronously, so a domain
+whose clock is stopped is not reset. ``rst_n`` returns the clock mux to
+``clk_wb``. You can release the two resets in either order. Then poll
+``BUS_STATUS.CORE_READY`` before you access a core register, or let the
+access wait for it. The Interface document, Reset release, gives the edge on
+which each domain leaves reset.
+
+Both resets are asynchronous at the block's pins and have no port budget. The
+constraints bound each one to 900 ps into its synchronizers and the clock
+mux's flops and check no removal, because the synchronizers retime the
+release. ``rst_n`` also enters each partition directly and is synchronized
+there to the partition's ``dclk``.
 
 Each reset can also be used alone. ``presetn`` alone resets only the APB slave
 and never disturbs the data path or the clocking. ``rst_n`` alone discards the
 calibration, since every coefficient returns to pass-through, and returns
 ``core_clk`` to ``clk_wb``, so the converters must return to the wideband rate
-with it.
+with it. An APB access still pending when ``rst_n`` asserts ends with
+``apb_pslverr``.
 
 
 Converter interface
@@ -455,6 +465,57 @@ core cycle once it runs, so each skipped word lowers the FIFO's fill for good,
 and eight skipped words since the last start empty it. An empty or full FIFO
 raises its flag in ``STATUS``, loses samples and restarts. This is the normal
 outcome of a mode switch.
+
+Capture hold margin
+~~~~~~~~~~~~~~~~~~~
+
+The capture register clocks on the falling edge, half a period T after the
+rising edge that launched the word, plus the ``dclk`` insertion L from the
+block's ``dclkN`` pin. The next word can change one period plus the 60 ps
+minimum input delay after that rising edge. With 10 ps of hold uncertainty,
+the margin left for the register's hold time is:
+
+.. code-block:: text
+
+   margin = T/2 + 60 ps - L - 10 ps
+
+Any delay of the data path from the ``adcN`` pins to the register adds to it.
+L is at most 350 ps from the block pin. Of that, at most 290 ps lie inside the
+partition and 60 ps are budgeted for the top's pin, test mux and buffer
+(Specification, Clock tree and Timing budgets). The partition's constraints
+move the data window to 0 and 450 ps at its own ``dclk`` pin, which gives the
+same margin from the partition's side, T/2 - 290 ps - 10 ps.
+
+.. list-table:: Margin before the capture register's hold time
+   :header-rows: 1
+
+   * - Case
+     - L
+     - ``wb`` (T/2 = 470.6 ps)
+     - ``nr`` (T/2 = 508.6 ps)
+   * - Insertion at its limit
+     - 350 ps
+     - 170.6 ps
+     - 208.6 ps
+   * - Routed partition at FF, 84.8 to 108.9 ps (``runs/12_own_checks.rst``),
+       and the top at its 60 ps budget
+     - 168.9 ps
+     - 351.7 ps
+     - 389.7 ps
+
+Hold is checked at FF, where the insertion is shortest, so the limits that
+the Specification sets at SS bound it from above. The top's 60 ps share is a
+budget, because the top's ``dclk`` insertion has not been measured
+(``clock_insertion_top`` under What is not signed off). In the partition's
+second routed sign-off run, hold passes in all modes and corners with at
+least +13.3 ps on any endpoint, the capture registers included, against the
+partition's window of 0 to 450 ps (``runs/13_partition_route.rst``, run 28
+in ``runs/runs.csv``).
+
+Setup sets the lower end of the window. The capture edge must come at least
+about 130 ps after the partition's ``dclk`` pin at SS (Specification, Timing
+budgets), and the routed partition reaches its ``dclk`` registers 155.6 to
+202.0 ps after it (``runs/12_own_checks.rst``).
 
 
 Reference generator
