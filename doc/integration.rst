@@ -547,6 +547,17 @@ and counted in ``STREAM_ERRORS``.
 Firmware
 --------
 
+Registers
+~~~~~~~~~
+
+The complete register map is in the Interface document, section APB, under
+Register map. It gives the address, access type, reset value and fields of
+each register in the ``pclk`` domain and the core, the coefficient windows
+``COEF`` and ``COEF_ADD`` and the snapshot totals. The coefficient entries
+behind those windows are listed under Coefficient port. The ``ID`` value in
+that table is given for ``TAPS`` = 4. With ``TAPS`` = 3, as set in
+``rtl/weaver_pkg.sv``, ``ID`` reads 0x5743_0103.
+
 Calibration
 ~~~~~~~~~~~
 
@@ -554,8 +565,9 @@ Calibration follows the two stages of the decision-feedback scheme. Offsets
 and gains are solved first, and the skew filter is trained after them.
 
 1. After reset, set ``THRESHOLD``, set ``MU`` in ``CONTROL``, clear
-   ``TAP_UPDATE`` for the channel and set its ``AUTO_REARM``, so that windows
-   follow each other without further arms.
+   ``TAP_UPDATE`` for the channel and set its ``AUTO_REARM``. Then arm the
+   channel once through ``ARM``, and windows follow each other without
+   further arms.
 2. Wait until enough windows have passed for your noise target.
    ``WINDOW_COUNT`` counts them over all channels.
 3. Write ``SNAPSHOT`` with the channel and the clear bit, and read the twenty
@@ -625,11 +637,20 @@ the request may have taken effect. This matters most for ``COEF_ADD``.
 Scan
 ----
 
-The block has 20 scan chains of at most about 1,000 flops each, all on the
-west edge. Hold ``test_mode`` and ``scan_en`` at 1 during shift and drive
-``scan_clk`` at 100 MHz with 3 ns budgets on ``scan_in`` and ``scan_out``.
-Every internal clock is then ``scan_clk``, and the PLL clocks are not needed.
-The block is timed for scan shift only.
+The block has 24 scan chains, with all their ports on the west edge. Bits 11
+to 0 of ``scan_in`` and ``scan_out`` are the top's twelve chains. Chain 0
+holds the ``pclk`` flops and chains 1 to 11 the top's ``core_clk`` flops. Bit
+12 + 3c + i is chain i of partition c, whose chain 0 holds the ``dclk`` flops
+and chains 1 and 2 the ``core_clk`` flops. A chain holds at most about 1,000
+flops, and the routed partition's chains hold 828, 791 and 791
+(``runs/12_own_checks.rst``).
+
+During shift, hold ``test_mode`` and ``scan_en`` at 1 and drive ``scan_clk``
+at 100 MHz. Every internal clock is then ``scan_clk``, the PLL clocks are not
+needed, and the reset synchronizers' outputs are held inactive, so ``rst_n``
+and ``presetn`` reach only the clock mux's flops. Outside test, hold
+``test_mode``, ``scan_en`` and ``scan_in`` at 0. The block is timed for scan
+shift only.
 
 
 Power
