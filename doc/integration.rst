@@ -653,15 +653,115 @@ and ``presetn`` reach only the clock mux's flops. Outside test, hold
 shift only.
 
 
-Power
------
+Power grid and bumps
+--------------------
 
-The block has one supply pair. It expects power bumps on M9 about 40 um apart
-for each rail, staggered, with 16 um pads and a closer pitch over the memory
-band along the north edge. Its static drop budget is 3% per rail from the
-bumps, 2.0% in the top and 1.0% in a partition, at an estimated 80 mW for the
-block with each memory at 4 mW. Your bump map must provide the bumps that the
-block's grid was analysed with.
+The block has one supply pair, ``VDD`` and ``VSS``. The top's grid is built by
+``flow/weaver_cal/pdn.tcl`` and each partition's by
+``flow/cal_channel/pdn.tcl``. Each strap pitch below holds one ``VDD`` and one
+``VSS`` strap.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Top
+     - Partition
+   * - M1, M2
+     - followpins, 0.018 um, in the top's own rows
+     - followpins, 0.018 um
+   * - M5
+     - 0.12 um straps on a 2.16 um pitch, in the top's rows and over each
+       memory, where they cross its M4 supply pins
+     - 0.12 um straps on a 2.16 um pitch
+   * - M6
+     - 0.288 um straps on a 4.32 um pitch, in the top's rows and over each
+       memory
+     - 0.288 um straps on a 4.32 um pitch, which are the partition's supply
+       pins
+   * - M7
+     - 0.544 um straps on a 10.8 um pitch, joined to the M6 below,
+       partitions included
+     -
+   * - M8
+     - 1.6 um straps, 1.6 um apart, on a 20 um pitch
+     -
+   * - M9
+     - 1.6 um straps, 1.6 um apart, on a 20 um pitch, which are the top's
+       supply pins
+     -
+
+The bumps land on the M9 straps. ``signoff/weaver_cal.toml`` lists them under
+``[power]``, and you must provide the same bumps at the same places, because
+the top's drop check uses them.
+
+.. list-table:: Bump rows
+   :header-rows: 1
+
+   * - Row centre, y (um)
+     - Rail
+     - Bumps
+     - x of the bumps (um)
+   * - 12
+     - ``VDD``
+     - 9
+     - 7.2 to 327.2, every 40
+   * - 32
+     - ``VSS``
+     - 9
+     - 24.0 to 344.0, every 40
+   * - 52
+     - ``VDD``
+     - 9
+     - 27.2 to 347.2, every 40
+   * - 72
+     - ``VSS``
+     - 9
+     - 4.0 to 324.0, every 40
+   * - 92
+     - ``VDD``
+     - 18
+     - 7.2 to 347.2, every 20
+   * - 112
+     - ``VSS``
+     - 18
+     - 4.0 to 344.0, every 20
+
+Each bump is a 16 um pad on one strap of its rail. The configuration enters it
+as five points along the strap, from 6 um below its row centre to 6 um above,
+because the current enters along the whole pad. The rows are 20 um apart and
+alternate between the rails, so each rail's bumps are 40 um apart and
+staggered from row to row. The two rows over the memory band (y = 81.54 to
+123.54 um) take a bump on each strap of their rail. No bump stands east of
+x = 347.2 um.
+
+The static drop limit of 3% per rail is shared between the levels, because a
+partition's drop adds to the top's at its supply pins (Specification, Power
+grid).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Path
+     - Limit
+     - Measured
+   * - Top
+     - bumps to the partitions' M6 pins and the top's cells
+     - 2.0%
+     - not measured, the top is not routed
+   * - Partition
+     - M6 supply pins to its cells
+     - 1.0%
+     - 0.17%, in the partition's first routed sign-off run
+       (``runs/13_partition_route.rst``, run 19 in ``runs/runs.csv``)
+
+Each memory is taken at 4 mW (``signoff/weaver_cal.limits.toml``). The
+Specification estimates the whole block at about 80 mW. The routed
+partition drew 14.9 mW in the workload run of its sign-off
+(``runs/13_partition_route.rst``), so the four partitions and eight memories
+alone come to about 92 mW. The power and drop of the top have not been
+measured.
 
 
 Hand-off views
