@@ -18,8 +18,9 @@ the background against a reference rebuilt from decoded data.
      - write a testbench or a driver from the ports, the registers, the
        reset rules and the collision outcomes
    * - `Integration Notes <integration.rst>`_
-     - bring the block into the chip, connect its neighbours and write its
-       firmware
+     - place the block's pins against its neighbours, time their interfaces
+       and the converter capture, feed the power grid, write the firmware and
+       see what is not yet signed off
    * - `Design Review <design_review.rst>`_
      - see the cases that failed in the plan, their fixes and the runs that
        cover them
