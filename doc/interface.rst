@@ -165,13 +165,13 @@ Top ports
      - APB3 response
    * - ``scan_in``
      - in
-     - 20
+     - 24
      - ``scan_clk``
      - west
      - chain inputs
    * - ``scan_out``
      - out
-     - 20
+     - 24
      - ``scan_clk``
      - west
      - chain outputs
@@ -182,8 +182,8 @@ Top ports
      - west
      - scan shift enable, test clock and reset control
 
-Bits 7 to 0 of ``scan_in`` and ``scan_out`` are the top's own eight chains.
-Bit 8 + 3c + i is chain i of partition c.
+Bits 11 to 0 of ``scan_in`` and ``scan_out`` are the top's own twelve
+chains. Bit 12 + 3c + i is chain i of partition c.
 
 
 Partition ports

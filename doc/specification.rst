@@ -763,7 +763,7 @@ Inside a partition the data flows from south to north. The FIFO's write side
 sits along the south edge beside the ``adc`` pins, then the offset and gain
 stages, the FIR in the middle and the output registers along the north edge.
 The partition has 50 signal pins on its south edge and 159 on its north edge.
-The top has 216 on its west edge, 229 on its north edge and 200 on its south
+The top has 224 on its west edge, 229 on its north edge and 200 on its south
 edge.
 
 .. list-table:: Layer use
@@ -1085,7 +1085,7 @@ The project's own scripts measure what sign-off does not:
    * - Script
      - Limit
    * - Scan shift simulation through every chain
-     - a pattern shifts through each of the 20 chains from ``scan_in`` to
+     - a pattern shifts through each of the 24 chains from ``scan_in`` to
        ``scan_out``
    * - Four-state reset simulation (Icarus)
      - no valid, ready or error output is unknown after reset
