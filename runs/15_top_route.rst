@@ -105,3 +105,39 @@ forwarded clocks' port buffers off the net before the tree, like the
 memories' clock pins, and hangs them on the built tree: a partition two
 stages above the leaf nearest its pin, a forwarded clock on the leaf
 nearest its port.
+
+Run 32 built the tree that way and then showed three more faults of the
+flow, each now fixed:
+
+- The partitions' pins had all been hung on one level-4 net, and five of
+  the eight memories on one leaf 526 ps of wire from the farthest
+  (``u_sram_out3`` clocked at 907 ps at FF against 320 ps for its data,
+  -549 ps of hold). The search for the root of a leaf stopped at the
+  buffers that the repair of long clock wires adds, so every leaf east of
+  them was rejected. Any buffer now counts as part of the tree.
+- The clock inverter repair that ORFS runs ahead of the tree cloned the
+  core clock's test mux for the five clock gates of the totals. The
+  registers behind the clone were then timed on ``clk_wb`` without
+  ``core_clk``'s definition. ``merge_clock_clones`` folds the clone back
+  after the tree. Marking the muxes dont_touch is not possible, because
+  the tree builder reconnects their pins (ODB-0370).
+- The subtrees behind those clock gates have two or three levels against
+  six for the free registers, so their registers are clocked about 210 ps
+  earlier at SS::
+
+     u_totals.u_snapshot_gate.u_cell/GCLK         225.1
+     clkbuf_leaf_19_u_totals.snapshot_clk/Y       330.7   launch
+     clkbuf_leaf_47_net565_regs/Y                 539.4   capture
+                                                  -135.9  hold slack
+
+  A chain of buffers at each gate's clock pin was tried as the remedy and
+  crashed OpenROAD (signal 11 in ``insert_buffer -load_pins`` after the
+  clone was folded back), and the tree builder's ``-balance_levels`` is
+  obsolete in this version and changed nothing. This skew is left open.
+
+The tree spans 686 to 960 ps from ``clk_wb`` at SS, of which 241 to 280 ps
+is the clock mux, against the 600 ps limit, and the hold repair stops at
+the buffer limit (RSZ-0060) with about 9,800 endpoints failing, most of
+them scan hops and short paths between the gated totals and the free
+registers. The repair now reports the stop and the flow goes on, so that
+the first pass reaches sign-off.

@@ -95,7 +95,7 @@ proc clock_root_net {net} {
         set driver [$iterm getInst]
       }
     }
-    if {$driver eq "" || ![string match clkbuf* [$driver getName]]} {
+    if {$driver eq "" || ![is_clock_buffer $driver]} {
       return $net
     }
     foreach iterm [$driver getITerms] {
@@ -158,7 +158,7 @@ proc attach_partition_clocks {levels} {
       for {set level 0} {$level < $levels} {incr level} {
         set input [clock_buffer_input $best]
         set driver [clock_net_driver $input]
-        if {$driver eq "" || ![string match clkbuf* [$driver getName]]} {
+        if {$driver eq "" || ![is_clock_buffer $driver]} {
           break
         }
         set best $driver
@@ -191,4 +191,39 @@ proc clock_net_driver {net} {
     }
   }
   return ""
+}
+
+# Tell whether an instance is a buffer of a clock tree
+# The tree builder names its buffers clkbuf, but the repair of long clock
+# wires adds buffers of other names, so the master decides.
+proc is_clock_buffer {inst} {
+  return [string match BUF* [[$inst getMaster] getName]]
+}
+
+# Fold clock cells that the flow cloned back into their originals
+# The clock inverter repair ahead of the tree clones the core clock's test
+# mux for the totals' clock gates, and the registers behind the clone then
+# ran on clk_wb without core_clk's definition (run 32). Its loads go back
+# to the original's output net.
+proc merge_clock_clones {} {
+  set block [ord::get_db_block]
+  foreach inst [$block getInsts] {
+    if {![regexp {^clone_[0-9]+_(.*)$} [$inst getName] -> original_name]} {
+      continue
+    }
+    set original [$block findInst $original_name]
+    if {$original eq "NULL" || [[$original getMaster] getName] ne [[$inst getMaster] getName]} {
+      continue
+    }
+    set clone_name [$inst getName]
+    set original_net [get_nets -of_objects [get_pins -of_objects [get_cells $original_name] -filter "direction==output"]]
+    set clone_net [get_nets -of_objects [get_pins -of_objects [get_cells $clone_name] -filter "direction==output"]]
+    foreach pin [get_pins -of_objects $clone_net -filter "direction==input"] {
+      disconnect_pin $clone_net $pin
+      connect_pin $original_net $pin
+    }
+    delete_instance [get_cells $clone_name]
+    delete_net $clone_net
+    puts "Merged $clone_name back into $original_name"
+  }
 }

@@ -59,6 +59,10 @@ export MACRO_ROWS_HALO_Y = 1.0
 export PRE_CTS_TCL = $(DESIGN_DIR)/cts.tcl
 
 # Routing and power
+# The repair after global routing is left out while the tree's skew makes
+# hold unrepairable: it would repeat the tree stage's hold repair, which
+# stops at the buffer limit with about 9,800 endpoints failing (run 32).
+export SKIP_INCREMENTAL_REPAIR = 1
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 export IO_PLACER_H = M4

@@ -1,8 +1,10 @@
 # Top level repair after the clock tree
 
-# Hang the SRAMs and the partitions on the register tree before timing them
+# Fold the cloned test mux back, then hang the SRAMs, the partitions and the
+# forwarded clocks on the register tree before timing them
 # Two stages of the tree make up about the partition's internal insertion
 # of 103 to 128 ps at SS.
+merge_clock_clones
 attach_sram_clocks
 attach_partition_clocks 2
 attach_forwarded_clocks
