@@ -1,15 +1,15 @@
 name,figure,value
 cal_channel,bench_samples_per_cycle,4
-cal_channel,cell_area_um2,3352.35
+cal_channel,cell_area_um2,3349.61
 cal_channel,core_area_um2,5275.12
 cal_channel,die_area_um2,5433.16
 cal_channel,excepted_endpoints,248
 cal_channel,exceptions,22
-cal_channel,hold_slack_ns,0.013333
+cal_channel,hold_slack_ns,0.013188
 cal_channel,max_delays_ns,0.9
 cal_channel,period_ns,0.941176
-cal_channel,power_mw,14.8804
-cal_channel,setup_slack_ns,-0.009122
+cal_channel,power_mw,14.8523
+cal_channel,setup_slack_ns,0.000325
 cal_channel,synth_cells,25833
 cal_channel,timed_endpoints,14910
-cal_channel,wire_length_um,102345
+cal_channel,wire_length_um,101542
