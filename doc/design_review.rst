@@ -7,8 +7,9 @@ that failed, its severity, the fix now in the Specification or the reason for
 none, and the test or run that must show it. A second reading of the fixed
 plan found the five cases S1 to S5. Row A1 is a later change to the
 architecture, checked the same way. The state column gives the outcome of the
-latest testbench and flow runs. The partition has had one full sign-off run
-(runs/13_partition_route.rst); the top has had none.
+latest testbench and flow runs. The partition passes sign-off in its third
+routed run (runs/17_partition_route.rst), and the top has had its first
+routed run (runs/15_top_route.rst).
 
 .. list-table::
    :header-rows: 1
@@ -184,7 +185,9 @@ latest testbench and flow runs. The partition has had one full sign-off run
        ``core_clk_west``.
      - port timing in ``wb`` and ``nr``, testbench neighbours clocked from
        the forwarded clocks
-     - open: the ddc and ref_tready budgets count from the forwarded clocks; their balance waits for the top's clock tree
+     - open: each forwarded clock's port buffer hangs on the leaf of the
+       built tree nearest its port (run 32), and the ddc and ref_tready
+       budgets are not yet met (signoff/pending, forwarded_clock_balance)
    * - S4
      - A gain write times out with ``clk_nr`` stopped, firmware selects
        ``clk_wb`` again, and when the clock returns the held write lands
@@ -236,8 +239,9 @@ latest testbench and flow runs. The partition has had one full sign-off run
        about 1,070 cycles, and a core register read takes two more core
        cycles.
      - bench runs, bit-exact, and placed timing of the top
-     - passes: all bench runs, and -27.5 ps in wb and +48.6 ps in nr at
-       placement (runs/14_top_place.rst)
+     - passes: all bench runs, and +44.8 ps in wb and +82.8 ps in nr at
+       placement with the shared logic kept in the west region (run 30,
+       runs/15_top_route.rst)
    * - A3
      - The placed top's global route overflows in 5,952 gcells over the
        memory band of channels 0 to 2. Four channel ports sent 4 x 112 bits
@@ -246,7 +250,9 @@ latest testbench and flow runs. The partition has had one full sign-off run
      - serious
      - One read bus, merged through the ports from east to west, since the
        engine reads one channel at a time. The overflow stayed (6,493
-       gcells), and most of it is the ports' own wiring in the 12 um logic
-       channels, so each port needs more room at global placement.
+       gcells). It lay over the memories and the partitions, where the
+       placer had put shared logic in the corridors and the south strip,
+       and none in the logic channels. Soft blockages now keep the shared
+       logic in the west region.
      - global route of the placed top
-     - open (runs/14_top_place.rst)
+     - passes: no overflow at global route (run 32, runs/15_top_route.rst)

@@ -141,3 +141,39 @@ the buffer limit (RSZ-0060) with about 9,800 endpoints failing, most of
 them scan hops and short paths between the gated totals and the free
 registers. The repair now reports the stop and the flow goes on, so that
 the first pass reaches sign-off.
+
+Global and detailed route
+-------------------------
+
+The first global route (run 32) stopped on DRT-0073, no access point for
+``adc_data[0]`` of partitions 0 to 2. Their west edges lay a quarter, a
+half and three quarters of an M5 pitch off the top's tracks, while
+partition 3 lay on them. Each partition's west edge now lies on a multiple
+of 0.432 um, the least common multiple of the site and the M4 and M5
+pitch, which makes the west region 63.936 um and the channels 7.938 um
+wide. Placement on the shifted floorplan gave the same figures as run 30
+(+44.8 ps in ``wb``, +82.8 ps in ``nr``). The global route then had no
+overflow::
+
+   Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+   M2              538955        139632           25.91%             0 /  0 /  0
+   M6              428304        106856           24.95%             0 /  0 /  0
+   M7              437746          2444            0.56%             0 /  0 /  0
+   Total          3187265        561002           17.60%             0 /  0 /  0
+
+After the tree, setup read -47.5 ps on 72 endpoints, all ``ddc`` and
+``ref_tready`` outputs against the forwarded clocks, and hold -249 ps on
+about 9,800 endpoints, where the repair stopped at its buffer limit with
+8,945 buffers.
+
+Detailed routing stopped 15 minutes in, in its first iteration::
+
+   [ERROR DRT-0255] Maze Route cannot find path of net u_sram_in0.read_data\[35\]
+     in worker of routeBox ( 79800 87780 ) ( 83790 91770 ).
+   Failed to find a path between pin u_sram_in1.u_macro/rd_out[23] and source aps
+
+Every failing box lay on a memory's pin edge, where the hold buffers of
+the memory inputs crowded the 12 um logic channel. The memories had been
+hung on their nearest leaf, so their 50 ps of input hold at every corner
+needed buffers on each of their 140 pins. They are now hung one stage
+above that leaf (run 33).

@@ -29,3 +29,5 @@ run,block,stage,rtl_snapshot,outline_um,setup_wns_wb_ps,setup_tns_wb_ps,setup_wn
 28,cal_channel,final,6,73.71,-9.1,-37.2,67.0,13.3,0,0,3352.4,64.00,24875,,13_partition_route.rst
 30,weaver_cal,place,14,383.562 x 127.44,44.8,0.0,82.8,-14.3,,,6375.1,70.06,38697,0.00,15_top_route.rst
 29,cal_channel,final,6,73.71,0.3,0.0,76.4,13.2,0,0,3349.6,63.95,25650,,17_partition_route.rst
+31,weaver_cal,cts,14,383.562 x 127.44,-968.1,,,,,,,,,,15_top_route.rst
+32,weaver_cal,route,14,383.562 x 127.44,-47.5,-1784.2,,-249.3,0,,,,,,15_top_route.rst

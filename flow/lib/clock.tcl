@@ -16,13 +16,26 @@ proc detach_sram_clocks {} {
   puts "Detached [dict size $::sram_clocks] SRAM clock pins"
 }
 
-# Hang each SRAM clock pin on the nearest leaf buffer of its own tree
+# Hang each SRAM clock pin one level above the leaf nearest its clock pin
+# The memories need 50 ps of hold on every input at every corner. Clocked
+# from a leaf, as their registers are, each of their 140 pins took hold
+# buffers, and the router found no path to the pins at the memories' edges
+# (DRT-0255, run 32). One stage earlier the hold is met without them.
 proc attach_sram_clocks {} {
   set block [ord::get_db_block]
   dict for {name root} $::sram_clocks {
     set inst [$block findInst $name]
-    lassign [$inst getLocation] x y
+    set box [[$inst findITerm clk] getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
     set net [nearest_leaf_net $root $x $y]
+    set driver [clock_net_driver $net]
+    if {$driver ne "" && [is_clock_buffer $driver]} {
+      set parent [clock_buffer_input $driver]
+      if {$parent ne "NULL"} {
+        set net $parent
+      }
+    }
     [$inst findITerm clk] connect $net
     puts "Attached $name to [$net getName]"
   }

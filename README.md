@@ -16,50 +16,64 @@ APB. It is built in ASAP7 at 1.0625 GHz (`clk_wb`) and 983.04 MHz (`clk_nr`).
 
 ## Status
 
-The partition is routed to GDS and has had two full `signoff` runs. The
-second, recorded in `runs/signoff.csv`, leaves 9.1 ps of setup and a slew
-overshoot at the fast corners open (`runs/13_partition_route.rst`).
-The top meets placed timing but is not routed, because the channel ports'
-own wiring overflows the logic channels between the memories
-(`runs/14_top_place.rst`). Nothing is signed off.
+The partition passes `signoff` at every mode and corner in its third
+routed run, recorded in `runs/signoff.csv` (`runs/17_partition_route.rst`).
+The top is placed with its shared logic in the west region, meets setup at
+placement and global-routes without overflow, and has its first clock
+tree, but its first detailed routes did not complete and it has had no
+`signoff` run (`runs/15_top_route.rst`). Its clock tree leaves about
+250 ps of skew between the clock gates' subtrees and the free registers,
+so hold is not met. The RTL is frozen at fc31a02 (see below).
 `TAPS` is 3. The figures below come from the runs named beside them (run
-numbers of `runs/runs.csv`) at commit 4838593 and after, the top's placement from fc31a02.
+numbers of `runs/runs.csv`): the partition's from commit cc061ed, the
+top's placement from c1bcf69.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Clock, `wb` | 941.176 ps at SS | partition -9.1 ps routed (sign-off); top -27.5 ps placed, ideal clocks | runs 28 and 26 |
-| Clock, `nr` | 1017.253 ps at SS | partition +67.0 ps routed (sign-off); top +48.6 ps placed | runs 28 and 26 |
-| Hold at FF | 0 ps | partition +13.3 ps in every mode; top not judged (ideal clocks) | run 28 |
+| Clock, `wb` | 941.176 ps at SS | partition +0.3 ps routed (sign-off); top +44.8 ps placed, ideal clocks | runs 29 and 30 |
+| Clock, `nr` | 1017.253 ps at SS | partition +76.4 ps routed (sign-off); top +82.8 ps placed | runs 29 and 30 |
+| Hold at FF | 0 ps | partition +13.2 ps in every mode (sign-off); top about 9,800 endpoints failing after the tree | runs 29 and 32 |
 | Throughput | at least 4.0 samples per cycle | 4.0000 | bench, workload run |
 | Latency, FIFO read to output | at most 11 cycles, equal in all channels | 10 in every channel | bench, reset_passthrough run |
 | `core_clk` pulses in a switch | at least 470 ps | 470.588 ps at zero delay on the RTL and on the placed top with the routed partitions; not checked with real delays | `make check-modeswitch` (`runs/16_mode_switch.rst`) |
-| Partition utilization | 62% | 62.05% placed, 64.00% routed | runs 17 and 28 |
-| Channels between partitions | at most 10 um | 8.046 um | `make check-floorplan` |
-| SLVT share | at most 25% | 0.00% in either level | runs 19 and 26 |
+| Partition utilization | 62% | 62.03% placed, 63.95% routed | run 29 |
+| Channels between partitions | at most 10 um | 7.938 um | `flow/weaver_cal/floorplan.tcl` |
+| SLVT share | at most 25% | 0.00% in either level | runs 29 and 30 |
 | `dclk` insertion and skew in a partition | 130 to 290 ps, 80 ps | 155.6 to 202.0 ps, 17.4 ps at SS | `make check-clocks` on run 19 |
 | `core_clk` skew in a partition | 80 ps | 17.6 ps at SS | `make check-clocks` on run 19 |
-| `core_clk` and `dclk` insertion from the block pins | 600 ps, 350 ps | not built (the top has no tree) | |
-| Static IR drop | 2.0% top, 1.0% partition | partition 0.17%; top not run | run 28 |
-| DRC, LVS, antennas | clean | partition clean (drc, lvs, routing); top not run | run 28 |
+| `core_clk` insertion from the block pin | 600 ps | top registers 686 to 960 ps from `clk_wb` at SS, with estimated wires | run 32 |
+| `core_clk` skew across the block | 100 ps | 273 ps at SS, with estimated wires | run 32 |
+| Static IR drop | 2.0% top, 1.0% partition | partition 0.16%; top not run | run 29 |
+| DRC, LVS, antennas | clean | partition clean (drc, lvs, routing); top not run | run 29 |
 | Top's own cells at synthesis | at most 64,050 | 38,311 | run 27 |
 
 Open items:
 
-- The global route of the placed top overflows in 6,493 gcells over the
-  memory band of channels 0 to 2. Most of the demand is the channel ports'
-  own wiring, confined to the 12 um logic channels between the memories.
-  One shared read bus in place of four did not lower it. Each port needs
-  more room at global placement (`runs/14_top_place.rst`).
-- The partition's second sign-off run misses setup by 9.1 ps from
-  `core_rst_n` and the slew limit at TT and FF on one placement buffer's
-  net. Both stand in `signoff/pending` for the next run of the partition.
-- Not built or run yet at the top: clock tree, routing, GDS, `signoff`,
-  flat timing, clock insertion from the block pins, and the balance of the
-  forwarded clocks `core_clk_north` and `core_clk_west`.
-- The outlines are the locked ceilings of 383.562 by 127.44 um and 73.71 um
-  square. RTL freeze is not declared.
+- The top's clock tree. The tree builder gives the subtrees behind the
+  totals' clock gates two or three levels against six for the free
+  registers, which clocks their registers about 210 ps early, and its
+  insertion from `clk_wb` is 686 to 960 ps against 600 ps. The hold
+  repair stops at its buffer limit. A chain of delay buffers at the gates
+  crashed OpenROAD. The planned trunk and balanced tree are still to be
+  built (`runs/15_top_route.rst`).
+- The top's detailed route. The first attempt stopped on DRT-0255 at the
+  memories' pin edges, crowded with hold buffers on the memory inputs. The
+  memories are now clocked one stage above their leaf, and the route is
+  being run again.
+- Not run at the top: `signoff`, flat timing, clock insertion from the
+  block pins, the scan shift through the routed netlist and the mode
+  switch on the routed netlist (`signoff/pending`).
+- The forwarded clocks hang on the leaf nearest their ports, and the
+  `ddc` and `ref_tready` budgets are not yet met after the tree.
 - The `totals_saturation` run, which drives 512 windows until a total
   saturates, takes 35 to 45 seconds and runs only from `make bench`.
+
+RTL freeze is declared at commit fc31a02, the last change to `rtl/`. From
+here an RTL change needs a reason from a report, a review finding or a
+failing test. The outlines at freeze are 73.71 by 73.71 um (5,433.2 um2)
+for the partition and 383.562 by 127.44 um (48,881.1 um2) for the top,
+with cores 0.54 um inside the dies. Their derivation is in the
+Specification (Floorplan, Outline at RTL freeze).
 
 ## Using the repository
 
