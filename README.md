@@ -39,8 +39,8 @@ top's placement from c1bcf69.
 | Partition utilization | 62% | 62.03% placed, 63.95% routed | run 29 |
 | Channels between partitions | at most 10 um | 7.938 um | `flow/weaver_cal/floorplan.tcl` |
 | SLVT share | at most 25% | 0.00% in either level | runs 29 and 30 |
-| `dclk` insertion and skew in a partition | 130 to 290 ps, 80 ps | 155.6 to 202.0 ps, 17.4 ps at SS | `make check-clocks` on run 19 |
-| `core_clk` skew in a partition | 80 ps | 17.6 ps at SS | `make check-clocks` on run 19 |
+| `dclk` insertion and skew in a partition | 130 to 290 ps, 80 ps | 154.8 to 202.0 ps, 18.7 ps at SS | `make check-clocks` on run 29 |
+| `core_clk` skew in a partition | 80 ps | 18.5 ps at SS | `make check-clocks` on run 29 |
 | `core_clk` insertion from the block pin | 600 ps | top registers 686 to 960 ps from `clk_wb` at SS, with estimated wires | run 32 |
 | `core_clk` skew across the block | 100 ps | 273 ps at SS, with estimated wires | run 32 |
 | Static IR drop | 2.0% top, 1.0% partition | partition 0.16%; top not run | run 29 |
@@ -91,8 +91,9 @@ takes the partition through global placement with the flow checks
 (unconstrained endpoints, constraints that match nothing, macros,
 supplies), runs `signoff --early` on both levels and checks the placed
 design against the floorplan and scan plan. It uses 8 threads, and passed
-in a clean clone with an empty HOME on fc31a02 in 29.5 minutes and on
-f5a8ef6 in 30 minutes (`runs/11_ci_mutants.rst`). Other targets:
+in a clean clone with an empty HOME on fc31a02 in 29.5 minutes, on
+f5a8ef6 in 30 minutes (`runs/11_ci_mutants.rst`) and on cc061ed in
+28 minutes. Other targets:
 
 | Target | What it does |
 |---|---|
