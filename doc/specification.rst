@@ -829,12 +829,15 @@ The top's outline follows from the partitions and the memories:
    * - South to north
      - strip with margin, partition row, gap, memory band, strip with
        margin
-     - 4.05 + 73.71 + 3.78 + 42.0 + 3.90 = 127.44
+     - 4.05 + 73.71 + 4.32 + 42.0 + 3.36 = 127.44
 
 Each partition's west edge lies on a multiple of 0.432 um, the least common
 multiple of the 0.054 um site and the 0.048 um pitch of M4 and M5, so that
 its pins stand on the top's routing tracks. The column pitch is therefore
-81.648 um, and the channels between partitions are 7.938 um wide.
+81.648 um, and the channels between partitions are 7.938 um wide. The
+memory band starts at 82.08 um, a multiple of 2.16 um, the least common
+multiple of the row and the M4 pitch, so that the memories' M4 pins stand
+on tracks too.
 
 The west region is 64 um wide rather than the planned 50 um, because the
 top's own logic came out at about 5,900 um2 at global placement, three

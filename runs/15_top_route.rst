@@ -177,3 +177,22 @@ the memory inputs crowded the 12 um logic channel. The memories had been
 hung on their nearest leaf, so their 50 ps of input hold at every corner
 needed buffers on each of their 140 pins. They are now hung one stage
 above that leaf (run 33).
+
+Run 33 clocked the memories one stage above their leaf. The hold repair
+after the tree then stopped at 272 buffers within its margin (RSZ-0064)
+instead of the buffer limit, with hold still failing on 9,776 endpoints
+(-335 ps at ``ddc1_data[29]``), and setup read -99.5 ps on 163 endpoints,
+all outputs against the forwarded clocks. The detailed route stopped in
+its first iteration again, on the same kind of boxes along the pin edges
+of ``u_sram_in0``, ``u_sram_in1`` and ``u_sram_out2``. The hold buffers
+were therefore not the cause. The memories' M4 pins lie on a 0.048 um
+grid in the macro, with their centres 0.012 um above a multiple, while
+the band started at 81.54 um, three quarters of a pitch off the top's M4
+tracks::
+
+   M4 tracks (y, nm)       12 60 108 156 ...
+   rd_out[0] of u_sram_in0 81588 to 81612
+
+The band now starts at 82.08 um, a multiple of 2.16 um, the least common
+multiple of the row and the M4 pitch, which puts every memory pin on a
+track (run 34).

@@ -31,3 +31,4 @@ run,block,stage,rtl_snapshot,outline_um,setup_wns_wb_ps,setup_tns_wb_ps,setup_wn
 29,cal_channel,final,6,73.71,0.3,0.0,76.4,13.2,0,0,3349.6,63.95,25650,,17_partition_route.rst
 31,weaver_cal,cts,14,383.562 x 127.44,-968.1,,,,,,,,,,15_top_route.rst
 32,weaver_cal,route,14,383.562 x 127.44,-47.5,-1784.2,,-249.3,0,,,,,,15_top_route.rst
+33,weaver_cal,route,14,383.562 x 127.44,-99.5,-6605.3,,-335.1,0,,,,,,15_top_route.rst

@@ -82,7 +82,12 @@ proc cut_rows_across {x0 y0 x1 y1} {
 
 # Place the partitions in one row, west to east in channel order
 set partition_y $strip_height
-set sram_y [snap [expr {$partition_y + $partition_height + $band_gap}] $row]
+# The memories' M4 pins lie on a 0.048 um grid in the macro, so the band
+# starts on a multiple of 2.16 um, the least common multiple of the row and
+# the M4 pitch, which puts every pin on a track. Off the tracks, the router
+# found no path to the pins (DRT-0255, runs 32 and 33).
+set band_step 2.16
+set sram_y [expr {ceil(($partition_y + $partition_height + $band_gap) / $band_step - 1e-6) * $band_step}]
 set sram_height 42.0
 if {$sram_y + $sram_height > $die_height} {
   utl::error FLW 922 "The SRAM band ends at [expr {$sram_y + $sram_height}] um, beyond the die"

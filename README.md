@@ -56,10 +56,11 @@ Open items:
   repair stops at its buffer limit. A chain of delay buffers at the gates
   crashed OpenROAD. The planned trunk and balanced tree are still to be
   built (`runs/15_top_route.rst`).
-- The top's detailed route. The first attempt stopped on DRT-0255 at the
-  memories' pin edges, crowded with hold buffers on the memory inputs. The
-  memories are now clocked one stage above their leaf, and the route is
-  being run again.
+- The top's detailed route. Two attempts stopped on DRT-0255 at the
+  memories' pin edges, because the memory band started three quarters of
+  an M4 pitch off the top's tracks. The band now starts on the 2.16 um
+  grid of the row and the M4 pitch, and the route of that floorplan
+  (run 34) had not finished when these figures were taken.
 - Not run at the top: `signoff`, flat timing, clock insertion from the
   block pins, the scan shift through the routed netlist and the mode
   switch on the routed netlist (`signoff/pending`).
