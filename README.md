@@ -93,8 +93,8 @@ takes the partition through global placement with the flow checks
 supplies), runs `signoff --early` on both levels and checks the placed
 design against the floorplan and scan plan. It uses 8 threads, and passed
 in a clean clone with an empty HOME on fc31a02 in 29.5 minutes, on
-f5a8ef6 in 30 minutes (`runs/11_ci_mutants.rst`) and on cc061ed in
-28 minutes. Other targets:
+f5a8ef6 in 30 minutes (`runs/11_ci_mutants.rst`), on cc061ed in
+28 minutes and on c0b2cf9 in 27.5 minutes. Other targets:
 
 | Target | What it does |
 |---|---|
