@@ -196,3 +196,24 @@ tracks::
 The band now starts at 82.08 um, a multiple of 2.16 um, the least common
 multiple of the row and the M4 pitch, which puts every memory pin on a
 track (run 34).
+
+Run 34 placed, built the tree and global-routed the new floorplan as
+before: no overflow, setup -87.0 ps on 230 endpoints after the tree (the
+``ddc`` and ``ref_tready`` outputs against the forwarded clocks), and hold
+-285.5 ps, where the repair stopped at its buffer limit with 8,974 buffers.
+Its detailed route passed the memories' pin edges, where runs 32 and 33
+had stopped, and was in its first iteration with 3,980 violations at half
+way when this record was written. Its outcome, the top's GDS and its first
+``signoff`` run are not recorded here.
+
+Not run
+-------
+
+The top's detailed route to the end, fill, GDS and ``signoff``, flat
+timing, the top's clock insertion from the block pins with routed
+parasitics, the scan shift through the routed top and the mode switch on
+the routed netlist. The runs of the top were made by hand in a scratch
+folder, with the committed configuration and the views of the
+partition's second routed run (its LEF is the same as the third run's),
+placement on 4 threads and the tree and routing on 8. ``make`` has not
+rebuilt the top from these files yet.

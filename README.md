@@ -32,7 +32,7 @@ top's placement from c1bcf69.
 |---|---|---|---|
 | Clock, `wb` | 941.176 ps at SS | partition +0.3 ps routed (sign-off); top +44.8 ps placed, ideal clocks | runs 29 and 30 |
 | Clock, `nr` | 1017.253 ps at SS | partition +76.4 ps routed (sign-off); top +82.8 ps placed | runs 29 and 30 |
-| Hold at FF | 0 ps | partition +13.2 ps in every mode (sign-off); top about 9,800 endpoints failing after the tree | runs 29 and 32 |
+| Hold at FF | 0 ps | partition +13.2 ps in every mode (sign-off); top -285.5 ps after the tree, with about 9,800 endpoints failing | runs 29 and 34 |
 | Throughput | at least 4.0 samples per cycle | 4.0000 | bench, workload run |
 | Latency, FIFO read to output | at most 11 cycles, equal in all channels | 10 in every channel | bench, reset_passthrough run |
 | `core_clk` pulses in a switch | at least 470 ps | 470.588 ps at zero delay on the RTL and on the placed top with the routed partitions; not checked with real delays | `make check-modeswitch` (`runs/16_mode_switch.rst`) |
@@ -59,8 +59,9 @@ Open items:
 - The top's detailed route. Two attempts stopped on DRT-0255 at the
   memories' pin edges, because the memory band started three quarters of
   an M4 pitch off the top's tracks. The band now starts on the 2.16 um
-  grid of the row and the M4 pitch, and the route of that floorplan
-  (run 34) had not finished when these figures were taken.
+  grid of the row and the M4 pitch. The route of that floorplan (run 34)
+  passed the memories' pins and was still running when these figures
+  were taken.
 - Not run at the top: `signoff`, flat timing, clock insertion from the
   block pins, the scan shift through the routed netlist and the mode
   switch on the routed netlist (`signoff/pending`).
