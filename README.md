@@ -26,7 +26,7 @@ tree, but its first detailed routes did not complete and it has had no
 so hold is not met. The RTL is frozen at fc31a02 (see below).
 `TAPS` is 3. The figures below come from the runs named beside them (run
 numbers of `runs/runs.csv`): the partition's from commit cc061ed, the
-top's placement from c1bcf69.
+top's from c1bcf69 (run 30) and c0b2cf9 (run 34).
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
