@@ -202,14 +202,23 @@ before: no overflow, setup -87.0 ps on 230 endpoints after the tree (the
 ``ddc`` and ``ref_tready`` outputs against the forwarded clocks), and hold
 -285.5 ps, where the repair stopped at its buffer limit with 8,974 buffers.
 Its detailed route passed the memories' pin edges, where runs 32 and 33
-had stopped, and was in its first iteration with 3,980 violations at half
-way when this record was written. Its outcome, the top's GDS and its first
-``signoff`` run are not recorded here.
+had stopped, and converged in about two hours on 8 threads::
+
+   [INFO DRT-0199]   Number of violations = 20127.   (iteration 0)
+   [INFO DRT-0199]   Number of violations = 3283.    (iteration 1)
+   [INFO DRT-0199]   Number of violations = 2819.    (iteration 2)
+   [INFO DRT-0199]   Number of violations = 118.     (iteration 3)
+   [INFO DRT-0199]   Number of violations = 11.      (iteration 4)
+   [INFO DRT-0199]   Number of violations = 0.       (iteration 5)
+   Design area 34823 um^2 72% utilization.
+
+The top's fill, GDS and first ``signoff`` run had not completed when this
+record was written.
 
 Not run
 -------
 
-The top's detailed route to the end, fill, GDS and ``signoff``, flat
+The top's fill, GDS and ``signoff``, flat
 timing, the top's clock insertion from the block pins with routed
 parasitics, the scan shift through the routed top and the mode switch on
 the routed netlist. The runs of the top were made by hand in a scratch

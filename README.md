@@ -19,9 +19,9 @@ APB. It is built in ASAP7 at 1.0625 GHz (`clk_wb`) and 983.04 MHz (`clk_nr`).
 The partition passes `signoff` at every mode and corner in its third
 routed run, recorded in `runs/signoff.csv` (`runs/17_partition_route.rst`).
 The top is placed with its shared logic in the west region, meets setup at
-placement and global-routes without overflow, and has its first clock
-tree, but its first detailed routes did not complete and it has had no
-`signoff` run (`runs/15_top_route.rst`). Its clock tree leaves about
+placement, global-routes without overflow and, in run 34, detail-routes
+without a violation, but it has had no `signoff` run yet
+(`runs/15_top_route.rst`). Its clock tree leaves about
 250 ps of skew between the clock gates' subtrees and the free registers,
 so hold is not met. The RTL is frozen at fc31a02 (see below).
 `TAPS` is 3. The figures below come from the runs named beside them (run
@@ -60,8 +60,8 @@ Open items:
   memories' pin edges, because the memory band started three quarters of
   an M4 pitch off the top's tracks. The band now starts on the 2.16 um
   grid of the row and the M4 pitch. The route of that floorplan (run 34)
-  passed the memories' pins and was still running when these figures
-  were taken.
+  converged with no violation after five iterations. Its fill, GDS and
+  `signoff` run had not completed when these figures were taken.
 - Not run at the top: `signoff`, flat timing, clock insertion from the
   block pins, the scan shift through the routed netlist and the mode
   switch on the routed netlist (`signoff/pending`).
