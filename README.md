@@ -12,7 +12,7 @@ rebuilds from decoded data, learns the FIR taps by sign-error LMS and keeps
 the offset and gain sums from which firmware solves new corrections over
 APB. It is built in ASAP7 at 1.0625 GHz (`clk_wb`) and 983.04 MHz (`clk_nr`).
 
-![Placed top](runs/weaver_cal_place.png)
+![Routed top, run 34](runs/weaver_cal_route.png)
 
 ## Status
 
