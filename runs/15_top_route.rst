@@ -212,16 +212,51 @@ had stopped, and converged in about two hours on 8 threads::
    [INFO DRT-0199]   Number of violations = 0.       (iteration 5)
    Design area 34823 um^2 72% utilization.
 
-The top's fill, GDS and first ``signoff`` run had not completed when this
-record was written.
+Fill and the GDS merge followed. A first ``signoff run`` of the routed top,
+limited to ``placement``, ``routing``, ``slack`` and ``electrical`` for
+time and not recorded in ``runs/signoff.csv``, gave::
+
+   PASS  placement    4 of 4 items passed
+   FAIL  electrical   10 of 19 items passed
+     fail slew/wb/SS: 10 pins over; worst u_clock_mux.u_test_mux.u_cell/B2 0.5262 ns (at most 0.32)
+   FAIL  slack        53 of 63 items passed
+     fail setup/wb/SS: -0.069715 ns, g_channel[3].u_port/u_capture.state[0] to
+       g_channel[3].u_port/u_capture.stamp[33]; 57 of 22419 endpoints miss
+     fail hold/wb/FF: -0.086008 ns, g_channel[2].u_port/u_capture.output_word[50] to
+       output_word[48]/SI; 489 of 22411 endpoints miss
+     fail hold/shift/SS: -0.75626 ns, scan_in[10] to
+       g_channel[0].u_port/u_cfg_arbiter.cfg_add/SI; 73 of 22429 endpoints miss
+   PASS  routing      6 of 6 items passed
+
+With routed parasitics the hold misses are far smaller than the estimate
+after the tree (-86 ps against -285 ps). The project's own checks on the
+routed netlists:
+
+.. table:: Own checks on the routed top (run 34)
+
+   ====================================  ==============================  ======
+   Check                                 Figure                          Result
+   ====================================  ==============================  ======
+   Scan shift, 24 chains                 every chain shifts              PASS
+   ``core_clk`` insertion, SS            774.1 ps, at most 600 ps        FAIL
+   ``core_clk`` skew across the block    172.2 ps SS, 132.9 ps FF        FAIL
+   ``core_clk`` skew in each partition   18.5 ps                         PASS
+   ``dclk`` insertion, SS                183 to 245 ps, at most 350 ps   PASS
+   Flat timing, wb, SS setup             -69.7 ps                        FAIL
+   Flat timing, FF hold                  -86.3 ps                        FAIL
+   Flat timing, nr, SS setup             +6.4 ps                         PASS
+   ====================================  ==============================  ======
+
+Flat timing agrees with the sign-off run within 0.3 ps. The slew misses
+lie on the core clock's test mux inputs, behind the long wire from the
+clock gates' OR, which the repair buffered once.
 
 Not run
 -------
 
-The top's fill, GDS and ``signoff``, flat
-timing, the top's clock insertion from the block pins with routed
-parasitics, the scan shift through the routed top and the mode switch on
-the routed netlist. The runs of the top were made by hand in a scratch
+The full ``signoff`` run of the top (its other checks, among them drc,
+lvs, ir, crossings and the function checks on the routed netlist), the
+flat timing of the shift mode, and the mode switch on the routed netlist. The runs of the top were made by hand in a scratch
 folder, with the committed configuration and the views of the
 partition's second routed run (its LEF is the same as the third run's),
 placement on 4 threads and the tree and routing on 8. ``make`` has not

@@ -32,4 +32,4 @@ run,block,stage,rtl_snapshot,outline_um,setup_wns_wb_ps,setup_tns_wb_ps,setup_wn
 31,weaver_cal,cts,14,383.562 x 127.44,-968.1,,,,,,,,,,15_top_route.rst
 32,weaver_cal,route,14,383.562 x 127.44,-47.5,-1784.2,,-249.3,0,,,,,,15_top_route.rst
 33,weaver_cal,route,14,383.562 x 127.44,-99.5,-6605.3,,-335.1,0,,,,,,15_top_route.rst
-34,weaver_cal,route,14,383.562 x 127.44,-87.0,-6158.2,,-285.5,0,,,,,,15_top_route.rst
+34,weaver_cal,final,14,383.562 x 127.44,-69.7,-1943.6,6.4,-86.0,0,0,7338.7,72,,,15_top_route.rst

@@ -19,9 +19,10 @@ APB. It is built in ASAP7 at 1.0625 GHz (`clk_wb`) and 983.04 MHz (`clk_nr`).
 The partition passes `signoff` at every mode and corner in its third
 routed run, recorded in `runs/signoff.csv` (`runs/17_partition_route.rst`).
 The top is placed with its shared logic in the west region, meets setup at
-placement, global-routes without overflow and, in run 34, detail-routes
-without a violation, but it has had no `signoff` run yet
-(`runs/15_top_route.rst`). Its clock tree leaves about
+placement, and in run 34 routes to GDS without a routing violation. A
+first `signoff` run of it, limited to placement, routing, slack and
+electrical, misses setup by 69.7 ps and hold by 86 ps, and its clock tree
+misses the insertion and skew limits (`runs/15_top_route.rst`). Its clock tree leaves about
 250 ps of skew between the clock gates' subtrees and the free registers,
 so hold is not met. The RTL is frozen at fc31a02 (see below).
 `TAPS` is 3. The figures below come from the runs named beside them (run
@@ -30,9 +31,9 @@ top's from c1bcf69 (run 30) and c0b2cf9 (run 34).
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Clock, `wb` | 941.176 ps at SS | partition +0.3 ps routed (sign-off); top +44.8 ps placed, ideal clocks | runs 29 and 30 |
-| Clock, `nr` | 1017.253 ps at SS | partition +76.4 ps routed (sign-off); top +82.8 ps placed | runs 29 and 30 |
-| Hold at FF | 0 ps | partition +13.2 ps in every mode (sign-off); top -285.5 ps after the tree, with about 9,800 endpoints failing | runs 29 and 34 |
+| Clock, `wb` | 941.176 ps at SS | partition +0.3 ps routed (sign-off); top -69.7 ps routed (sign-off `slack` only) | runs 29 and 34 |
+| Clock, `nr` | 1017.253 ps at SS | partition +76.4 ps routed (sign-off); top +6.4 ps routed (flat timing) | runs 29 and 34 |
+| Hold at FF | 0 ps | partition +13.2 ps in every mode (sign-off); top -86.0 ps functional, -756 ps in shift at SS (sign-off `slack` only) | runs 29 and 34 |
 | Throughput | at least 4.0 samples per cycle | 4.0000 | bench, workload run |
 | Latency, FIFO read to output | at most 11 cycles, equal in all channels | 10 in every channel | bench, reset_passthrough run |
 | `core_clk` pulses in a switch | at least 470 ps | 470.588 ps at zero delay on the RTL and on the placed top with the routed partitions; not checked with real delays | `make check-modeswitch` (`runs/16_mode_switch.rst`) |
@@ -41,10 +42,10 @@ top's from c1bcf69 (run 30) and c0b2cf9 (run 34).
 | SLVT share | at most 25% | 0.00% in either level | runs 29 and 30 |
 | `dclk` insertion and skew in a partition | 130 to 290 ps, 80 ps | 154.8 to 202.0 ps, 18.7 ps at SS | `make check-clocks` on run 29 |
 | `core_clk` skew in a partition | 80 ps | 18.5 ps at SS | `make check-clocks` on run 29 |
-| `core_clk` insertion from the block pin | 600 ps | top registers 686 to 960 ps from `clk_wb` at SS, with estimated wires | run 32 |
-| `core_clk` skew across the block | 100 ps | 273 ps at SS, with estimated wires | run 32 |
+| `core_clk` insertion from the block pin | 600 ps | 774.1 ps at SS | `make check-clocks` on run 34 |
+| `core_clk` skew across the block | 100 ps | 172.2 ps at SS, 132.9 ps at FF | `make check-clocks` on run 34 |
 | Static IR drop | 2.0% top, 1.0% partition | partition 0.16%; top not run | run 29 |
-| DRC, LVS, antennas | clean | partition clean (drc, lvs, routing); top not run | run 29 |
+| DRC, LVS, antennas | clean | partition clean (drc, lvs, routing); top routing clean, drc and lvs not run | runs 29 and 34 |
 | Top's own cells at synthesis | at most 64,050 | 38,311 | run 27 |
 
 Open items:
@@ -60,11 +61,11 @@ Open items:
   memories' pin edges, because the memory band started three quarters of
   an M4 pitch off the top's tracks. The band now starts on the 2.16 um
   grid of the row and the M4 pitch. The route of that floorplan (run 34)
-  converged with no violation after five iterations. Its fill, GDS and
-  `signoff` run had not completed when these figures were taken.
-- Not run at the top: `signoff`, flat timing, clock insertion from the
-  block pins, the scan shift through the routed netlist and the mode
-  switch on the routed netlist (`signoff/pending`).
+  converged with no violation after five iterations and reached GDS.
+- Not run at the top: the full `signoff` run (drc, lvs, ir, crossings,
+  function checks), flat timing in shift, and the mode switch on the
+  routed netlist (`signoff/pending`). The routed top was built by hand
+  with the committed configuration, not yet by `make`.
 - The forwarded clocks hang on the leaf nearest their ports, and the
   `ddc` and `ref_tready` budgets are not yet met after the tree.
 - The `totals_saturation` run, which drives 512 windows until a total
