@@ -153,3 +153,22 @@ Not checked
 - Other phases of ``clk_nr`` against ``clk_wb`` (it starts 0.313 ns later),
   other seeds, and converters on clocks of their own phase. All four
   converters share one clock.
+
+Routed top
+----------
+
+``make check-modeswitch`` was run again on the routed top of run 34
+(``build/weaver_cal/results/6_final.v``) with the routed partition of
+run 29, still at zero delay::
+
+   Pulse widths on the netlist, limit 470.000 ps
+     mux_output               66518      470.588 ps     470.588 ps  PASS
+     u_channel0/core_clk      66518      470.588 ps     470.588 ps  PASS
+     core_clk_north           66518      470.588 ps     470.588 ps  PASS
+     core_clk_west            66518      470.588 ps     470.588 ps  PASS
+     after_wb_to_nr   taps 48 of 48 unchanged, totals 40 of 40 unchanged
+     after_nr_to_wb   taps 48 of 48 unchanged, totals 40 of 40 unchanged
+   Mode switch netlist: PASS
+
+The routed netlist switches in both directions with taps and totals
+intact. Pulse widths with the routed delays remain unchecked.

@@ -36,7 +36,7 @@ top's from c1bcf69 (run 30) and c0b2cf9 (run 34).
 | Hold at FF | 0 ps | partition +13.2 ps in every mode (sign-off); top -86.0 ps functional, -756 ps in shift at SS (sign-off `slack` only) | runs 29 and 34 |
 | Throughput | at least 4.0 samples per cycle | 4.0000 | bench, workload run |
 | Latency, FIFO read to output | at most 11 cycles, equal in all channels | 10 in every channel | bench, reset_passthrough run |
-| `core_clk` pulses in a switch | at least 470 ps | 470.588 ps at zero delay on the RTL and on the placed top with the routed partitions; not checked with real delays | `make check-modeswitch` (`runs/16_mode_switch.rst`) |
+| `core_clk` pulses in a switch | at least 470 ps | 470.588 ps at zero delay on the RTL and on the routed top (run 34); not checked with real delays | `make check-modeswitch` (`runs/16_mode_switch.rst`) |
 | Partition utilization | 62% | 62.03% placed, 63.95% routed | run 29 |
 | Channels between partitions | at most 10 um | 7.938 um | `flow/weaver_cal/floorplan.tcl` |
 | SLVT share | at most 25% | 0.00% in either level | runs 29 and 30 |
@@ -63,8 +63,7 @@ Open items:
   grid of the row and the M4 pitch. The route of that floorplan (run 34)
   converged with no violation after five iterations and reached GDS.
 - Not run at the top: the full `signoff` run (drc, lvs, ir, crossings,
-  function checks), flat timing in shift, and the mode switch on the
-  routed netlist (`signoff/pending`). The routed top was built by hand
+  function checks) and flat timing in shift (`signoff/pending`). The routed top was built by hand
   with the committed configuration, not yet by `make`.
 - The forwarded clocks hang on the leaf nearest their ports, and the
   `ddc` and `ref_tready` budgets are not yet met after the tree.
