@@ -245,9 +245,14 @@ routed netlists:
    Flat timing, wb, SS setup             -69.7 ps                        FAIL
    Flat timing, FF hold                  -86.3 ps                        FAIL
    Flat timing, nr, SS setup             +6.4 ps                         PASS
+   Flat timing, shift, SS setup          +60.3 ps                        PASS
+   Flat timing, shift, FF hold           -630.8 ps                       FAIL
+   Mode switch on the routed netlist     zero delay                      PASS
    ====================================  ==============================  ======
 
-Flat timing agrees with the sign-off run within 0.3 ps. The slew misses
+Flat timing agrees with the sign-off run within 0.3 ps in ``wb`` and
+``nr``. In shift its hold at FF reads -630.8 ps against sign-off's
+-472.2 ps, a difference of 158 ps that is not yet explained. The slew misses
 lie on the core clock's test mux inputs, behind the long wire from the
 clock gates' OR, which the repair buffered once.
 
@@ -255,8 +260,7 @@ Not run
 -------
 
 The full ``signoff`` run of the top (its other checks, among them drc,
-lvs, ir, crossings and the function checks on the routed netlist), the
-flat timing of the shift mode, and the mode switch on the routed netlist. The runs of the top were made by hand in a scratch
+lvs, ir, crossings and the function checks on the routed netlist). The runs of the top were made by hand in a scratch
 folder, with the committed configuration and the views of the
 partition's second routed run (its LEF is the same as the third run's),
 placement on 4 threads and the tree and routing on 8. ``make`` has not

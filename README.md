@@ -63,7 +63,8 @@ Open items:
   grid of the row and the M4 pitch. The route of that floorplan (run 34)
   converged with no violation after five iterations and reached GDS.
 - Not run at the top: the full `signoff` run (drc, lvs, ir, crossings,
-  function checks) and flat timing in shift (`signoff/pending`). The routed top was built by hand
+  function checks). Flat timing in shift reads 158 ps more hold miss than
+  sign-off, which is not yet explained (`signoff/pending`). The routed top was built by hand
   with the committed configuration, not yet by `make`.
 - The forwarded clocks hang on the leaf nearest their ports, and the
   `ddc` and `ref_tready` budgets are not yet met after the tree.
