@@ -12,8 +12,12 @@ PYTHON ?= python3
 
 # Thread count, fixed so that placement repeats exactly. The environment
 # can't change it, and a value on the command line (make NUM_CORES=8) enters
-# every stamp, so each stage is redone once with it.
+# every stamp, so each stage is redone once with it. The top's flow runs on
+# its own fixed count: its detailed route takes about two hours on 8
+# threads (run 34). A stage's stamp holds the count of its own block.
 NUM_CORES := 4
+THREADS_cal_channel := $(NUM_CORES)
+THREADS_weaver_cal := 8
 
 BLOCKS := cal_channel weaver_cal
 PARTITION := cal_channel
@@ -44,7 +48,7 @@ $(MAKE) -j1 --no-print-directory -C $(FLOW_HOME) \
   LOG_DIR=$(CURDIR)/build/$(1)/logs \
   REPORTS_DIR=$(CURDIR)/build/$(1)/reports \
   OBJECTS_DIR=$(CURDIR)/build/$(1)/objects \
-  NUM_CORES=$(NUM_CORES) \
+  NUM_CORES=$(THREADS_$(1)) \
   DONT_USE_CELLS='$(2)' \
   $(3)
 endef
@@ -60,7 +64,9 @@ all: $(addprefix place-,$(BLOCKS))
 .PHONY: FORCE
 FORCE:
 
-STAMP_SETTINGS = 'FLOW_HOME=$(FLOW_HOME)' 'NUM_CORES=$(NUM_CORES)'
+# A stamp's path is build/BLOCK/stamps/STAGE.sha256
+stamp_block = $(word 2,$(subst /, ,$@))
+STAMP_SETTINGS = 'FLOW_HOME=$(FLOW_HOME)' 'NUM_CORES=$(THREADS_$(stamp_block))'
 
 # Write a stamp: $(call stamp,SETTINGS,FILES)
 stamp = scripts/stage_stamp.sh $@ $(STAMP_SETTINGS) $(1) -- $(2)
