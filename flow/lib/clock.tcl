@@ -2,7 +2,8 @@
 
 # Take the SRAM clock pins off the net before the tree is built
 # The tree builder would put the SRAMs on a macro tree of their own, which
-# clocks them well ahead of the registers around them.
+# clocks them well ahead of the registers around them. They are hung on
+# the built tree by balance_sinks.
 proc detach_sram_clocks {} {
   set ::sram_clocks [dict create]
   foreach inst [[ord::get_db_block] getInsts] {
@@ -16,57 +17,10 @@ proc detach_sram_clocks {} {
   puts "Detached [dict size $::sram_clocks] SRAM clock pins"
 }
 
-# Hang each SRAM clock pin one level above the leaf nearest its clock pin
-# The memories need 50 ps of hold on every input at every corner. Clocked
-# from a leaf, as their registers are, each of their 140 pins took hold
-# buffers, and the router found no path to the pins at the memories' edges
-# (DRT-0255, run 32). One stage earlier the hold is met without them.
-proc attach_sram_clocks {} {
-  set block [ord::get_db_block]
-  dict for {name root} $::sram_clocks {
-    set inst [$block findInst $name]
-    set box [[$inst findITerm clk] getBBox]
-    set x [expr {([$box xMin] + [$box xMax]) / 2}]
-    set y [expr {([$box yMin] + [$box yMax]) / 2}]
-    set net [nearest_leaf_net $root $x $y]
-    set driver [clock_net_driver $net]
-    if {$driver ne "" && [is_clock_buffer $driver]} {
-      set parent [clock_buffer_input $driver]
-      if {$parent ne "NULL"} {
-        set net $parent
-      }
-    }
-    [$inst findITerm clk] connect $net
-    puts "Attached $name to [$net getName]"
-  }
-}
-
-# Return the output net of the leaf buffer of a tree nearest a point
-proc nearest_leaf_net {root x y} {
-  set best $root
-  set best_distance -1
-  foreach buffer [[ord::get_db_block] getInsts] {
-    if {![string match clkbuf_leaf* [$buffer getName]]} {
-      continue
-    }
-    set net [[lindex [$buffer getITerms] end] getNet]
-    if {$net eq "NULL" || [clock_root_net $net] ne $root} {
-      continue
-    }
-    lassign [$buffer getLocation] bx by
-    set distance [expr {abs($bx - $x) + abs($by - $y)}]
-    if {$best_distance < 0 || $distance < $best_distance} {
-      set best $net
-      set best_distance $distance
-    }
-  }
-  return $best
-}
-
 # Take the forwarded clocks' port buffers off the net before the tree
 # The tree builder leaves them on the root, which put core_clk_north
-# 1,049 ps behind the mux at FF (run 31). Each is hung on the leaf nearest
-# its port after the tree is built, so that it arrives with the registers.
+# 1,049 ps behind the mux at FF (run 31). Each is hung on the built tree
+# by balance_sinks, so that it arrives with the registers at its ports.
 proc detach_forwarded_clocks {} {
   set ::forwarded_clocks [dict create]
   set block [ord::get_db_block]
@@ -83,20 +37,6 @@ proc detach_forwarded_clocks {} {
     }
   }
   puts "Detached [dict size $::forwarded_clocks] forwarded clock buffers"
-}
-
-# Hang each forwarded clock's port buffer on the leaf nearest its port
-proc attach_forwarded_clocks {} {
-  set block [ord::get_db_block]
-  dict for {name entry} $::forwarded_clocks {
-    lassign $entry port root
-    set box [[lindex [[$block findBTerm $port] getBPins] 0] getBBox]
-    set x [expr {([$box xMin] + [$box xMax]) / 2}]
-    set y [expr {([$box yMin] + [$box yMax]) / 2}]
-    set net [nearest_leaf_net $root $x $y]
-    [[$block findInst $name] findITerm A] connect $net
-    puts "Attached $name of $port to [$net getName]"
-  }
 }
 
 # Return the net at the root of the tree that drives a clock net
@@ -124,7 +64,7 @@ proc clock_root_net {net} {
 # The tree builder clocked the partition pins about 190 ps after the top's
 # registers and so their flops about 320 ps after (run 31), since it counts
 # the partition's internal insertion the wrong way. The pins are hung on
-# the register tree after it is built instead.
+# the built tree by balance_sinks instead.
 proc detach_partition_clocks {} {
   set ::partition_clocks [dict create]
   foreach inst [[ord::get_db_block] getInsts] {
@@ -136,51 +76,6 @@ proc detach_partition_clocks {} {
     $iterm disconnect
   }
   puts "Detached [dict size $::partition_clocks] partition clock pins"
-}
-
-# Hang each partition's core_clk pin some levels above the nearest leaf
-# A partition's flops sit its internal insertion behind its pin, so the pin
-# is fed from a tree buffer that many stages closer to the root. Only leaf
-# buffers are candidates, since a trunk buffer can stand nearer the pin.
-proc attach_partition_clocks {levels} {
-  set block [ord::get_db_block]
-  dict for {name root} $::partition_clocks {
-    set inst [$block findInst $name]
-    set pin_box [[$inst findITerm core_clk] getBBox]
-    set x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
-    set y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
-    set best ""
-    set best_distance -1
-    foreach buffer [$block getInsts] {
-      if {![string match clkbuf_leaf* [$buffer getName]]} {
-        continue
-      }
-      set net [[lindex [$buffer getITerms] end] getNet]
-      if {$net eq "NULL" || [clock_root_net $net] ne $root} {
-        continue
-      }
-      lassign [$buffer getLocation] bx by
-      set distance [expr {abs($bx - $x) + abs($by - $y)}]
-      if {$best_distance < 0 || $distance < $best_distance} {
-        set best $buffer
-        set best_distance $distance
-      }
-    }
-    set net $root
-    if {$best ne ""} {
-      for {set level 0} {$level < $levels} {incr level} {
-        set input [clock_buffer_input $best]
-        set driver [clock_net_driver $input]
-        if {$driver eq "" || ![is_clock_buffer $driver]} {
-          break
-        }
-        set best $driver
-      }
-      set net [[lindex [$best getITerms] end] getNet]
-    }
-    [$inst findITerm core_clk] connect $net
-    puts "Attached $name to [$net getName]"
-  }
 }
 
 # Return the input net of a clock buffer
@@ -238,5 +133,401 @@ proc merge_clock_clones {} {
     delete_instance [get_cells $clone_name]
     delete_net $clone_net
     puts "Merged $clone_name back into $original_name"
+  }
+}
+
+# Put the core clock's test mux beside the PLL clock join
+# The placer pulls the mux towards the middle of its fanout and the tree
+# builder moves it to the tree's root, 90 to 160 um from the join, where it
+# drove the wire to the root buffer and the clock gates' tree itself
+# (27 to 31 fF, up to 259 ps of slew and 171 ps of delay at SS, runs 34
+# and E). Beside the join it drives a wire that the repair of long clock
+# wires buffers, and its select inputs stay short. The detailed placement
+# after the repair legalizes the cells.
+proc place_core_clock_mux {} {
+  set block [ord::get_db_block]
+  set join [$block findInst u_clock_mux.u_join.u_cell]
+  if {$join eq "NULL"} {
+    utl::error FLW 931 "The core clock join u_clock_mux.u_join.u_cell is missing"
+  }
+  lassign [$join getLocation] x y
+  set x [expr {$x + [[$join getMaster] getWidth]}]
+  foreach name {u_clock_mux.u_test_mux.u_cell u_clock_mux.u_test_mux.u_select_inverter} {
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} {
+      utl::error FLW 932 "The core clock mux cell $name is missing"
+    }
+    $inst setOrient [$join getOrient]
+    $inst setLocation $x $y
+    $inst setPlacementStatus PLACED
+    puts [format "Moved %s to (%.3f, %.3f)" $name [expr {$x / 1000.0}] [expr {$y / 1000.0}]]
+    set x [expr {$x + [[$inst getMaster] getWidth]}]
+  }
+}
+
+# Late arrival in ps of a rising clock edge at a pin given by name
+proc rise_arrival {pin_name} {
+  set pin [get_pins $pin_name]
+  set vertex [lindex [$pin vertices] 0]
+  set path [sta::vertex_worst_arrival_path_rf $vertex rise max]
+  if {$path eq "NULL"} {
+    return ""
+  }
+  return [expr {[$path arrival] * 1e12}]
+}
+
+# Mean late arrival in ps at the clock pins of the flops behind a net
+# Clock buffers are followed down to their leaves.
+proc mean_flop_arrival {net} {
+  set sum 0.0
+  set count 0
+  set nets [list $net]
+  while {[llength $nets] > 0} {
+    set nets [lassign $nets current]
+    foreach iterm [$current getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      if {[is_clock_buffer $inst]} {
+        set output [[lindex [$inst getITerms] end] getNet]
+        if {$output ne "NULL"} {
+          lappend nets $output
+        }
+        continue
+      }
+      if {![regexp {^(SDF|DFF|ASYNC_DFF)} [[$inst getMaster] getName]]} {
+        continue
+      }
+      set arrival [rise_arrival [$inst getName]/[[$iterm getMTerm] getName]]
+      if {$arrival ne ""} {
+        set sum [expr {$sum + $arrival}]
+        incr count
+      }
+    }
+  }
+  if {$count == 0} {
+    return ""
+  }
+  return [expr {$sum / $count}]
+}
+
+# Clock gates of the core tree, behind the test mux
+proc core_clock_gates {} {
+  set gates {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match ICG* [[$inst getMaster] getName]] && ![string match u_clock_mux.* [$inst getName]]} {
+      lappend gates $inst
+    }
+  }
+  return $gates
+}
+
+# Remove clock buffers whose output drives nothing, up the tree
+proc remove_idle_clock_buffers {} {
+  set block [ord::get_db_block]
+  set removed 0
+  set changed 1
+  while {$changed} {
+    set changed 0
+    foreach inst [$block getInsts] {
+      if {![is_clock_buffer $inst] || ![regexp {^(clkbuf|clkhang_|wire)} [$inst getName]]} {
+        continue
+      }
+      set output [[lindex [$inst getITerms] end] getNet]
+      set loads 0
+      if {$output ne "NULL"} {
+        foreach iterm [$output getITerms] {
+          if {[$iterm isInputSignal]} {
+            incr loads
+          }
+        }
+        incr loads [llength [$output getBTerms]]
+      }
+      if {$loads == 0} {
+        odb::dbInst_destroy $inst
+        if {$output ne "NULL"} {
+          odb::dbNet_destroy $output
+        }
+        incr removed
+        set changed 1
+      }
+    }
+  }
+  puts "Removed $removed clock buffers without a load"
+}
+
+# Nets driven by the clock buffers of a tree, with the root net
+proc tree_nets {root} {
+  set nets [list $root]
+  set todo [list $root]
+  while {[llength $todo] > 0} {
+    set todo [lassign $todo net]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      if {![is_clock_buffer $inst] || [string match clkhang* [$inst getName]]} {
+        continue
+      }
+      set output [[lindex [$inst getITerms] end] getNet]
+      if {$output ne "NULL"} {
+        lappend nets $output
+        lappend todo $output
+      }
+    }
+  }
+  return $nets
+}
+
+# Location in dbu of the driver of a net
+proc net_driver_location {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [[$iterm getInst] getLocation]
+    }
+  }
+  return ""
+}
+
+# Remove the chain of hang buffers that feeds a pin
+proc strip_hang_chain {iterm} {
+  set block [ord::get_db_block]
+  while {1} {
+    set net [$iterm getNet]
+    if {$net eq "NULL"} {
+      return
+    }
+    set driver [clock_net_driver $net]
+    if {$driver eq "" || ![string match clkhang_* [$driver getName]]} {
+      return
+    }
+    set input [[$driver findITerm A] getNet]
+    odb::dbInst_destroy $driver
+    odb::dbNet_destroy $net
+    if {$input ne "NULL"} {
+      $iterm connect $input
+    }
+  }
+}
+
+# Feed a pin from a tree net through a chain of buffers
+# The first buffer stands at the tree net's driver, so that the tree net
+# sees only its input and the buffer drives the wire to the sink, which
+# the repair of long clock wires buffers. The others stand at the sink.
+set ::hang_count 0
+proc hang_sink {iterm net length} {
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L]
+  strip_hang_chain $iterm
+  $iterm disconnect
+  set box [$iterm getBBox]
+  set x [expr {([$box xMin] + [$box xMax]) / 2 - [$master getWidth] / 2}]
+  set y [expr {([$box yMin] + [$box yMax]) / 2}]
+  lassign [net_driver_location $net] tap_x tap_y
+  set feed $net
+  for {set stage 0} {$stage < $length} {incr stage} {
+    set name clkhang_[incr ::hang_count]
+    set buffer [odb::dbInst_create $block $master $name]
+    set output [odb::dbNet_create $block ${name}_net]
+    $output setSigType CLOCK
+    [$buffer findITerm A] connect $feed
+    [$buffer findITerm Y] connect $output
+    if {$stage == 0} {
+      $buffer setLocation $tap_x $tap_y
+    } else {
+      $buffer setLocation $x $y
+    }
+    $buffer setPlacementStatus PLACED
+    set feed $output
+  }
+  $iterm connect $feed
+}
+
+# Choose for each sink the tree net and the number of hang buffers whose
+# estimated arrival comes nearest to the sink's required time, and hang it
+# Each sink is a dict of name, iterm and required late arrival in ps.
+# Every sink takes at least one hang buffer, so that no tree net drives a
+# long wire to it. Returns the choices.
+proc hang_by_arrival {root sinks} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  # Delay of a lightly loaded tree buffer and of the wire, at SS with derate
+  set buffer_delay 23.0
+  set wire_delay 0.25
+  set max_distance 300.0
+
+  # Candidate nets and their arrival at the driver's output
+  set candidates {}
+  foreach net [tree_nets $root] {
+    set location [net_driver_location $net]
+    if {$location eq ""} {
+      continue
+    }
+    set driver [clock_net_driver $net]
+    set pin ""
+    foreach iterm [$driver getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set pin [$driver getName]/[[$iterm getMTerm] getName]
+      }
+    }
+    set arrival [rise_arrival $pin]
+    if {$arrival eq ""} {
+      continue
+    }
+    lappend candidates [list $net $arrival {*}$location]
+  }
+  puts "Hanging [llength $sinks] sinks on [llength $candidates] nets of [$root getName]"
+
+  set choices [dict create]
+  foreach sink $sinks {
+    set name [dict get $sink name]
+    set iterm [dict get $sink iterm]
+    set required [dict get $sink required]
+    set box [$iterm getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    set least 1
+    set best ""
+    set best_cost 1e9
+    foreach candidate $candidates {
+      lassign $candidate net arrival cx cy
+      set distance [expr {(abs($cx - $x) + abs($cy - $y)) / double($dbu)}]
+      if {$distance > $max_distance} {
+        continue
+      }
+      for {set length $least} {$length <= $least + 3} {incr length} {
+        set estimate [expr {$arrival + $length * $buffer_delay + $wire_delay * $distance}]
+        set cost [expr {abs($estimate - $required) + 0.02 * $distance + 2.0 * $length}]
+        if {$cost < $best_cost} {
+          set best [list $net $length $arrival $estimate]
+          set best_cost $cost
+        }
+      }
+    }
+    if {$best eq ""} {
+      utl::error FLW 933 "No tree net within $max_distance um of $name"
+    }
+    lassign $best net length arrival estimate
+    hang_sink $iterm $net $length
+    dict set choices $name [list $net $length]
+    puts [format "Hung %s on %s through %d buffers (%.1f ps at the net, %.1f ps estimated, %.1f ps required)" \
+      $name [$net getName] $length $arrival $estimate $required]
+  }
+  return $choices
+}
+
+# Update the timing of the tree with estimated wires
+proc time_tree {} {
+  estimate_parasitics -placement
+  report_worst_slack -max
+}
+
+# Mean late arrival in ps at the clock pins of the flops that launch into
+# or capture from the ports that match a pattern. A partition counts once,
+# at its pin plus its internal insertion.
+proc mean_port_register_arrival {pattern} {
+  set sum 0.0
+  set count 0
+  set registers {}
+  foreach port [get_ports $pattern] {
+    foreach pin [get_pins -of_objects [get_nets [get_full_name $port]]] {
+      if {[get_property $pin direction] eq "output"} {
+        set found [get_fanin -to $pin -startpoints_only -only_cells]
+      } else {
+        set found [get_fanout -from $pin -endpoints_only -only_cells]
+      }
+      foreach cell $found {
+        if {[string match *_p_Instance $cell]} {
+          lappend registers $cell
+        }
+      }
+    }
+  }
+  foreach cell [lsort -unique $registers] {
+    # A partition's registers sit its internal insertion behind its pin
+    if {[get_property $cell ref_name] eq "cal_channel"} {
+      set sum [expr {$sum + [rise_arrival [get_full_name $cell]/core_clk] + $::env(PARTITION_CORE_CLK_INSERTION)}]
+      incr count
+      continue
+    }
+    if {![regexp {^(SDF|DFF|ASYNC_DFF)} [get_property $cell ref_name]]} {
+      continue
+    }
+    foreach pin [get_pins -of_objects $cell -filter "is_clock==1"] {
+      set vertex [lindex [$pin vertices] 0]
+      set path [sta::vertex_worst_arrival_path_rf $vertex rise max]
+      if {$path ne "NULL"} {
+        set sum [expr {$sum + [$path arrival] * 1e12}]
+        incr count
+      }
+    }
+  }
+  if {$count == 0} {
+    utl::error FLW 934 "No register clocked by a tree at the ports $pattern"
+  }
+  puts [format "%d registers at the ports %s" $count $pattern]
+  return [expr {$sum / $count}]
+}
+
+# Balance the sinks that the tree builder leaves out against the registers
+# Every sink has a pin that is hung on the tree (iterm), a pin whose
+# arrival counts (measure, a script returning ps) and the arrival it
+# should have (target, likewise). The first pass hangs each sink by the
+# offset between the two given here; each later pass measures again and
+# hangs each sink that is more than the tolerance off with its required
+# time corrected by the error. Each sink ends on the choice that came
+# nearest, and the long wires to the tree are buffered.
+proc balance_sinks {root sinks tolerance} {
+  time_tree
+  set required [dict create]
+  set todo {}
+  foreach sink $sinks {
+    set name [dict get $sink name]
+    dict set required $name [expr {[eval [dict get $sink target]] - [dict get $sink offset]}]
+    lappend todo [dict create name $name iterm [dict get $sink iterm] required [dict get $required $name]]
+  }
+  set best [dict create]
+  set current [dict create]
+  for {set pass 1} {$pass <= 4 && [llength $todo] > 0} {incr pass} {
+    set current [dict merge $current [hang_by_arrival $root $todo]]
+    estimate_parasitics -placement
+    repair_clock_nets
+    time_tree
+    set todo {}
+    foreach sink $sinks {
+      set name [dict get $sink name]
+      set error [expr {[eval [dict get $sink measure]] - [eval [dict get $sink target]]}]
+      puts [format "Pass %d: %s off %+.1f ps" $pass $name $error]
+      if {![dict exists $best $name] || abs($error) < [lindex [dict get $best $name] 0]} {
+        dict set best $name [list [expr {abs($error)}] {*}[dict get $current $name]]
+      }
+      if {abs($error) > $tolerance} {
+        dict set required $name [expr {[dict get $required $name] - $error}]
+        lappend todo [dict create name $name iterm [dict get $sink iterm] required [dict get $required $name]]
+      }
+    }
+  }
+  # Go back to the nearest choice where the last pass left a sink further off
+  set changed 0
+  foreach sink $sinks {
+    set name [dict get $sink name]
+    lassign [dict get $best $name] error net length
+    if {[dict get $current $name] ne [list $net $length]} {
+      hang_sink [dict get $sink iterm] $net $length
+      incr changed
+    }
+  }
+  remove_idle_clock_buffers
+  if {$changed > 0} {
+    estimate_parasitics -placement
+    repair_clock_nets
+  }
+  time_tree
+  foreach sink $sinks {
+    set name [dict get $sink name]
+    set error [expr {[eval [dict get $sink measure]] - [eval [dict get $sink target]]}]
+    puts [format "Balanced %s: off %+.1f ps" $name $error]
   }
 }

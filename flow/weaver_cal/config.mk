@@ -57,6 +57,10 @@ export MACRO_ROWS_HALO_Y = 1.0
 
 # Clock tree
 export PRE_CTS_TCL = $(DESIGN_DIR)/cts.tcl
+# The partition's mean core_clk insertion from its pin at SS, with the
+# 5% derate, in its routed run (run 29, make check-clocks-cal_channel). The
+# top hangs each partition pin this much ahead of its free registers.
+export PARTITION_CORE_CLK_INSERTION = 144.8
 
 # Routing and power
 # The repair after global routing is left out while the tree's skew makes

@@ -1,11 +1,97 @@
 # Top level repair after the clock tree
 
-# Fold the cloned test mux back, then hang the SRAMs, the partitions and the
-# forwarded clocks on the register tree before timing them
-# Two stages of the tree make up about the partition's internal insertion
-# of 103 to 128 ps at SS.
+# Fold the cloned test mux back, put it beside the PLL clock join and
+# buffer the long wire from it to the tree's root
 merge_clock_clones
-attach_sram_clocks
-attach_partition_clocks 2
-attach_forwarded_clocks
-source $::env(WEAVER_ROOT)/flow/lib/eco_repair.tcl
+place_core_clock_mux
+estimate_parasitics -placement
+repair_clock_nets
+
+# Time the tree as built, with the flow SDC read as after the tree
+set ::clock_tree_built 1
+read_sdc $::env(FLOW_SDC)
+unset_clock_latency [all_registers -clock_pins]
+set_propagated_clock [all_clocks]
+time_tree
+
+# Balance the partitions, the memories and any clock gate that the tree builder left
+# more than the tolerance off against the mean arrival at the free
+# registers of the core tree, then the forwarded clocks against the
+# registers at their ports
+set root [[[ord::get_db_block] findInst u_clock_mux.u_test_mux.u_cell] findITerm Y]
+set ::core_root [$root getNet]
+set tolerance 12.0
+proc free_register_arrival {} {
+  return [mean_flop_arrival $::core_root]
+}
+set sinks {}
+
+# A partition's flops sit its internal insertion behind its core_clk pin:
+# a mean of 144.8 ps at SS in its routed run (run 29, make check-clocks)
+set insertion $::env(PARTITION_CORE_CLK_INSERTION)
+foreach channel {0 1 2 3} {
+  set inst [[ord::get_db_block] findInst u_channel$channel]
+  lappend sinks [dict create name u_channel$channel iterm [$inst findITerm core_clk] offset $insertion \
+    measure "expr {\[rise_arrival u_channel$channel/core_clk\] + $insertion}" target free_register_arrival]
+}
+
+# The memories need 50 ps of hold on every input at every corner, so each
+# is clocked about one tree stage ahead of the registers: 40 ps at SS.
+# Clocked from a leaf, each of their 140 pins took hold buffers and the
+# router found no path to their pins (DRT-0255, run 32). Hung on the tree
+# nets themselves, two memories loaded one level-5 net with 136 fF and
+# put its leaves 160 ps late (run F).
+dict for {name root} $::sram_clocks {
+  set inst [[ord::get_db_block] findInst $name]
+  lappend sinks [dict create name $name iterm [$inst findITerm clk] offset 0.0 \
+    measure "rise_arrival $name/clk" target "expr {\[free_register_arrival\] - 40.0}"]
+}
+
+# Clock gates stay where the tree builder put them when they are balanced
+foreach gate [core_clock_gates] {
+  set gated [[$gate findITerm GCLK] getNet]
+  set delay [expr {[mean_flop_arrival $gated] - [rise_arrival [$gate getName]/CLK]}]
+  set error [expr {[mean_flop_arrival $gated] - [free_register_arrival]}]
+  puts [format "Clock gate %s: %.1f ps to its registers, off %+.1f ps" [$gate getName] $delay $error]
+  if {abs($error) > $tolerance} {
+    lappend sinks [dict create name [$gate getName] iterm [$gate findITerm CLK] offset $delay \
+      measure "mean_flop_arrival \[\[\[\[ord::get_db_block\] findInst {[$gate getName]}\] findITerm GCLK\] getNet\]" \
+      target free_register_arrival]
+  }
+}
+balance_sinks $::core_root $sinks $tolerance
+
+# Each forwarded clock arrives at its port with the mean of the registers
+# at the ports that its neighbour times against it (review S3). Its port
+# buffer adds about 50 ps (run 34). The partitions drive the ddc ports.
+set forwarded {}
+dict for {name entry} $::forwarded_clocks {
+  set port [lindex $entry 0]
+  set ports [expr {$port eq "core_clk_north" ? "ddc*" : "ref_*"}]
+  set inst [[ord::get_db_block] findInst $name]
+  lappend forwarded [dict create name $port iterm [$inst findITerm A] offset 50.0 \
+    measure "rise_arrival $name/Y" target "mean_port_register_arrival {$ports}"]
+}
+
+balance_sinks $::core_root $forwarded $tolerance
+remove_idle_clock_buffers
+
+# Timing repair after the tree
+# As flow/lib/eco_repair.tcl, with the SDC and the tree's timing already
+# set up above. The scan hops between registers on different leaves take
+# most of the hold repair: about 10,400 endpoints within the 15 ps margin
+# (run 38), where the stock limit of buffers stopped the repair at 8,974
+# (RSZ-0060, run 34). The hold repair may therefore add buffers up to 40%
+# of the cells, and use the HB delay cells, which give more delay for their
+# area than a buffer and which the platform otherwise bars.
+repair_timing_helper -setup
+unset_dont_use [get_lib_cells */HB*]
+if {[catch {repair_timing_helper -hold -max_buffer_percent 40} message]} {
+  utl::warn FLW 930 "Hold repair stopped: $message"
+}
+set_dont_use [get_lib_cells */HB*]
+detailed_placement
+check_placement -verbose
+global_connect
+report_tns
+report_wns
