@@ -340,7 +340,7 @@ signoff-cal_channel: build/cal_channel/results/6_final.gds
 	signoff run -j $(NUM_CORES) signoff/cal_channel.toml --record
 
 signoff-weaver_cal: signoff-cal_channel build/weaver_cal/results/6_final.gds
-	signoff run -j $(NUM_CORES) signoff/weaver_cal.toml --record
+	signoff run -j $(THREADS_weaver_cal) signoff/weaver_cal.toml --record
 
 # Project checks beyond sign-off
 include checks.mk
