@@ -8,8 +8,8 @@ none, and the test or run that must show it. A second reading of the fixed
 plan found the five cases S1 to S5. Row A1 is a later change to the
 architecture, checked the same way. The state column gives the outcome of the
 latest testbench and flow runs. The partition passes sign-off in its third
-routed run (runs/17_partition_route.rst), and the top has had its first
-routed run (runs/15_top_route.rst).
+routed run (runs/17_partition_route.rst), and the top, built by make to GDS
+in run 38, has had its first full sign-off run (runs/19_top_signoff.rst).
 
 .. list-table::
    :header-rows: 1
@@ -185,9 +185,11 @@ routed run (runs/15_top_route.rst).
        ``core_clk_west``.
      - port timing in ``wb`` and ``nr``, testbench neighbours clocked from
        the forwarded clocks
-     - open: each forwarded clock's port buffer hangs on the leaf of the
-       built tree nearest its port (run 32), and the ddc and ref_tready
-       budgets are not yet met (signoff/pending, forwarded_clock_balance)
+     - passes: each forwarded clock is hung on the built tree at the mean
+       arrival of the registers at its ports (runs/18_top_clock.rst), and
+       sign-off meets every ddc and ref_tready budget in wb and nr on the
+       routed top (run 38, runs/19_top_signoff.rst); the testbench
+       neighbours run from the forwarded clocks
    * - S4
      - A gain write times out with ``clk_nr`` stopped, firmware selects
        ``clk_wb`` again, and when the clock returns the held write lands

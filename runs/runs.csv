@@ -33,3 +33,8 @@ run,block,stage,rtl_snapshot,outline_um,setup_wns_wb_ps,setup_tns_wb_ps,setup_wn
 32,weaver_cal,route,14,383.562 x 127.44,-47.5,-1784.2,,-249.3,0,,,,,,15_top_route.rst
 33,weaver_cal,route,14,383.562 x 127.44,-99.5,-6605.3,,-335.1,0,,,,,,15_top_route.rst
 34,weaver_cal,final,14,383.562 x 127.44,-69.7,-1943.6,6.4,-86.0,0,0,7338.7,72,,,15_top_route.rst
+35,weaver_cal,cts,14,383.562 x 127.44,,,,,,,,,,,18_top_clock.rst
+36,weaver_cal,cts,14,383.562 x 127.44,,,,,,,,,,,18_top_clock.rst
+37,weaver_cal,cts,14,383.562 x 127.44,,,,,,,,,,,18_top_clock.rst
+38,weaver_cal,place,14,383.562 x 127.44,46.5,0.0,103.4,-14.4,,,6370.8,70.05,38669,0.00,18_top_clock.rst
+38,weaver_cal,cts,14,383.562 x 127.44,2.0,,,-20.2,,,,,,,18_top_clock.rst

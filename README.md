@@ -12,64 +12,69 @@ rebuilds from decoded data, learns the FIR taps by sign-error LMS and keeps
 the offset and gain sums from which firmware solves new corrections over
 APB. It is built in ASAP7 at 1.0625 GHz (`clk_wb`) and 983.04 MHz (`clk_nr`).
 
-![Routed top, run 34](runs/weaver_cal_route.png)
+![Routed top, run 38](runs/weaver_cal_route.png)
 
 ## Status
 
-The partition passes `signoff` at every mode and corner in its third
-routed run, recorded in `runs/signoff.csv` (`runs/17_partition_route.rst`).
-The top is placed with its shared logic in the west region, meets setup at
-placement, and in run 34 routes to GDS without a routing violation. A
-first `signoff` run of it, limited to placement, routing, slack and
-electrical, misses setup by 69.7 ps and hold by 86 ps, and its clock tree
-misses the insertion and skew limits (`runs/15_top_route.rst`). Its clock tree leaves about
-250 ps of skew between the clock gates' subtrees and the free registers,
-so hold is not met. The RTL is frozen at fc31a02 (see below).
+Not signed off. The partition passes `signoff` at every mode and corner
+(SIGNOFF PASS, run 29, repeated with the same figures on run 38's pass;
+`runs/17_partition_route.rst`). The top is built by `make` from synthesis to
+GDS (run 38, commit 64713b0) and has had its first full `signoff run
+--record` (`runs/19_top_signoff.rst`): placement, routing, LVS, DRC of the
+routing, power, gate-level simulation, equivalence and the benches pass,
+and slack, electrical, clocks, IR drop, structure and crossings fail, each
+with a row in `signoff/pending`. Its clock tree is balanced by arrival
+(`runs/18_top_clock.rst`), and the `ddc` and `ref_tready` budgets against
+the forwarded clocks are met. The RTL is frozen at fc31a02 (see below).
 `TAPS` is 3. The figures below come from the runs named beside them (run
-numbers of `runs/runs.csv`): the partition's from commit cc061ed, the
-top's from c1bcf69 (run 30) and c0b2cf9 (run 34).
+numbers of `runs/runs.csv`): the partition's from commit cc061ed (run 29),
+the top's from 64713b0 (run 38) unless marked otherwise.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Clock, `wb` | 941.176 ps at SS | partition +0.3 ps routed (sign-off); top -69.7 ps routed (sign-off `slack` only) | runs 29 and 34 |
-| Clock, `nr` | 1017.253 ps at SS | partition +76.4 ps routed (sign-off); top +6.4 ps routed (flat timing) | runs 29 and 34 |
-| Hold at FF | 0 ps | partition +13.2 ps in every mode (sign-off); top -86.0 ps functional, -756 ps in shift at SS (sign-off `slack` only) | runs 29 and 34 |
+| Clock, `wb` | 941.176 ps at SS | partition +0.3 ps; top -46.8 ps (58 endpoints), `scan_out[21]` -38.3 ps (sign-off) | runs 29 and 38 |
+| Clock, `nr` | 1017.253 ps at SS | partition +76.4 ps; top met (sign-off) | runs 29 and 38 |
+| Hold at FF | 0 ps | partition +13.2 ps in every mode; top -42.7 ps in `wb` and `nr` (1,120 endpoints), -482 ps in `shift` at FF and -736 ps at SS (sign-off) | runs 29 and 38 |
 | Throughput | at least 4.0 samples per cycle | 4.0000 | bench, workload run |
 | Latency, FIFO read to output | at most 11 cycles, equal in all channels | 10 in every channel | bench, reset_passthrough run |
-| `core_clk` pulses in a switch | at least 470 ps | 470.588 ps at zero delay on the RTL and on the routed top (run 34); not checked with real delays | `make check-modeswitch` (`runs/16_mode_switch.rst`) |
+| `core_clk` pulses in a switch | at least 470 ps | 470.588 ps at zero delay on the RTL and on the routed top of run 34; not checked with real delays | `make check-modeswitch` (`runs/16_mode_switch.rst`) |
 | Partition utilization | 62% | 62.03% placed, 63.95% routed | run 29 |
 | Channels between partitions | at most 10 um | 7.938 um | `flow/weaver_cal/floorplan.tcl` |
-| SLVT share | at most 25% | 0.00% in either level | runs 29 and 30 |
-| `dclk` insertion and skew in a partition | 130 to 290 ps, 80 ps | 154.8 to 202.0 ps, 18.7 ps at SS | `make check-clocks` on run 29 |
-| `core_clk` skew in a partition | 80 ps | 18.5 ps at SS | `make check-clocks` on run 29 |
-| `core_clk` insertion from the block pin | 600 ps | 774.1 ps at SS | `make check-clocks` on run 34 |
-| `core_clk` skew across the block | 100 ps | 172.2 ps at SS, 132.9 ps at FF | `make check-clocks` on run 34 |
-| Static IR drop | 2.0% top, 1.0% partition | partition 0.16%; top not run | run 29 |
-| DRC, LVS, antennas | clean | partition clean (drc, lvs, routing); top routing clean, drc and lvs not run | runs 29 and 34 |
+| SLVT share | at most 25% | 0.00% in either level | runs 29 and 38 |
+| `dclk` insertion and skew | at most 350 ps, 80 ps | 182.3 to 245.6 ps, 27.1 ps at SS | `make check-clocks` on run 38 |
+| `core_clk` skew in a partition | 80 ps | 18.5 ps at SS | `make check-clocks` on run 38 |
+| `core_clk` insertion from the block pin | 600 ps | 638.1 ps at SS, 414.1 ps at FF | `make check-clocks` on run 38 |
+| `core_clk` skew across the block | 100 ps | 111.3 ps at SS, 91.5 ps at FF | `make check-clocks` on run 38 |
+| Static IR drop | 2.0% top, 1.0% partition | partition 0.16%; top 2.10% VDD, 2.04% VSS | runs 29 and 38 |
+| DRC, LVS, antennas | clean | partition clean; top LVS and routing clean, DRC in `runs/19_top_signoff.rst` | runs 29 and 38 |
 | Top's own cells at synthesis | at most 64,050 | 38,311 | run 27 |
 
-Open items:
+Open items (each with its figure in `signoff/pending`):
 
-- The top's clock tree. The tree builder gives the subtrees behind the
-  totals' clock gates two or three levels against six for the free
-  registers, which clocks their registers about 210 ps early, and its
-  insertion from `clk_wb` is 686 to 960 ps against 600 ps. The hold
-  repair stops at its buffer limit. A chain of delay buffers at the gates
-  crashed OpenROAD. The planned trunk and balanced tree are still to be
-  built (`runs/15_top_route.rst`).
-- The top's detailed route. Two attempts stopped on DRT-0255 at the
-  memories' pin edges, because the memory band started three quarters of
-  an M4 pitch off the top's tracks. The band now starts on the 2.16 um
-  grid of the row and the M4 pitch. The route of that floorplan (run 34)
-  converged with no violation after five iterations and reached GDS.
-- Not run at the top: the full `signoff` run (drc, lvs, ir, crossings,
-  function checks). Flat timing in shift reads 158 ps more hold miss than
-  sign-off, which is not yet explained (`signoff/pending`). The routed top was built by hand
-  with the committed configuration, not yet by `make`.
-- The forwarded clocks hang on the leaf nearest their ports, and the
-  `ddc` and `ref_tready` budgets are not yet met after the tree.
+- The top's clock: insertion 638.1 ps and skew 111.3 ps at SS. The test
+  mux output comes 242 ps after `clk_wb`, and a few leaves of the tree lie
+  far off the mean. The flow now feeds the PLL clock gates from their
+  ports, buffers the mux and gives outlying leaves a branch of their own;
+  after the tree this estimates 509 ps and 79 ps (run 39, not yet routed).
+  The next build by `make` starts from the tree stage.
+- Hold: 1,120 endpoints at FF, most within 15 ps, need an ECO repair on
+  the routed database. In `shift` the scan-in ports miss hold by up to
+  736 ps, because their budget counts from `scan_clk`'s arrival at the
+  converter and APB registers while the core chains' first flops sit
+  behind `core_clk`'s tree; the flow's SDC does not show this miss yet.
+- Setup -46.8 ps in `g_channel[3]` and 38 pins over the slew limit: the
+  repair after global routing was skipped in run 38 and runs again from
+  the next build.
+- IR drop 0.04 to 0.10 points over 2.0% at the two east memories.
+- structure and crossings: by design (unread APB address and data bits,
+  `rst_n` synchronized inside the partitions); `signoff/weaver_cal.toml`
+  lists them with their reasons from the next run on.
+- Flat timing agrees with sign-off on register paths (-46.8 ps setup,
+  -42.7 ps hold) but reads 69 ps more hold miss in `shift`, not yet
+  checked path by path.
 - The `totals_saturation` run, which drives 512 windows until a total
   saturates, takes 35 to 45 seconds and runs only from `make bench`.
+- Release 1.0 and its release run from a clean checkout are not done.
 
 RTL freeze is declared at commit fc31a02, the last change to `rtl/`. From
 here an RTL change needs a reason from a report, a review finding or a
@@ -96,7 +101,8 @@ supplies), runs `signoff --early` on both levels and checks the placed
 design against the floorplan and scan plan. It uses 8 threads, and passed
 in a clean clone with an empty HOME on fc31a02 in 29.5 minutes, on
 f5a8ef6 in 30 minutes (`runs/11_ci_mutants.rst`), on cc061ed in
-28 minutes and on c0b2cf9 in 27.5 minutes. Other targets:
+28 minutes, on c0b2cf9 in 27.5 minutes and on 289e8bd in 31 minutes
+(while the top's detailed route ran beside it). Other targets:
 
 | Target | What it does |
 |---|---|
@@ -118,8 +124,9 @@ Each stage keeps its database in `build/BLOCK/results` and is redone only
 when the content of its inputs changes: the committed files that it reads
 and the settings `DONT_USE`, `NUM_CORES` and `FLOW_HOME`. A restored
 `build/` therefore serves a fresh checkout, whatever the dates of its
-files. The flow runs on 4 threads, and `make NUM_CORES=8` redoes every
-stage once with 8.
+files. The partition's flow runs on 4 threads and the top's on 8
+(`THREADS_BLOCK` in the Makefile); `make NUM_CORES=8` redoes every
+partition stage once with 8.
 
 `python3 -m unittest discover -s tests -p 'test_model.py'` runs the model's
 own tests. Builds go to `build/`, which you can point at a cache folder.
