@@ -101,12 +101,44 @@ to 653.6 ps after ``clk_wb`` (mean 598.3 ps) and the partitions' flops
 581.5 to 610.1 ps; the test mux's output comes at 242.3 ps. Run 34 had
 used 8,974 hold buffers and still missed.
 
-What is still open
-------------------
+The estimate after the tree of run 38 still missed the insertion limit by
+about 54 ps and the skew limit by about 11 ps. The mux took 242 ps, of
+which the tree builder's two buffers ahead of the WB clock gate took about
+40 ps; the trunk from the west edge to the root about 110 ps; the tree
+below the root has six to seven levels, and 24 of its leaves came more
+than 25 ps off the mean.
 
-The estimate after the tree still misses the insertion limit by about
-54 ps and the skew limit by about 11 ps. The mux takes 242 ps, of which
-the tree builder's two buffers ahead of the WB clock gate take about
-40 ps; the trunk from the west edge to the root takes about 110 ps; the
-tree below the root has six to seven levels. The routed figures are in
-the record of run 38's sign-off.
+Run 39: the mux's delay and the outlying leaves
+-----------------------------------------------
+
+Run 39 rebuilt the tree stage on run 38's placement in a scratch folder,
+with three more changes, now in ``flow/weaver_cal/eco.tcl``:
+
+- the PLL clock gates are fed from their ports, without the two buffers
+  that the tree builder puts ahead of each (``direct_pll_gates``);
+- a tree buffer follows the test mux, which then drives one pin beside it
+  (``buffer_core_clock_root``);
+- the 24 leaves whose registers came more than 25 ps off the mean get a
+  private branch by ``balance_sinks`` as the macros do.
+
+.. table:: Clock arrival after the tree, sign-off SDC of wb at SS, estimated wires
+
+   ==========================  ===================  ===================
+   Figure                      Run 38               Run 39
+   ==========================  ===================  ===================
+   test mux output             242.3 ps             113.5 ps
+   top's flops, late           542.8 to 653.6 ps    430 to 509.1 ps
+   mean                        598.3 ps             471.6 ps
+   partitions' flops, late     581.5 to 610.1 ps    437.5 to 483.7 ps
+   insertion, estimate         653.6 ps             509.1 ps
+   skew, estimate              110.8 ps             79.1 ps
+   ==========================  ===================  ===================
+
+The memories are not in these figures; they are clocked 40 ps ahead by
+design and came 0 to 45 ps ahead. With each corner loaded alone, run 39
+met hold at FF at every endpoint after its repair (9,613 HB4 cells and 4
+buffers; run 38 took 8,735 HB4 cells and 16 buffers) and missed setup at
+SS on 14 endpoints, the worst -39.1 ps at ``u_sram_out0``'s address, which
+the earlier memory clock costs. Run 39 was not routed in this pass: the
+routed top and its sign-off are run 38's (commit 64713b0), and the next
+build by make starts from the tree stage with these changes.

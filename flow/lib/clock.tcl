@@ -531,3 +531,61 @@ proc balance_sinks {root sinks tolerance} {
     puts [format "Balanced %s: off %+.1f ps" $name $error]
   }
 }
+
+# Feed the PLL clock gates of the clock mux straight from their ports
+# The tree builder puts two buffers between each PLL clock port and its
+# gate, which stands beside the ports, and they add about 40 ps at SS to
+# every core_clk path (run 38).
+proc direct_pll_gates {} {
+  set block [ord::get_db_block]
+  foreach {gate port} {u_clock_mux.u_wb_gate.u_cell clk_wb u_clock_mux.u_nr_gate.u_cell clk_nr} {
+    set inst [$block findInst $gate]
+    if {$inst eq "NULL"} {
+      utl::error FLW 935 "The clock gate $gate is missing"
+    }
+    set iterm [$inst findITerm CLK]
+    set net [[$block findBTerm $port] getNet]
+    $iterm disconnect
+    $iterm connect $net
+    puts "Fed $gate from the port $port"
+  }
+}
+
+# Put a tree buffer right after the core clock's test mux
+# The mux (an AO22x2) otherwise drives the wires to the trunk's first
+# buffers itself.
+proc buffer_core_clock_root {} {
+  set block [ord::get_db_block]
+  set mux [$block findInst u_clock_mux.u_test_mux.u_cell]
+  set output [$mux findITerm Y]
+  set net [$output getNet]
+  set master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L]
+  set buffer [odb::dbInst_create $block $master clkroot_core_clk]
+  set feed [odb::dbNet_create $block clkroot_core_clk_in]
+  $feed setSigType CLOCK
+  $output disconnect
+  $output connect $feed
+  [$buffer findITerm A] connect $feed
+  [$buffer findITerm Y] connect $net
+  lassign [$mux getLocation] x y
+  $buffer setLocation [expr {$x + [[$mux getMaster] getWidth]}] $y
+  $buffer setPlacementStatus PLACED
+}
+
+# Leaf buffers of a tree whose flops arrive more than a margin off the mean
+proc outlying_leaves {root margin} {
+  set target [mean_flop_arrival $root]
+  set leaves {}
+  foreach net [tree_nets $root] {
+    set driver [clock_net_driver $net]
+    if {$driver eq "" || ![string match clkbuf_leaf* [$driver getName]]} {
+      continue
+    }
+    set mean [mean_flop_arrival $net]
+    if {$mean ne "" && abs($mean - $target) > $margin} {
+      lappend leaves [list $driver $mean]
+    }
+  }
+  puts [format "%d leaves more than %.0f ps off the mean of %.1f ps" [llength $leaves] $margin $target]
+  return $leaves
+}

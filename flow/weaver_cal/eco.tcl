@@ -1,9 +1,15 @@
 # Top level repair after the clock tree
 
-# Fold the cloned test mux back, put it beside the PLL clock join and
-# buffer the long wire from it to the tree's root
+# Fold the cloned test mux back, put it beside the PLL clock join, feed
+# the PLL clock gates from their ports, put a tree buffer after the mux and
+# buffer the long wire from it to the tree's root. Without the last three,
+# the mux's output came 242 ps after clk_wb at SS (run 38); with them,
+# 114 ps (run 39).
 merge_clock_clones
 place_core_clock_mux
+direct_pll_gates
+buffer_core_clock_root
+remove_idle_clock_buffers
 estimate_parasitics -placement
 repair_clock_nets
 
@@ -60,6 +66,23 @@ foreach gate [core_clock_gates] {
   }
 }
 balance_sinks $::core_root $sinks $tolerance
+
+# Leaves of the tree whose registers come more than 25 ps off the mean get
+# a private branch too. In run 38 the free registers' late arrivals spread
+# over 111 ps at SS; 24 leaves were more than 25 ps off in run 39.
+set leaves {}
+foreach entry [outlying_leaves $::core_root 25.0] {
+  lassign $entry leaf mean
+  set name [$leaf getName]
+  set net [[lindex [$leaf getITerms] end] getNet]
+  lappend leaves [dict create name $name iterm [$leaf findITerm A] \
+    offset [expr {$mean - [rise_arrival $name/A]}] \
+    measure "mean_flop_arrival \[\[\[\[ord::get_db_block\] findInst {$name}\] findITerm Y\] getNet\]" \
+    target free_register_arrival]
+}
+if {[llength $leaves] > 0} {
+  balance_sinks $::core_root $leaves $tolerance
+}
 
 # Each forwarded clock arrives at its port with the mean of the registers
 # at the ports that its neighbour times against it (review S3). Its port
