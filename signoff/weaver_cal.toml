@@ -113,6 +113,12 @@ to = ["u_clock_mux.nr_open"]
 reason = "rst_n closes the NR gate asynchronously, which the gate's latch keeps glitch-free, so that core_clk returns to clk_wb during reset. The reset value equals the gate state's next value while the select is at its reset value, so the release changes nothing"
 
 [[crossing]]
+scheme = "other"
+from = ["rst_n"]
+to = ["u_channel0.rst_n", "u_channel1.rst_n", "u_channel2.rst_n", "u_channel3.rst_n"]
+reason = "each partition takes rst_n raw and releases it through a reset synchronizer on its dclk (Specification, Resets), which the partition's own sign-off judges (crossings in signoff/cal_channel.toml); the top does not search inside a hardened partition"
+
+[[crossing]]
 scheme = "reset"
 from = ["rst_n", "presetn"]
 modes = ["wb", "nr"]
@@ -217,6 +223,16 @@ sources.VSS = [
 ]
 
 # Structure
+[[allow]]
+what = "unread_input"
+names = ["apb_paddr[0]", "apb_paddr[1]"]
+reason = "the APB registers are 32-bit words at word-aligned byte addresses: the slave decodes the word from apb_paddr bit 2 up (rtl/apb_slave.sv), so byte-address bits 1 and 0 are not read"
+
+[[allow]]
+what = "unread_input"
+names = ["apb_pwdata[16]", "apb_pwdata[17]", "apb_pwdata[18]", "apb_pwdata[19]", "apb_pwdata[20]", "apb_pwdata[21]", "apb_pwdata[22]", "apb_pwdata[23]", "apb_pwdata[24]", "apb_pwdata[25]", "apb_pwdata[26]", "apb_pwdata[27]", "apb_pwdata[28]", "apb_pwdata[29]", "apb_pwdata[30]", "apb_pwdata[31]"]
+reason = "the register file's words are CFG_DATA_BITS = 16 bits wide (rtl/weaver_pkg.sv) and the bus status word uses bits 1 and 0, so the slave keeps only bits 15 to 0 of a written word"
+
 [[allow]]
 what = "unread_input"
 names = ["apb_penable"]

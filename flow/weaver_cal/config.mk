@@ -63,10 +63,10 @@ export PRE_CTS_TCL = $(DESIGN_DIR)/cts.tcl
 export PARTITION_CORE_CLK_INSERTION = 144.8
 
 # Routing and power
-# The repair after global routing is left out while the tree's skew makes
-# hold unrepairable: it would repeat the tree stage's hold repair, which
-# stops at the buffer limit with about 9,800 endpoints failing (run 32).
-export SKIP_INCREMENTAL_REPAIR = 1
+# The repair after global routing runs again: it had been left out while
+# the tree's skew made hold unrepairable (run 32). Run 38 skipped it and
+# missed the slew limit on 38 pins after routing, up to 0.629 ns on a long
+# wire between two placement buffers.
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 export IO_PLACER_H = M4
