@@ -270,9 +270,10 @@ input path from a clock generated on an output port. Your data must reach the
 block's pins no later than 500 ps after that arrival and not before it. Your
 side of the path is the offset of ``core_clk_west`` at its pin from the mean
 register arrival, your clock insertion, your clock-to-output and the wire back
-to the west edge. That offset is not known yet, because the forwarded clocks
-have not been balanced to the mean register arrival
-(``forwarded_clock_balance`` under What is not signed off). Close this
+to the west edge. The flow hangs ``core_clk_west`` on the built tree at the
+mean arrival of the registers at the ``ref_`` ports: after the tree of run
+38 it came 5.8 ps before that mean and ``core_clk_north`` 10.8 ps before
+the partitions' (estimated wires, ``runs/18_top_clock.rst``). Close this
 interface on the routed top's views.
 
 
@@ -505,8 +506,10 @@ same margin from the partition's side, T/2 - 290 ps - 10 ps.
 
 Hold is checked at FF, where the insertion is shortest, so the limits that
 the Specification sets at SS bound it from above. The top's 60 ps share is a
-budget, because the top's ``dclk`` insertion has not been measured
-(``clock_insertion_top`` under What is not signed off). In the partition's
+budget. On the routed top of run 38, ``dclk`` reaches the partitions' flops
+97.6 to 129.5 ps after the south pins at FF, against 83.9 to 109.1 ps from
+the partition's own pin, so the top adds about 14 to 20 ps (``make
+check-clocks``). In the partition's
 second routed sign-off run, hold passes in all modes and corners with at
 least +13.3 ps on any endpoint, the capture registers included, against the
 partition's window of 0 to 450 ps (``runs/13_partition_route.rst``, run 28
@@ -806,56 +809,51 @@ The top's Liberty views time ``ref_*`` and ``ddc*`` against ``clk_wb`` in the
 ``wb`` views and against ``clk_nr`` in the ``nr`` views, because a view holds
 no clock generated inside the block. Use the views of the mode in which you
 time the chip. The memory timing inside these views rests on a typical-only
-memory model, so those figures are estimates. The top is not routed yet, so
-``make handoff`` writes the partition's views and then stops at
-``weaver_cal``.
+memory model, so those figures are estimates. ``make handoff`` wrote every
+view of the routed top of run 38 (built at commit 64713b0), which is not
+signed off (below).
 
 
 What is not signed off
 ----------------------
 
-Neither level is signed off. The partition has had two full ``signoff`` runs,
-and both ended in SIGNOFF FAIL (``runs/13_partition_route.rst``). The top has
-not been routed and has had no ``signoff`` run. The figures in these notes
-that concern the top are therefore those of its scripts and constraints, not
-of a signed-off layout. ``signoff/pending`` lists the open items:
+The top is not signed off. The partition passes ``signoff`` at every mode
+and corner (SIGNOFF PASS, ``runs/17_partition_route.rst``). The top, built
+to GDS in run 38, had its first full ``signoff`` run with 23 checks passing,
+DRC, LVS, gate-level simulation and equivalence among them, and slack,
+electrical, clocks and IR drop failing (``runs/19_top_signoff.rst``). Its
+structure and crossings failures were configuration and pass with the
+present ``signoff/weaver_cal.toml``. ``signoff/pending`` lists the open
+items:
 
 .. list-table::
    :header-rows: 1
 
    * - Item
      - State
-   * - ``cal_channel:slack``
-     - Setup misses by 9.1 ps in ``wb`` at SS on 10 endpoints, from
-       ``core_rst_n`` through the gain lanes' reset logic, whose input buffer
-       drives 59 loads (second routed run). Hold passes in all modes and
-       corner.
-   * - ``cal_channel:electrical``
-     - Slew reaches 0.325 ns at TT and 0.345 ns at FF against Liberty's
-       0.32 ns on 11 to 21 inputs of one 53-load net, driven by the placement
-       buffer ``place2606`` (``BUFx10``), in the second routed run. The flow's
-       repair judges slew at the slow corner only.
-   * - ``forwarded_clock_balance``
-     - ``core_clk_north`` and ``core_clk_west`` exist and carry ``core_clk``,
-       but are not balanced to the mean register arrival. The stock tree of
-       run 31 left their port buffers on the root net, 1,049 ps behind the
-       mux at FF, and the flow now hangs them on the built tree
-       (``runs/15_top_route.rst``). No tree of the top has been measured
-       since.
-   * - ``top_route``
-     - The placed top's global route overflows in 6,493 gcells over the
-       memory band of channels 0 to 2 (``runs/14_top_place.rst``). Run 30
-       placed the top again with the shared logic kept in the west region
-       (``runs/15_top_route.rst``), and no route of it is recorded. The top is
-       not routed.
-   * - ``flat_timing``
-     - Not run, because there is no final netlist and SPEF of the top.
+   * - ``weaver_cal:slack``
+     - Setup -46.8 ps in ``wb`` at SS on 58 endpoints in ``g_channel[3]``;
+       ``scan_out[21]`` output setup -38.3 ps; hold -42.7 ps at FF on 1,120
+       endpoints in ``wb`` and ``nr``; in ``shift`` the scan-in ports miss
+       hold by up to 736 ps at SS and 482 ps at FF. ``nr`` meets setup, and
+       every ``ddc`` and ``ref_tready`` budget is met in both functional
+       modes.
+   * - ``weaver_cal:electrical``
+     - Slew over 0.32 ns on 38 pins, worst 0.629 ns on the ``scan_out[21]``
+       path; the repair after global routing was skipped in run 38.
+   * - ``weaver_cal:clocks``
+     - Clock slew 211 ps at TT on 2 register clock pins of the totals.
+   * - ``weaver_cal:ir``
+     - 2.10% on VDD and 2.04% on VSS at the two east memories, against 2.0%.
    * - ``clock_insertion_top``
-     - ``core_clk`` insertion from the block pin through the mux and the
-       partition pins, and ``dclk`` insertion from the south pins, are not
-       measured, because no routed top exists.
+     - ``core_clk`` insertion 638.1 ps and skew 111.3 ps at SS against 600 ps
+       and 100 ps (414.1 ps and 91.5 ps at FF pass); ``dclk`` insertion
+       182.3 to 245.6 ps at SS and 97.6 to 129.5 ps at FF, skew 27.1 ps,
+       passes.
+   * - ``flat_timing``
+     - Agrees with sign-off on register paths; reads 69 ps more hold miss
+       in ``shift``, not yet checked path by path.
    * - ``mode_switch``
-     - Not run on a routed top. On the placed top with the routed partitions
-       every ``core_clk`` pulse is 470.588 ps and taps and totals are kept,
-       at zero delay, so pulse widths after the mux are not checked against
-       real delays (``runs/16_mode_switch.rst``).
+     - Passes at zero delay on the RTL and on the routed top of run 34;
+       pulse widths after the mux are not checked against real delays
+       (``runs/16_mode_switch.rst``).

@@ -24,7 +24,9 @@ Flow
    global route           no overflow
    detailed route         21,847 violations after the first iteration, 0
                           after the eighth (2 h 22 min on 8 threads)
-   final                  35,064 um2 of design area, 73% utilization
+   final                  49,016 cells, 7,579 um2 of cell area, 72.55%
+                          utilization with the memories and partitions,
+                          0.63% SLVT (309 cells)
    =====================  ================================================
 
 Sign-off
@@ -58,13 +60,18 @@ repeated, and with 12 jobs) gave:
                          which are no flip-flops; the other 10 items pass
    ir            FAIL    2.10% on VDD at ``u_sram_in3`` and 2.04% on VSS at
                          ``u_sram_out3`` (at most 2.0%)
+   drc           PASS    3 of 3 items
+   lvs           PASS    7 of 7 items (the kit has no LVS deck: metal and
+                         vias traced to the cells' pins)
    placement,    PASS
    size, design,
    grid, equiv,
+   rtl,
    parasitics,
    macros,
-   corners, lvs,
+   corners,
    coverage,
+   mutants,
    exceptions,
    constrained,
    sdc, bench,
@@ -72,8 +79,17 @@ repeated, and with 12 jobs) gave:
    power, gatesim
    ============  ======  ==================================================
 
-The verdict line, ``drc``, ``rtl`` and ``mutants`` are given at the end of
-this record.
+The run took 40 minutes on 12 jobs and ended::
+
+   SIGNOFF FAIL weaver_cal (not signed off): 23 passed; failed: structure,
+   crossings, ir, slack, clocks, electrical; not applicable: frozen,
+   antenna, rebuilt, faults, record
+
+Its figures are in ``runs/signoff.csv``: cell area 7,579 um2, wire length
+334,548 um, 132.1 mW, 68,177 timed endpoints, worst setup -46.8 ps and
+worst hold -736.0 ps (shift at SS). The failures stood in
+``signoff/pending`` only after the run had started, so the verdict reads
+FAIL rather than OPEN.
 
 Project's own checks on run 38
 ------------------------------
@@ -136,6 +152,9 @@ Causes and next steps
 - structure and crossings: configuration. The unread APB bits are by
   design (word-aligned addresses, 16-bit register words) and the
   partitions synchronize ``rst_n`` inside; both now stand in
-  ``signoff/weaver_cal.toml`` with their reasons, for the next run.
+  ``signoff/weaver_cal.toml`` with their reasons. ``signoff run --only
+  structure,crossings`` on run 38 with that configuration passed both
+  (its only failures were the two pending rows that then covered nothing,
+  now removed).
 - IR drop: 0.04 to 0.10 points over the limit at the two east memories.
   A fault in the grid, to be fixed in the grid.

@@ -38,3 +38,5 @@ run,block,stage,rtl_snapshot,outline_um,setup_wns_wb_ps,setup_tns_wb_ps,setup_wn
 37,weaver_cal,cts,14,383.562 x 127.44,,,,,,,,,,,18_top_clock.rst
 38,weaver_cal,place,14,383.562 x 127.44,46.5,0.0,103.4,-14.4,,,6370.8,70.05,38669,0.00,18_top_clock.rst
 38,weaver_cal,cts,14,383.562 x 127.44,2.0,,,-20.2,,,,,,,18_top_clock.rst
+39,weaver_cal,cts,14,383.562 x 127.44,-39.1,,,10.7,,,,,,,18_top_clock.rst
+38,weaver_cal,final,14,383.562 x 127.44,-46.8,-873.9,,-42.7,0,0,7579.0,72.55,49016,0.63,19_top_signoff.rst

@@ -20,10 +20,11 @@ Not signed off. The partition passes `signoff` at every mode and corner
 (SIGNOFF PASS, run 29, repeated with the same figures on run 38's pass;
 `runs/17_partition_route.rst`). The top is built by `make` from synthesis to
 GDS (run 38, commit 64713b0) and has had its first full `signoff run
---record` (`runs/19_top_signoff.rst`): placement, routing, LVS, DRC of the
-routing, power, gate-level simulation, equivalence and the benches pass,
-and slack, electrical, clocks, IR drop, structure and crossings fail, each
-with a row in `signoff/pending`. Its clock tree is balanced by arrival
+--record` (`runs/19_top_signoff.rst`): 23 checks pass, among them DRC,
+LVS, routing, power, gate-level simulation, equivalence, the benches and
+the mutants, and slack, electrical, clocks, IR drop, structure and
+crossings fail. The last two were configuration and pass with the present
+`signoff/weaver_cal.toml`; the others stand in `signoff/pending`. Its clock tree is balanced by arrival
 (`runs/18_top_clock.rst`), and the `ddc` and `ref_tready` budgets against
 the forwarded clocks are met. The RTL is frozen at fc31a02 (see below).
 `TAPS` is 3. The figures below come from the runs named beside them (run
@@ -40,13 +41,13 @@ the top's from 64713b0 (run 38) unless marked otherwise.
 | `core_clk` pulses in a switch | at least 470 ps | 470.588 ps at zero delay on the RTL and on the routed top of run 34; not checked with real delays | `make check-modeswitch` (`runs/16_mode_switch.rst`) |
 | Partition utilization | 62% | 62.03% placed, 63.95% routed | run 29 |
 | Channels between partitions | at most 10 um | 7.938 um | `flow/weaver_cal/floorplan.tcl` |
-| SLVT share | at most 25% | 0.00% in either level | runs 29 and 38 |
+| SLVT share | at most 25% | partition 0.00%, top 0.63% (309 of 49,016 cells) | runs 29 and 38 |
 | `dclk` insertion and skew | at most 350 ps, 80 ps | 182.3 to 245.6 ps, 27.1 ps at SS | `make check-clocks` on run 38 |
 | `core_clk` skew in a partition | 80 ps | 18.5 ps at SS | `make check-clocks` on run 38 |
 | `core_clk` insertion from the block pin | 600 ps | 638.1 ps at SS, 414.1 ps at FF | `make check-clocks` on run 38 |
 | `core_clk` skew across the block | 100 ps | 111.3 ps at SS, 91.5 ps at FF | `make check-clocks` on run 38 |
 | Static IR drop | 2.0% top, 1.0% partition | partition 0.16%; top 2.10% VDD, 2.04% VSS | runs 29 and 38 |
-| DRC, LVS, antennas | clean | partition clean; top LVS and routing clean, DRC in `runs/19_top_signoff.rst` | runs 29 and 38 |
+| DRC, LVS, antennas | clean | clean at both levels (drc, lvs, routing; the kit has no antenna rules) | runs 29 and 38 |
 | Top's own cells at synthesis | at most 64,050 | 38,311 | run 27 |
 
 Open items (each with its figure in `signoff/pending`):
@@ -66,9 +67,6 @@ Open items (each with its figure in `signoff/pending`):
   repair after global routing was skipped in run 38 and runs again from
   the next build.
 - IR drop 0.04 to 0.10 points over 2.0% at the two east memories.
-- structure and crossings: by design (unread APB address and data bits,
-  `rst_n` synchronized inside the partitions); `signoff/weaver_cal.toml`
-  lists them with their reasons from the next run on.
 - Flat timing agrees with sign-off on register paths (-46.8 ps setup,
   -42.7 ps hold) but reads 69 ps more hold miss in `shift`, not yet
   checked path by path.
@@ -184,8 +182,7 @@ against another clock. The families are `adc_*`, `cfg_*`, `cap_*` and
 top. Some bits have no arc because the logic ignores them (`apb_penable`,
 `apb_paddr[1:0]`, `apb_pwdata[31:16]`). The top's views of both modes
 passed this check on the top placed in run 26, with ideal clocks and
-parasitics estimated from placement. The routed top has not been through
-the target.
+parasitics estimated from placement, and on the routed top of run 38.
 
 The mode SDCs in `constraints/` source the `signoff` command's `sdc.tcl`,
 which places each port budget at the mean clock arrival of the built tree.
@@ -201,8 +198,11 @@ the top placed in run 26, which has no tree, the budgets were written
 against `core_clk` without a reference pin, and all three SDCs read back
 without a warning.
 
-Until the top is routed, `make handoff` writes the partition's views and
-then stops at `weaver_cal`.
+`make handoff-weaver_cal` built every view of the routed top of run 38
+(built at commit 64713b0): the arc check passed for every port family in both
+modes' views (`ddc*` 228 of 228 outputs with clock to output, `ref_*` 85
+of 85 inputs with setup and hold), and the three SDCs read back without a
+warning.
 
 ## Layout of the repository
 
