@@ -34,7 +34,7 @@ the top's from 64713b0 (run 38) unless marked otherwise.
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | Clock, `wb` | 941.176 ps at SS | partition +0.3 ps; top -46.8 ps (58 endpoints), `scan_out[21]` -38.3 ps (sign-off) | runs 29 and 38 |
-| Clock, `nr` | 1017.253 ps at SS | partition +76.4 ps; top met (sign-off) | runs 29 and 38 |
+| Clock, `nr` | 1017.253 ps at SS | partition +76.4 ps; top met at sign-off, flat timing -4.9 ps on the `scan_out[21]` port path | runs 29 and 38 |
 | Hold at FF | 0 ps | partition +13.2 ps in every mode; top -42.7 ps in `wb` and `nr` (1,120 endpoints), -482 ps in `shift` at FF and -736 ps at SS (sign-off) | runs 29 and 38 |
 | Throughput | at least 4.0 samples per cycle | 4.0000 | bench, workload run |
 | Latency, FIFO read to output | at most 11 cycles, equal in all channels | 10 in every channel | bench, reset_passthrough run |
@@ -57,7 +57,8 @@ Open items (each with its figure in `signoff/pending`):
   far off the mean. The flow now feeds the PLL clock gates from their
   ports, buffers the mux and gives outlying leaves a branch of their own;
   after the tree this estimates 509 ps and 79 ps (run 39, not yet routed).
-  The next build by `make` starts from the tree stage.
+  The next build by `make` starts from synthesis, since the top's
+  configuration changed too.
 - Hold: 1,120 endpoints at FF, most within 15 ps, need an ECO repair on
   the routed database. In `shift` the scan-in ports miss hold by up to
   736 ps, because their budget counts from `scan_clk`'s arrival at the
@@ -72,7 +73,9 @@ Open items (each with its figure in `signoff/pending`):
   checked path by path.
 - The `totals_saturation` run, which drives 512 windows until a total
   saturates, takes 35 to 45 seconds and runs only from `make bench`.
-- Release 1.0 and its release run from a clean checkout are not done.
+- `make signoff` from a clean checkout in one go has not been run: run 38's
+  layout stages ran by `make` in a kept `build/`, and its sign-off by the
+  recipe's command by hand. Release 1.0 and its release run are not done.
 
 RTL freeze is declared at commit fc31a02, the last change to `rtl/`. From
 here an RTL change needs a reason from a report, a review finding or a
