@@ -102,8 +102,9 @@ supplies), runs `signoff --early` on both levels and checks the placed
 design against the floorplan and scan plan. It uses 8 threads, and passed
 in a clean clone with an empty HOME on fc31a02 in 29.5 minutes, on
 f5a8ef6 in 30 minutes (`runs/11_ci_mutants.rst`), on cc061ed in
-28 minutes, on c0b2cf9 in 27.5 minutes and on 289e8bd in 31 minutes
-(while the top's detailed route ran beside it). Other targets:
+28 minutes, on c0b2cf9 in 27.5 minutes, on 289e8bd in 31 minutes
+(while the top's detailed route ran beside it) and on d480b63 in
+32 minutes. Other targets:
 
 | Target | What it does |
 |---|---|
