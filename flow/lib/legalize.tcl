@@ -47,33 +47,30 @@ proc ::weaver_changed_insts {masters} {
 
 # Legalize the changed cells with all others locked. If that fails (no free
 # site near a changed cell), legalize incrementally instead, which may move
-# the neighbours too. Returns the changed cells and any other that moved.
+# any cell. Returns the changed cells and every other cell that moved.
+#
+# Freeing the cells within 3 um or 10 um of a changed cell, or all cells,
+# did worse on the top's global route of run 43: after the 1,881 repair
+# cells of run 42's tree, 12,600 to 13,000 other cells moved and the wire
+# length rose by 21%, against 13% with them locked; after the tree of
+# run 43, the cells within 3 um moved 4,872 others and added 2%, against 1%
+# locked (runs/24_top_hold_density.rst).
 proc ::weaver_legalize_changed {masters} {
   set changed [::weaver_changed_insts $masters]
-  set locked {}
-  foreach inst [[ord::get_db_block] getInsts] {
-    if {[$inst getPlacementStatus] eq "PLACED"} {
-      lappend locked $inst
-    }
-  }
   set names [dict create]
   foreach inst $changed {
     dict set names [$inst getName] 1
   }
-  # The changed cells are in the list too: unlock them again
+  set locked {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED" && ![dict exists $names [$inst getName]]} {
+      lappend locked $inst
+    }
+  }
   foreach inst $locked {
     $inst setPlacementStatus LOCKED
   }
-  foreach inst $changed {
-    $inst setPlacementStatus PLACED
-  }
-  set count [llength $locked]
-  foreach inst $locked {
-    if {[dict exists $names [$inst getName]]} {
-      incr count -1
-    }
-  }
-  utl::info FLW 940 "Legalizing [llength $changed] new or resized cells, $count cells locked"
+  utl::info FLW 940 "Legalizing [llength $changed] new or resized cells, [llength $locked] cells locked"
   set failed [catch {detailed_placement} message]
   foreach inst $locked {
     $inst setPlacementStatus PLACED
@@ -82,15 +79,19 @@ proc ::weaver_legalize_changed {masters} {
     utl::warn FLW 941 "Legalizing the changed cells alone failed ($message);\
       legalizing incrementally"
     detailed_placement -incremental
-    foreach inst [[ord::get_db_block] getInsts] {
-      set name [$inst getName]
-      if {[dict exists $masters $name]
-          && [lrange [dict get $masters $name] 1 2] ne [$inst getLocation]
-          && ![dict exists $names $name]} {
-        lappend changed $inst
-      }
+  }
+  # Every cell that kept its master but moved
+  set moved 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    set name [$inst getName]
+    if {[dict exists $masters $name]
+        && [lrange [dict get $masters $name] 1 2] ne [$inst getLocation]
+        && ![dict exists $names $name]} {
+      lappend changed $inst
+      incr moved
     }
   }
+  utl::info FLW 944 "Legalization moved $moved cells that kept their master"
   return $changed
 }
 

@@ -107,7 +107,21 @@ remove_idle_clock_buffers
 # (RSZ-0060, run 34). The hold repair may therefore add buffers up to 40%
 # of the cells, and use the HB delay cells, which give more delay for their
 # area than a buffer and which the platform otherwise bars.
+#
+# The hold repair keeps the port paths out, as after global routing
+# (flow/weaver_cal/grt_repair.tcl): the flow's two-corner timer reads false
+# hold misses there (-168 ps at ddc1_data[29] after run 42's tree), and the
+# sign-off times the ports. Its margin is that of the repair after global
+# routing, which repairs again on the routed wires: with a 15 ps margin the
+# tree stage of run 42 added 9,841 HB4 cells (1,004 um2), 8,430 of them in
+# the west region, which they filled from 72% to 97% of its rows, and the
+# global route still found 994 endpoints under 5 ps, whose 1,881 repair
+# cells then moved 12 um on average to a free site and cost 347 ps of setup
+# (runs/24_top_hold_density.rst).
 repair_timing_helper -setup
+set_false_path -hold -from [all_inputs -no_clocks]
+set_false_path -hold -to [all_outputs]
+set ::env(HOLD_SLACK_MARGIN) 5
 unset_dont_use [get_lib_cells */HB*]
 if {[catch {repair_timing_helper -hold -max_buffer_percent 40} message]} {
   utl::warn FLW 930 "Hold repair stopped: $message"

@@ -37,8 +37,7 @@ global_route -end_incremental -allow_congestion
 
 # Repair setup, then hold
 # The hold repair may use the HB delay cells, as after the tree. Its margin
-# is 5 ps: the repair after the tree kept 15 ps on estimated wires, and a
-# 15 ps margin here would take in about 10,000 endpoints again.
+# is 5 ps, as after the tree (flow/weaver_cal/eco.tcl).
 estimate_parasitics -global_routing
 set masters [::weaver_snapshot_masters]
 repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns $::env(TNS_END_PERCENT) -verbose
