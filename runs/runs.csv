@@ -45,3 +45,5 @@ run,block,stage,rtl_snapshot,outline_um,setup_wns_wb_ps,setup_tns_wb_ps,setup_wn
 41,weaver_cal,cts,15,383.562 x 127.44,-7.5,,,10.4,,,,,,,22_top_run40.rst
 42,cal_channel,final,6,73.71,0.3,0.0,76.4,13.2,0,0,3349.6,63.95,25650,,23_release_attempt.rst
 42,weaver_cal,grt,15,383.562 x 127.44,-374.8,,,5.1,0,,,,,,23_release_attempt.rst
+43,weaver_cal,cts,15,383.562 x 127.44,-28.4,,,5.0,,,,,,,24_top_hold_density.rst
+43,weaver_cal,grt,15,383.562 x 127.44,-43.4,,,5.0,0,,,,,,24_top_hold_density.rst
