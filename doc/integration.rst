@@ -837,14 +837,11 @@ What is not signed off
 ----------------------
 
 The top is not signed off. The partition passes ``signoff`` at every mode
-and corner (SIGNOFF PASS, ``runs/17_partition_route.rst``). The top, built
-to GDS in run 38, had its first full ``signoff`` run with 23 checks passing,
-DRC, LVS, gate-level simulation and equivalence among them, and slack,
-electrical, clocks and IR drop failing (``runs/19_top_signoff.rst``). Its
-structure and crossings failures were configuration and pass with the
-present ``signoff/weaver_cal.toml``. The RTL has changed since run 38 in
-one place, the stamp load of ``rtl/capture_control.sv``, so the next build
-of the top replaces run 38's database. ``signoff/pending`` lists the open
+and corner (SIGNOFF PASS in runs 29 and 42, ``runs/23_release_attempt.rst``).
+The top of the present RTL was routed in run 43 and had a full
+``signoff run`` (``runs/25_top_run43.rst``): routing, LVS, equivalence,
+gate-level simulation, the benches, power, clocks and IR drop pass; slack
+and electrical do not. ``signoff/pending`` lists the open
 items:
 
 .. list-table::
@@ -853,28 +850,27 @@ items:
    * - Item
      - State
    * - ``weaver_cal:slack``
-     - Setup -46.8 ps in ``wb`` at SS on 58 endpoints in ``g_channel[3]``;
-       ``scan_out[21]`` output setup -38.3 ps; hold -42.7 ps at FF on 1,120
-       endpoints in ``wb`` and ``nr`` and on 1,134 in ``shift``, the same
-       paths. ``nr`` meets setup, and every ``ddc`` and ``ref_tready``
-       budget is met in both functional modes.
+     - Setup -0.7 ps in ``wb`` at SS on one endpoint inside the LMS engine;
+       ``nr`` and ``shift`` meet setup, and every ``ddc`` and ``ref_tready``
+       budget is met. Hold: every register-to-register path meets it; the
+       ``ref_*`` input paths into the receiver miss by up to -81.4 ps at SS
+       and -74.5 ps at FF (85 to 106 endpoints by mode and corner). Until
+       they are repaired, the reference generator's data must stay at the
+       block's pins for 81.4 ps at SS and 74.5 ps at FF after the mean
+       ``core_clk`` arrival at the block's registers, where the section
+       Port budgets allows it to change at that arrival.
    * - ``weaver_cal:electrical``
-     - Slew over 0.32 ns on 38 pins, worst 0.629 ns on the ``scan_out[21]``
-       path; the repair after global routing was skipped in run 38.
-   * - ``weaver_cal:clocks``
-     - Clock slew 211 ps at TT on 2 register clock pins of the totals.
-   * - ``weaver_cal:ir``
-     - 2.10% on VDD and 2.04% on VSS at the two east memories, against 2.0%.
-   * - ``clock_insertion_top``
-     - ``core_clk`` insertion 638.1 ps and skew 111.3 ps at SS against 600 ps
-       and 100 ps (414.1 ps and 91.5 ps at FF pass); ``dclk`` insertion
-       182.3 to 245.6 ps at SS and 97.6 to 129.5 ps at FF, skew 27.1 ps,
-       passes.
+     - Slew 0.3247 ns and 0.3235 ns on two pins at SS, against 0.32 ns.
    * - ``flat_timing``
-     - Agrees with sign-off on register paths in every mode, with the
-       partitions' FIFO crossings restated by register
-       (``runs/20_scoped_crossings.rst``).
+     - Flat timing across both levels reads -32.3 ps of setup in ``wb`` at
+       SS where sign-off reads -0.7 ps; the difference is not yet traced.
+       Hold reads -49.9 ps at FF in ``wb`` and ``nr`` and -79.0 ps in
+       ``shift``.
    * - ``mode_switch``
-     - Passes at zero delay on the RTL and on the routed tops of runs 34
-       and 38; pulse widths after the mux are not checked against real
+     - Passes at zero delay on the RTL and on the routed tops of runs 34,
+       38 and 43; pulse widths after the mux are not checked against real
        delays (``runs/16_mode_switch.rst``).
+
+``core_clk`` insertion is 508.7 ps and its skew 89.0 ps at SS on the routed
+top of run 43, within the 600 ps and 100 ps of the specification
+(``make check-clocks``).

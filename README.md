@@ -12,100 +12,76 @@ rebuilds from decoded data, learns the FIR taps by sign-error LMS and keeps
 the offset and gain sums from which firmware solves new corrections over
 APB. It is built in ASAP7 at 1.0625 GHz (`clk_wb`) and 983.04 MHz (`clk_nr`).
 
-![Routed top, run 38](runs/weaver_cal_route.png)
+![Routed top, run 43](runs/weaver_cal_route.png)
 
 ## Status
 
 Not signed off. The partition passes `signoff` at every mode and corner:
 SIGNOFF PASS in run 29, and again in run 42, built by `make` from a clean
 checkout of commit 350a540 with an empty `build/`, with the same figures
-to the last digit (`runs/23_release_attempt.rst`). The top was built by
-`make` from synthesis to GDS in run 38 (commit 64713b0), which is the
-routed top of the hand-off, and has had one full `signoff run --record`
-(`runs/19_top_signoff.rst`): 23 checks pass, among them DRC, LVS, routing,
-power, gate-level simulation, equivalence, the benches and the mutants.
-Slack, electrical, clocks and IR drop stand in `signoff/pending`. Since
-then:
+to the last digit (`runs/23_release_attempt.rst`). The top of the present
+RTL was routed in run 43 (commit b87a530, `make final-weaver_cal` from the
+tree stage on, in the build of run 42) and signed off with
+`signoff run --record` (`runs/25_top_run43.rst`). Its routed database is
+the top of the hand-off. What run 43 changed and showed:
 
-- The sign-off SDCs bound every clock crossing by its registers instead
-  of clock to clock, in all three modes and at both levels, and `shift`
-  counts each scan chain's ports from the clock that shifts it. On run
-  38 this leaves `shift` with the same hold misses as `wb` and `nr`
-  (`runs/20_scoped_crossings.rst`).
-- The stamp path that missed setup in `g_channel[3]` is registered
-  (`rtl/capture_control.sv`, commit af78e5d). The routed top of run 38
-  therefore predates the present RTL, and its `rtl` check fails until the
-  top is built again.
-- The top's M8 and M9 straps are at half the pitch, its global route
-  allows 100 rip-up iterations, it repairs after global routing with its
-  own script, and the fill stage runs an ECO on the routed database first
-  (`runs/22_top_run40.rst`).
-- The repairs after global routing and on the routed database legalize
-  only the cells that they add or resize, with every other cell locked
-  (`flow/lib/legalize.tcl`). The ECO extracts its parasitics in a session
-  of its own: extraction in the session that routes afterwards broke the
-  detailed route (280,537 violations in one pass on an unchanged
-  database), and with the fix an ECO of 1,156 cells on the partition's
-  routed database routed clean in 34 minutes (`runs/23_release_attempt.rst`).
-- Run 42's top (synthesis to tree as in run 41) lost setup and hold in
-  the repair after global routing: setup read -454.8 ps on 229 endpoints
-  after the slew repair, and hold -209.7 ps after the setup repair, and
-  the stage was stopped. Scratch sessions of the global route alone, one
-  corner loaded, trace it to the rip-up that clears the route's last
-  overflow over `u_sram_in0`: with 5 rip-up iterations setup is -155.7 ps
-  at SS and `core_clk` skew 203 ps at FF; with 100 the wire grows by 13%,
-  clock leaves are rerouted far from their sinks, skew reaches 672 ps and
-  hold -487.1 ps at FF (`runs/23_release_attempt.rst`). With 10% of M6
-  held back instead of 25% (`flow/weaver_cal/grt_layers.tcl`), the same
-  database routes without overflow in the stock 30 iterations: setup
-  -101.0 ps at SS, hold -18.0 ps and skew 193 ps at FF before any repair.
-  In the flow (commit 9263597) the repairs after global routing then took
-  setup to -27.5 ps and hold to +5.1 ps, but the legalization of their
-  1,881 cells with every other cell locked moved them up to 43.7 um and
-  left setup at -374.8 ps; that legalization is the next fix. No routed
-  top of the present RTL exists yet.
+- The tree's hold repair filled the west region, where the shared logic
+  stands, from 72% to 97% of its rows with 9,841 delay cells at a 15 ps
+  margin, and the repair cells after global routing then found free sites
+  only 12 um away on average and cost 347 ps of setup (run 42). The tree's
+  hold repair now keeps the port paths out and uses 5 ps, as the repair
+  after global routing does: 4,843 cells, 398 mm of global route instead
+  of 454 mm, and -43.4 ps of setup and +5.0 ps of hold at the end of the
+  global route stage (`runs/24_top_hold_density.rst`). Letting the cells
+  near each repair cell move did worse and is not used.
+- The ECO on the routed database repaired 114 missing endpoints with 335
+  cells, with every other cell locked, and its route ended clean.
+- At sign-off every register-to-register path meets hold at every corner
+  and in every mode (run 38: 1,120 misses), setup misses by 0.7 ps on one
+  endpoint in `wb`, and `nr` and `shift` meet setup. The misses left are
+  the `ref_*` input paths' hold (-81.4 ps at SS, -74.5 ps at FF, 85 to 106
+  endpoints), which no repair of the flow takes in, and two pins 0.005 ns
+  over the slew limit. Clocks and IR drop pass at sign-off (1.29% on VDD,
+  1.25% on VSS, with M8 and M9 at half the pitch of run 38).
+- `core_clk` insertion and skew meet their targets for the first time:
+  508.7 ps and 89.0 ps at SS, 339.5 ps and 96.6 ps at FF (`make
+  check-clocks`).
 
 The figures below come from the runs named beside them (run numbers of
-`runs/runs.csv`): the partition's from commit cc061ed (run 29), the top's
-from 64713b0 (run 38) unless marked otherwise. `TAPS` is 3.
+`runs/runs.csv`): the partition's from commit 350a540 (run 42, equal to
+run 29's), the top's from b87a530 (run 43). `TAPS` is 3.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Clock, `wb` | 941.176 ps at SS | partition +0.3 ps; top -46.8 ps (58 endpoints), `scan_out[21]` -38.3 ps (sign-off) | runs 29 and 38 |
-| Clock, `nr` | 1017.253 ps at SS | partition +76.4 ps; top met at sign-off, flat timing -4.9 ps on the `scan_out[21]` port path | runs 29 and 38 |
-| Hold at FF | 0 ps | partition +13.2 ps in every mode; top -42.7 ps in `wb`, `nr` and `shift` (1,120 endpoints in `wb` and `nr`, 1,134 in `shift`; sign-off with the present SDCs) | runs 29 and 38 (`runs/20_scoped_crossings.rst`) |
+| Clock, `wb` | 941.176 ps at SS | partition +0.3 ps; top -0.7 ps on 1 endpoint (sign-off), flat -32.3 ps | runs 42 and 43 |
+| Clock, `nr` | 1017.253 ps at SS | partition +76.4 ps; top met at sign-off, flat +43.8 ps | runs 42 and 43 |
+| Hold at FF | 0 ps | partition +13.2 ps in every mode; top: register paths met, `ref_*` inputs -74.5 ps (87 endpoints in `wb` and `nr`, 106 in `shift`) | runs 42 and 43 |
 | Throughput | at least 4.0 samples per cycle | 4.0000 | bench, workload run |
 | Latency, FIFO read to output | at most 11 cycles, equal in all channels | 10 in every channel | bench, reset_passthrough run |
-| `core_clk` pulses in a switch | at least 470 ps | 470.588 ps at zero delay on the RTL and on the routed tops of runs 34 and 38; not checked with real delays | `make check-modeswitch` (`runs/16_mode_switch.rst`) |
-| Partition utilization | 62% | 62.03% placed, 63.95% routed | run 29 |
+| `core_clk` pulses in a switch | at least 470 ps | 470.588 ps at zero delay on the RTL and on the routed top of run 43; not checked with real delays | `make check-modeswitch` (`runs/16_mode_switch.rst`) |
+| Partition utilization | 62% | 62.03% placed, 63.95% routed | run 42 |
 | Channels between partitions | at most 10 um | 7.938 um | `flow/weaver_cal/floorplan.tcl` |
-| SLVT share | at most 25% | partition 0.00%, top 0.63% (309 of 49,016 cells) | runs 29 and 38 |
-| `dclk` insertion and skew | at most 350 ps, 80 ps | 182.3 to 245.6 ps, 27.1 ps at SS | `make check-clocks` on run 38 |
-| `core_clk` skew in a partition | 80 ps | 18.5 ps at SS | `make check-clocks` on run 38 |
-| `core_clk` insertion from the block pin | 600 ps | 638.1 ps at SS, 414.1 ps at FF | `make check-clocks` on run 38 |
-| `core_clk` skew across the block | 100 ps | 111.3 ps at SS, 91.5 ps at FF | `make check-clocks` on run 38 |
-| Static IR drop | 2.0% top, 1.0% partition | partition 0.16%; top 2.10% VDD, 2.04% VSS | runs 29 and 38 |
-| DRC, LVS, antennas | clean | clean at both levels (drc, lvs, routing; the kit has no antenna rules) | runs 29 and 38 |
+| SLVT share | at most 25% | partition 0.00%; top: see `runs/25_top_run43.rst` | runs 42 and 43 |
+| `dclk` insertion and skew | at most 350 ps, 80 ps | 182.3 to 244.8 ps, 27.1 ps at SS | `make check-clocks` on run 43 |
+| `core_clk` skew in a partition | 80 ps | 18.5 ps at SS | `make check-clocks` on run 43 |
+| `core_clk` insertion from the block pin | 600 ps | 508.7 ps at SS, 339.5 ps at FF | `make check-clocks` on run 43 |
+| `core_clk` skew across the block | 100 ps | 89.0 ps at SS, 96.6 ps at FF | `make check-clocks` on run 43 |
+| Static IR drop | 2.0% top, 1.0% partition | partition 0.16%; top 1.29% on VDD, 1.25% on VSS (sign-off) | runs 42 and 43 |
+| DRC, LVS, antennas | clean | partition clean; top LVS and routing pass, DRC: see `runs/25_top_run43.rst` (the kit has no antenna rules) | runs 42 and 43 |
 | Top's own cells at synthesis | at most 64,050 | 38,311 | run 27 |
 
 Open items (each with its figure in `signoff/pending`):
 
-- The top's clock: insertion 638.1 ps and skew 111.3 ps at SS in run 38.
-  The tree of runs 40 and 41 reaches the top's registers 380 to 557 ps
-  after the block pin on estimated wires and 395 to 610 ps on run 40's
-  global route. Of that, 345 ps are spent before the tree's first stage,
-  between the west edge and the die's middle (`runs/22_top_run40.rst`).
-- Hold: 1,120 endpoints at FF in run 38, most within 15 ps, in every mode.
-  Run 41 repairs hold after global routing and again on the routed
-  database.
-- Setup -46.8 ps in `g_channel[3]` (registered since, not yet built) and 38
-  pins over the slew limit (run 38 skipped the repair after global
-  routing).
-- IR drop 0.04 to 0.10 points over 2.0% at the two east memories in run
-  38; the denser M8 and M9 mesh has no IR figure yet.
-- The ECO stage on the routed database is not yet shown to route a small
-  change in reasonable time: on run 38, with 1,120 hold misses, its
-  detailed route was stopped after 40 minutes (`runs/22_top_run40.rst`).
+- Hold on the `ref_*` inputs: the port budget counts from the mean
+  `core_clk` arrival with 0 ps minimum delay, and `u_receiver`'s capture
+  flops are clocked after that mean. The flow's hold repairs leave the
+  port paths out, because its two-corner timer reads false misses there;
+  a repair of the input paths in a session with the fast corner alone is
+  the next step.
+- Setup -0.7 ps on one endpoint in `wb`, and two pins 0.005 ns over the
+  slew limit, both after the routed ECO.
+- Flat timing reads -32.3 ps of setup in `wb` against sign-off's -0.7 ps;
+  the difference is not yet traced.
 - The `totals_saturation` run, which drives 512 windows until a total
   saturates, takes 35 to 45 seconds and runs only from `make bench`.
 - Three mutants of the top survive the bench, above the bars (28 of 30
@@ -113,8 +89,11 @@ Open items (each with its figure in `signoff/pending`):
   reaches, one that the reset's second cycle hides, and one that changes
   `ddc1_data` only while `ddc1_valid` is low (`runs/21_top_mutants.rst`).
 - `make signoff` from a clean checkout in one go has not been run to its
-  end: run 42 started as that run, passed the partition, and stopped in
-  the top's global route. Release 1.0 and its release run are not done.
+  end: run 42 started as that run and passed the partition, and run 43
+  built the top from run 42's placement. Release 1.0 and its release run
+  are not done. A full run takes about 6.5 hours on this machine
+  (partition 1.5 hours and its sign-off 48 minutes at 4 threads; the top
+  about 4 hours and its sign-off at 8 threads).
 
 RTL freeze is declared at commit fc31a02. From there an RTL change needs
 a reason from a report, a review finding or a failing test. The one change
@@ -145,8 +124,9 @@ f5a8ef6 in 30 minutes (`runs/11_ci_mutants.rst`), on cc061ed in
 28 minutes, on c0b2cf9 in 27.5 minutes, on 289e8bd in 31 minutes
 (while the top's detailed route ran beside it), on d480b63 in
 32 minutes, on 039637e in 33.5 minutes (beside the top's global
-route), on 350a540 in 28.5 minutes, on 207793e in 28 minutes and on
-9263597 in 28.5 minutes; the commits after 9263597 change records only.
+route), on 350a540 in 28.5 minutes, on 207793e in 28 minutes, on
+9263597 in 28.5 minutes and on 51552b4 in 27 minutes (beside the top's
+detailed route).
 Other targets:
 
 | Target | What it does |
