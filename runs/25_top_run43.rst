@@ -23,7 +23,7 @@ Stages
    detailed route              1 h 50 min  0 violations after 5 passes
    ECO on the routed database  62 min      see below
    fill, final report, GDS     6 min
-   ``signoff run --record``    see below
+   ``signoff run --record``    47 min      SIGNOFF FAIL, 25 checks passed
    ==========================  ==========  =====================================
 
 The detailed route went from 20,293 violations after its first pass to
@@ -75,6 +75,16 @@ Slack (``slack``: 53 of 64 items passed):
   is a hold repair of the input paths in a session with the fast corner
   alone; it is not done.
 
+DRC passed on 102 of the die's 507 windows (107,506 markers in 17 rules
+that stock blocks break too, not judged by the tool), and the mutants
+passed (2 of 2 items; survivors 2, 11 and 95 listed by the tool).
+
+Verdict: ``SIGNOFF FAIL weaver_cal (not signed off): 25 passed; failed:
+ir, slack, clocks; open: electrical``. The sign-off took 47 minutes.
+``runs/signoff.csv`` holds this run's record for the top: cell area
+7,389.9 um2, wire 321,682 um, power 132.64 mW, 69,353 timed endpoints, 80
+exceptions over 542 endpoints.
+
 Electrical (``electrical``: 16 of 19 items passed): two pins over the
 0.32 ns slew limit at SS in each mode, ``g_channel[0].u_port``
 ``output_data[22]`` D at 0.3247 ns and ``hold10761/Y`` at 0.3235 ns.
@@ -109,4 +119,10 @@ Run in the same folder on the routed databases:
 first time: run 38 had 638.1 ps and 111.3 ps at SS. The flat timing's
 -32.3 ps of setup against sign-off's -0.7 ps has not been traced yet; the
 flat run times the partitions from their netlists and SPEF where sign-off
-uses their Liberty views.
+uses their Liberty views, and its log reports 1,114 drivers without
+parasitics, a likely part of the difference. The script does not write
+the failing paths, so they were not read.
+
+SLVT cells are 0.80% of the top's final netlist: 374 of 46,750 cells,
+tap and filler cells left out (counted from ``6_final.v`` with a line
+match on the cell names, outside the repository's scripts).

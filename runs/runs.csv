@@ -47,4 +47,4 @@ run,block,stage,rtl_snapshot,outline_um,setup_wns_wb_ps,setup_tns_wb_ps,setup_wn
 42,weaver_cal,grt,15,383.562 x 127.44,-374.8,,,5.1,0,,,,,,23_release_attempt.rst
 43,weaver_cal,cts,15,383.562 x 127.44,-28.4,,,5.0,,,,,,,24_top_hold_density.rst
 43,weaver_cal,grt,15,383.562 x 127.44,-43.4,,,5.0,0,,,,,,24_top_hold_density.rst
-43,weaver_cal,final,15,383.562 x 127.44,-0.7,-0.7,75.3,-74.5,0,,7524.0,,,,25_top_run43.rst
+43,weaver_cal,final,15,383.562 x 127.44,-0.7,-0.7,75.3,-74.5,0,0,7389.9,,,,25_top_run43.rst

@@ -22,8 +22,12 @@ checkout of commit 350a540 with an empty `build/`, with the same figures
 to the last digit (`runs/23_release_attempt.rst`). The top of the present
 RTL was routed in run 43 (commit b87a530, `make final-weaver_cal` from the
 tree stage on, in the build of run 42) and signed off with
-`signoff run --record` (`runs/25_top_run43.rst`). Its routed database is
-the top of the hand-off. What run 43 changed and showed:
+`signoff run --record` (`runs/25_top_run43.rst`): SIGNOFF FAIL with 25
+checks passed, DRC, LVS, routing, equivalence, gate-level simulation,
+the benches and the mutants among them; `slack` fails and `electrical` is
+open, and `clocks` and `ir` failed only on pending rows that nothing fails
+under any more, which are removed. Its routed database is the top of the
+hand-off. What run 43 changed and showed:
 
 - The tree's hold repair filled the west region, where the shared logic
   stands, from 72% to 97% of its rows with 9,841 delay cells at a 15 ps
@@ -61,14 +65,14 @@ run 29's), the top's from b87a530 (run 43). `TAPS` is 3.
 | `core_clk` pulses in a switch | at least 470 ps | 470.588 ps at zero delay on the RTL and on the routed top of run 43; not checked with real delays | `make check-modeswitch` (`runs/16_mode_switch.rst`) |
 | Partition utilization | 62% | 62.03% placed, 63.95% routed | run 42 |
 | Channels between partitions | at most 10 um | 7.938 um | `flow/weaver_cal/floorplan.tcl` |
-| SLVT share | at most 25% | partition 0.00%; top: see `runs/25_top_run43.rst` | runs 42 and 43 |
+| SLVT share | at most 25% | partition 0.00%; top 0.80% (374 of 46,750 cells of the final netlist, tap and filler cells left out) | runs 42 and 43 |
 | `dclk` insertion and skew | at most 350 ps, 80 ps | 182.3 to 244.8 ps, 27.1 ps at SS | `make check-clocks` on run 43 |
 | `core_clk` skew in a partition | 80 ps | 18.5 ps at SS | `make check-clocks` on run 43 |
 | `core_clk` insertion from the block pin | 600 ps | 508.7 ps at SS, 339.5 ps at FF | `make check-clocks` on run 43 |
 | `core_clk` skew across the block | 100 ps | 89.0 ps at SS, 96.6 ps at FF | `make check-clocks` on run 43 |
 | Static IR drop | 2.0% top, 1.0% partition | partition 0.16%; top 1.29% on VDD, 1.25% on VSS (sign-off) | runs 42 and 43 |
-| DRC, LVS, antennas | clean | partition clean; top LVS and routing pass, DRC: see `runs/25_top_run43.rst` (the kit has no antenna rules) | runs 42 and 43 |
-| Top's own cells at synthesis | at most 64,050 | 38,311 | run 27 |
+| DRC, LVS, antennas | clean | clean at both levels (drc, lvs, routing; the kit has no antenna rules) | runs 42 and 43 |
+| Top's own cells at synthesis | at most 64,050 | 39,008 | run 43 (sign-off) |
 
 Open items (each with its figure in `signoff/pending`):
 
