@@ -230,11 +230,11 @@ the top placed in run 26, which has no tree, the budgets were written
 against `core_clk` without a reference pin, and all three SDCs read back
 without a warning.
 
-`make handoff-weaver_cal` built every view of the routed top of run 38
-(built at commit 64713b0): the arc check passed for every port family in both
-modes' views (`ddc*` 228 of 228 outputs with clock to output, `ref_*` 85
-of 85 inputs with setup and hold), and the three SDCs read back without a
-warning.
+`make handoff-weaver_cal` built every view of the routed top of run 43
+(commit b87a530, in 9 minutes): the arc check passed for every port family
+in both modes' views (`ddc*` 228 of 228 outputs with clock to output,
+`ref_*` 85 of 85 inputs with setup and hold, `adcN_*` 49 of 49), and the
+three SDCs read back without a warning. It did the same on run 38's top.
 
 ## Layout of the repository
 
