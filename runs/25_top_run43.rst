@@ -137,3 +137,18 @@ every port family (``ref_*`` 85 of 85 inputs with setup and hold, ``ddc*``
 228 of 228 outputs with clock to output, ``apb_*`` 28 of 47 inputs and 34
 of 34 outputs, ``adcN_*`` 49 of 49 inputs), and the three SDCs read back
 without a warning.
+
+Probe: the input hold in a one-corner session
+---------------------------------------------
+
+A session outside the flow loaded run 43's routed top with the fast
+corner's Liberty alone, its SPEF and the flow SDC
+(``constraints/weaver_cal.sdc``). It read -272.9 ps of hold at
+``ref_tdata[43]`` on 146 endpoints, because the flow SDC counts the input
+budget there from a 47 ps clock latency instead of the mean register
+arrival. The capture flop ``u_receiver.in_data[43]`` is clocked at 322 ps
+from ``clkbuf_leaf_130_net565_regs``, about 70 ps after the mean arrival,
+which is what sign-off's -74.5 ps at FF reflects. A repair of the input
+paths therefore needs the mode SDC (``constraints/weaver_cal_wb.sdc``),
+whose budgets stand at the mean arrival as at sign-off, not the flow SDC.
+Hanging these flops on a leaf nearer the mean arrival is the other way.

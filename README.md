@@ -129,8 +129,9 @@ f5a8ef6 in 30 minutes (`runs/11_ci_mutants.rst`), on cc061ed in
 (while the top's detailed route ran beside it), on d480b63 in
 32 minutes, on 039637e in 33.5 minutes (beside the top's global
 route), on 350a540 in 28.5 minutes, on 207793e in 28 minutes, on
-9263597 in 28.5 minutes and on 51552b4 in 27 minutes (beside the top's
-detailed route).
+9263597 in 28.5 minutes, on 51552b4 in 27 minutes (beside the top's
+detailed route) and on c64655d in 28 minutes; the commits after c64655d
+change records only.
 Other targets:
 
 | Target | What it does |
