@@ -38,6 +38,197 @@ set_false_path -to [get_ports {ddc* ref_tready}]
 set_false_path -hold -from [all_inputs -no_clocks]
 set_false_path -hold -to [all_outputs]
 
+# Hold on the port paths, mode by mode
+# The flow's session leaves the port paths out of its hold repair above.
+# Their misses are read here as the sign-off reads them: one session for
+# each mode and corner (eco_hold_list.tcl), each with one corner's
+# libraries and the mode's own SDC. Given run 43's routed top and the
+# sign-off's SPEF, these sessions gave the sign-off's hold figures to
+# 0.1 ps: -74.5 ps at FF and -81.4 ps at SS on the ref_* inputs into
+# u_receiver, -55.8 ps at FF on scan_in into the first scan flops in shift
+# mode, and 87 and 106 missing endpoints at FF in wb and in shift
+# (runs/26_top_port_hold.rst).
+# The target is 10 ps of hold slack, 5 ps above the repair's margin, since
+# the delays below are estimates and the new wires add to them.
+set ::weaver_port_hold_target 10.0
+
+# The platform's clock gate (ICGx*) passes CLK to GCLK only "when" ENA or
+# SE is high, and OpenSTA then passes no edge where the shift mode holds
+# them by case analysis, so the registers behind the gate drop out of the
+# mean arrival that the port budgets count from. On run 43's routed top the
+# shift mode then read the ref_* hold 12 ps better than the sign-off
+# (-62.6 ps against -74.5 ps at FF), which times those gates. The sessions
+# read run-time copies of the libraries without that condition, written
+# into the results folder (generated here, not kept in the repository).
+proc eco_session_libs {corner} {
+  set libs {}
+  set folder $::env(RESULTS_DIR)/eco_liberty
+  file mkdir $folder
+  foreach lib $::env([string toupper $corner]_LIB_FILES) {
+    if {[string match *.lib $lib] && ![catch {exec grep -q {when : "(ENA) + (!ENA \* SE)";} $lib}]} {
+      set copy $folder/[file tail $lib]
+      set in [open $lib]
+      set text [read $in]
+      close $in
+      set count [regsub -all -line {^\s*when : "\(ENA\) \+ \(!ENA \* SE\)";\s*$} $text {} text]
+      set out [open $copy w]
+      puts -nonewline $out $text
+      close $out
+      puts "ECO: $copy without $count clock gate conditions"
+      lappend libs $copy
+    } else {
+      lappend libs $lib
+    }
+  }
+  return $libs
+}
+
+# Runs the list sessions three at a time and returns, for every listed pin,
+# {instance port} -> {fast F slow S setup U start P kind K}: the worst hold
+# slack at each corner over the modes, the worst setup slack at the slow
+# corner, and the start point of the worst hold miss.
+proc eco_mode_hold {stem database spef} {
+  set corner_libs [dict create slow [eco_session_libs slow] fast [eco_session_libs fast]]
+  set sessions {}
+  foreach mode {wb nr shift} {
+    foreach corner {slow fast} {
+      lappend sessions [list $mode $corner \
+        $::env(RESULTS_DIR)/${stem}_${mode}_$corner.txt $::env(LOG_DIR)/${stem}_${mode}_$corner.log]
+    }
+  }
+  set script $::env(RESULTS_DIR)/${stem}_sessions.sh
+  set out [open $script w]
+  puts $out "status=0"
+  set batch 0
+  foreach session $sessions {
+    lassign $session mode corner list log
+    set command [list env ECO_DATABASE=$database ECO_SPEF=$spef ECO_CORNER=$corner \
+      [string toupper $corner]_LIB_FILES=[dict get $corner_libs $corner] \
+      ECO_SDC=$::env(WEAVER_ROOT)/constraints/weaver_cal_$mode.sdc \
+      ECO_MARGIN=$::weaver_port_hold_target ECO_LIST=$list \
+      $::env(OPENROAD_EXE) -no_init -threads 1 -exit \
+      $::env(WEAVER_ROOT)/flow/weaver_cal/eco_hold_list.tcl]
+    set quoted [lmap word $command {string cat ' [string map {' '\\''} $word] '}]
+    puts $out "[join $quoted] > '$log' 2>&1 &"
+    puts $out "pid$batch=\$!"
+    incr batch
+    if {$batch == 3} {
+      for {set i 0} {$i < $batch} {incr i} {
+        puts $out "wait \$pid$i || status=1"
+      }
+      set batch 0
+    }
+  }
+  for {set i 0} {$i < $batch} {incr i} {
+    puts $out "wait \$pid$i || status=1"
+  }
+  puts $out "exit \$status"
+  close $out
+  if {[catch {exec sh $script} message]} {
+    error "ECO: a hold list session failed ($message); see $::env(LOG_DIR)/${stem}_*.log"
+  }
+  set found [dict create]
+  foreach session $sessions {
+    lassign $session mode corner list log
+    set in [open $list]
+    while {[gets $in line] >= 0} {
+      lassign $line instance port hold setup start kind
+      set key [list $instance $port]
+      if {![dict exists $found $key]} {
+        dict set found $key [dict create fast INF slow INF setup INF start $start kind $kind worst INF]
+      }
+      set entry [dict get $found $key]
+      if {$hold < [dict get $entry $corner] || [dict get $entry $corner] eq "INF"} {
+        dict set entry $corner $hold
+      }
+      if {$hold < [dict get $entry worst] || [dict get $entry worst] eq "INF"} {
+        dict set entry worst $hold
+        dict set entry start $start
+        dict set entry kind $kind
+      }
+      if {$corner eq "slow" && $setup ne "INF" \
+          && ([dict get $entry setup] eq "INF" || $setup < [dict get $entry setup])} {
+        dict set entry setup $setup
+      }
+      dict set found $key $entry
+    }
+    close $in
+  }
+  return $found
+}
+
+# Delays of the HB delay cells in ps, from the platform's RVT Liberty: the
+# early figures are the rise delay at the tables' smallest point (5 ps
+# input slew, 0.36 fF) at FF and at SS, less the 5% early derate; the late
+# figure is the fall delay at 20 ps and 1.44 fF at SS, with the 5% late
+# derate. The chains are sized with them; the lists after the route give
+# the real figures.
+set ::weaver_hb_delays [dict create \
+  HB4xp67_ASAP7_75t_R {fast 33.5 slow 65.3 late 107.2} \
+  HB3xp67_ASAP7_75t_R {fast 25.7 slow 49.8 late 80.9} \
+  HB2xp67_ASAP7_75t_R {fast 18.8 slow 35.7 late 56.8} \
+  HB1xp67_ASAP7_75t_R {fast 12.5 slow 23.0 late 35.5}]
+
+# The cells of the chain for one pin: HB4 cells while the fast corner's
+# need exceeds an HB3's delay, then the smallest cell that covers the rest,
+# then HB1 cells until the slow corner's need is covered too. Returns the
+# list of masters, empty when the setup slack cannot take the chain.
+proc eco_chain {need_fast need_slow setup} {
+  set chain {}
+  set sums [dict create fast 0.0 slow 0.0 late 0.0]
+  set add {{cell} {
+    upvar chain chain sums sums
+    lappend chain $cell
+    foreach key {fast slow late} {
+      dict set sums $key [expr {[dict get $sums $key] + [dict get $::weaver_hb_delays $cell $key]}]
+    }
+  }}
+  set cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
+  while {$need_fast - [dict get $sums fast] > [dict get $::weaver_hb_delays HB3xp67_ASAP7_75t_R fast]} {
+    apply $add HB4xp67_ASAP7_75t_R
+  }
+  if {$need_fast > [dict get $sums fast]} {
+    foreach cell $cells {
+      if {[dict get $sums fast] + [dict get $::weaver_hb_delays $cell fast] >= $need_fast} {
+        apply $add $cell
+        break
+      }
+    }
+  }
+  while {$need_slow > [dict get $sums slow]} {
+    apply $add HB1xp67_ASAP7_75t_R
+  }
+  # Keep 20 ps of the setup slack
+  if {$setup ne "INF" && [dict get $sums late] > $setup - 20.0} {
+    return {}
+  }
+  return $chain
+}
+
+# Puts the chain of delay cells in front of one pin, beside its cell
+proc eco_insert_chain {instance port chain} {
+  set block [ord::get_db_block]
+  set pin [[sta::find_instance $instance] find_pin $port]
+  set iterm [sta::sta_to_db_pin $pin]
+  set net [$iterm getNet]
+  set location [[$iterm getInst] getLocation]
+  set driven $net
+  foreach cell $chain {
+    set master [[ord::get_db] findMaster $cell]
+    set name eco_port_hold_[incr ::weaver_port_hold_count]
+    set buffer [odb::dbInst_create $block $master $name]
+    $buffer setLocation {*}$location
+    $buffer setPlacementStatus PLACED
+    set output [odb::dbNet_create $block ${name}_net]
+    [$buffer findITerm A] connect $driven
+    [$buffer findITerm Y] connect $output
+    set driven $output
+  }
+  $iterm disconnect
+  $iterm connect $driven
+}
+set ::weaver_port_hold_count 0
+
 # Report the worst setup and hold slack
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
@@ -47,16 +238,52 @@ puts [format "ECO before: worst setup %.1f ps, worst hold %.1f ps" \
   [expr {$setup_slack * 1e12}] [expr {$hold_slack * 1e12}]]
 
 # Repair only where a few misses remain
-# The margins are those of the sign-off: none for setup, and 5 ps for hold,
-# within the 10 ps of uncertainty that the SDC already adds. Beyond 300
-# missing endpoints the stage changes nothing and leaves the misses to
-# sign-off: on run 38's 1,547 hold misses the repair moved 4,113 cells and
-# the detailed route had not ended after 40 minutes.
+# The hold margin is 5 ps, within the 10 ps of uncertainty that the SDC
+# already adds. The setup margin is 5 ps: on run 43 the repair ended at
+# +0.1 ps on this session's extraction, and the sign-off, whose extraction
+# gives the vias their resistance, read -0.7 ps at the same endpoint.
+# Beyond 300 missing endpoints the stage changes nothing and leaves the
+# misses to sign-off: on run 38's 1,547 hold misses the repair moved 4,113
+# cells and the detailed route had not ended after 40 minutes.
+set setup_margin 5.0
 set misses [expr {[sta::endpoint_violation_count max] + [sta::endpoint_violation_count min]}]
 puts "ECO: $misses endpoints miss setup or hold"
+set repair [expr {$setup_slack < $setup_margin * 1e-12 || $hold_slack < 0}]
 if {$misses > 300} {
-  utl::warn FLW 933 "ECO: $misses endpoints miss, more than the 300 that this stage repairs; nothing changed"
-} elseif {$setup_slack < 0 || $hold_slack < 0} {
+  utl::warn FLW 933 "ECO: $misses endpoints miss, more than the 300 that this stage repairs; the flow's repair is left out"
+  set repair 0
+}
+
+# The port paths' chains, from the mode sessions on the routed database
+set listed [eco_mode_hold 5_2_eco_lists_before $::env(RESULTS_DIR)/5_2_route.odb \
+  $::env(RESULTS_DIR)/5_2_eco_before.spef]
+set chains {}
+set cells 0
+dict for {key entry} $listed {
+  lassign $key instance port
+  set fast [dict get $entry fast]
+  set slow [dict get $entry slow]
+  set line [format "%s/%s: hold %s ps at FF, %s ps at SS, setup %s ps at SS, from %s" \
+    $instance $port $fast $slow [dict get $entry setup] [dict get $entry start]]
+  if {[dict get $entry kind] ne "port"} {
+    # Register paths are the flow's repair's above
+    puts "ECO register path, left to the repair: $line"
+    continue
+  }
+  set need_fast [expr {$fast eq "INF" ? 0.0 : $::weaver_port_hold_target - $fast}]
+  set need_slow [expr {$slow eq "INF" ? 0.0 : $::weaver_port_hold_target - $slow}]
+  set chain [eco_chain $need_fast $need_slow [dict get $entry setup]]
+  if {![llength $chain]} {
+    utl::warn FLW 945 "ECO: no chain fits the setup slack at $line"
+    continue
+  }
+  puts "ECO port path, [llength $chain] cells ([join $chain {, }]): $line"
+  lappend chains [list $instance $port $chain]
+  incr cells [llength $chain]
+}
+utl::info FLW 946 "ECO: [llength $chains] port paths get $cells delay cells"
+
+if {$repair || [llength $chains]} {
   set masters [::weaver_snapshot_masters]
   # The global route of this session starts empty, and an incremental
   # route from there routes every net again, with guides that the existing
@@ -68,17 +295,21 @@ if {$misses > 300} {
   global_route -start_incremental
   # The repairs resize cells and add buffers, and rewire no other cell
   # (flow/lib/legalize.tcl)
-  if {$setup_slack < 0} {
-    repair_timing -setup -setup_margin 0 -repair_tns 100 -skip_last_gasp \
+  if {$repair && $setup_slack < $setup_margin * 1e-12} {
+    repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -skip_last_gasp \
       {*}$::weaver_repair_options
   }
-  if {[sta::worst_slack_cmd min] < 0} {
+  if {$repair && [sta::worst_slack_cmd min] < 0} {
     unset_dont_use [get_lib_cells */HB*]
     if {[catch {repair_timing -hold -hold_margin 5 -max_buffer_percent 1 \
       {*}$::weaver_repair_options} message]} {
       utl::warn FLW 931 "ECO hold repair stopped: $message"
     }
     set_dont_use [get_lib_cells */HB*]
+  }
+  # The port paths' chains go in front of their capture pins
+  foreach chain $chains {
+    eco_insert_chain {*}$chain
   }
   # Place the new and the resized cells with every other cell locked. A
   # full detailed placement moved all 50,813 cells of run 38 by 0.7 um on
@@ -108,6 +339,18 @@ if {$misses > 300} {
   eco_extract 5_2_eco_after $::env(RESULTS_DIR)/5_2_eco.odb
   puts [format "ECO after: worst setup %.1f ps, worst hold %.1f ps" \
     [expr {[sta::worst_slack_cmd max] * 1e12}] [expr {[sta::worst_slack_cmd min] * 1e12}]]
+  # The mode sessions again, on the routed result
+  set left [eco_mode_hold 5_2_eco_lists_after $::env(RESULTS_DIR)/5_2_eco.odb \
+    $::env(RESULTS_DIR)/5_2_eco_after.spef]
+  set missing 0
+  dict for {key entry} $left {
+    if {[dict get $entry worst] < 0} {
+      incr missing
+      puts [format "ECO after, hold miss: %s/%s at %s ps from %s" {*}$key \
+        [dict get $entry worst] [dict get $entry start]]
+    }
+  }
+  utl::info FLW 947 "ECO after: $missing endpoints miss hold in the mode sessions, [dict size $left] under $::weaver_port_hold_target ps"
 } else {
   puts "ECO: no setup or hold miss on the extracted wires, nothing changed"
 }
