@@ -20,8 +20,11 @@ puts "Flat timing of weaver_cal in mode $mode at $corner"
 
 # Read the libraries of one corner
 # The partition's timing view is left out, because its netlist stands in its place.
+# The clock gates' arcs are read without their condition, as the sign-off
+# times them (flow/lib/liberty.tcl).
+source $root/flow/lib/liberty.tcl
 define_corners $corner
-foreach lib $::env([string toupper $corner]_LIB_FILES) {
+foreach lib [weaver_ungated_libs $::env([string toupper $corner]_LIB_FILES) $::env(RESULTS_DIR)/flat_liberty] {
   if {![string match cal_channel_* [file tail $lib]]} {
     read_liberty -corner $corner $lib
   }

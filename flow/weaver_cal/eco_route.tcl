@@ -52,35 +52,11 @@ set_false_path -hold -to [all_outputs]
 # the delays below are estimates and the new wires add to them.
 set ::weaver_port_hold_target 10.0
 
-# The platform's clock gate (ICGx*) passes CLK to GCLK only "when" ENA or
-# SE is high, and OpenSTA then passes no edge where the shift mode holds
-# them by case analysis, so the registers behind the gate drop out of the
-# mean arrival that the port budgets count from. On run 43's routed top the
-# shift mode then read the ref_* hold 12 ps better than the sign-off
-# (-62.6 ps against -74.5 ps at FF), which times those gates. The sessions
-# read run-time copies of the libraries without that condition, written
-# into the results folder (generated here, not kept in the repository).
+# The sessions read the libraries of their corner with the clock gates'
+# arcs unconditioned, as the sign-off times them (flow/lib/liberty.tcl).
+source $::env(WEAVER_ROOT)/flow/lib/liberty.tcl
 proc eco_session_libs {corner} {
-  set libs {}
-  set folder $::env(RESULTS_DIR)/eco_liberty
-  file mkdir $folder
-  foreach lib $::env([string toupper $corner]_LIB_FILES) {
-    if {[string match *.lib $lib] && ![catch {exec grep -q {when : "(ENA) + (!ENA \* SE)";} $lib}]} {
-      set copy $folder/[file tail $lib]
-      set in [open $lib]
-      set text [read $in]
-      close $in
-      set count [regsub -all -line {^\s*when : "\(ENA\) \+ \(!ENA \* SE\)";\s*$} $text {} text]
-      set out [open $copy w]
-      puts -nonewline $out $text
-      close $out
-      puts "ECO: $copy without $count clock gate conditions"
-      lappend libs $copy
-    } else {
-      lappend libs $lib
-    }
-  }
-  return $libs
+  return [weaver_ungated_libs $::env([string toupper $corner]_LIB_FILES) $::env(RESULTS_DIR)/eco_liberty]
 }
 
 # Runs the list sessions three at a time and returns, for every listed pin,
