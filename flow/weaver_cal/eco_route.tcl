@@ -271,9 +271,15 @@ if {$repair || [llength $chains]} {
   global_route -start_incremental
   # The repairs resize cells and add buffers, and rewire no other cell
   # (flow/lib/legalize.tcl)
+  # Setup is repaired by sizing and threshold swaps alone. With buffering
+  # allowed and the 5 ps margin, the repair on run 43's routed top stopped
+  # the stage: it builds each new buffer tree from the global route, and a
+  # net whose route reached 2 of its 3 pins gave RSZ-0074.
   if {$repair && $setup_slack < $setup_margin * 1e-12} {
-    repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -skip_last_gasp \
-      {*}$::weaver_repair_options
+    if {[catch {repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -skip_last_gasp \
+      -skip_buffering {*}$::weaver_repair_options} message]} {
+      utl::warn FLW 948 "ECO setup repair stopped: $message"
+    }
   }
   if {$repair && [sta::worst_slack_cmd min] < 0} {
     unset_dont_use [get_lib_cells */HB*]
