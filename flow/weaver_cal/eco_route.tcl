@@ -205,6 +205,59 @@ proc eco_insert_chain {instance port chain} {
 }
 set ::weaver_port_hold_count 0
 
+# Drivers of slow edges
+# The sign-off's limit is 0.32 ns at SS. On run 43's routed top, three
+# HB4xp67 delay cells of the repair after global routing drove long wires
+# to the partition's output registers with 0.304 to 0.324 ns at their
+# loads, two of them over the limit. Each driver whose net reaches
+# 0.29 ns here gets a BUFx4 beside it that takes over all its loads, where
+# its setup slack has room for the buffer. The partition's input pins are
+# left out: its timing view gives them no slew limit.
+set ::weaver_slew_limit 290.0
+proc eco_slow_drivers {} {
+  set drivers [dict create]
+  foreach pin [get_pins -hierarchical *] {
+    set slew [get_property $pin slew_max]
+    if {$slew eq "INF" || $slew <= $::weaver_slew_limit} {
+      continue
+    }
+    if {![string match *_ASAP7_75t_* [get_property [get_cells -of_objects $pin] ref_name]]} {
+      continue
+    }
+    set net [get_nets -quiet -of_objects $pin]
+    if {$net eq ""} {
+      continue
+    }
+    foreach driver [get_pins -quiet -of_objects $net -filter "direction == output"] {
+      if {![string match *_ASAP7_75t_* [get_property [get_cells -of_objects $driver] ref_name]]} {
+        continue
+      }
+      set name [get_full_name $driver]
+      if {![dict exists $drivers $name] || [lindex [dict get $drivers $name] 1] < $slew} {
+        dict set drivers $name [list $driver $slew]
+      }
+    }
+  }
+  return $drivers
+}
+
+# Puts a buffer beside the driver, driving all the driver's former loads
+proc eco_buffer_driver {driver cell} {
+  set block [ord::get_db_block]
+  set iterm [sta::sta_to_db_pin $driver]
+  set net [$iterm getNet]
+  set name eco_slew_[incr ::weaver_slew_count]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $cell] $name]
+  $buffer setLocation {*}[[$iterm getInst] getLocation]
+  $buffer setPlacementStatus PLACED
+  set input [odb::dbNet_create $block ${name}_net]
+  $iterm disconnect
+  $iterm connect $input
+  [$buffer findITerm A] connect $input
+  [$buffer findITerm Y] connect $net
+}
+set ::weaver_slew_count 0
+
 # Report the worst setup and hold slack
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
@@ -259,7 +312,9 @@ dict for {key entry} $listed {
 }
 utl::info FLW 946 "ECO: [llength $chains] port paths get $cells delay cells"
 
-if {$repair || [llength $chains]} {
+set slow_edges [dict size [eco_slow_drivers]]
+utl::info FLW 950 "ECO: $slow_edges drivers reach $::weaver_slew_limit ps"
+if {$repair || [llength $chains] || $slow_edges} {
   set masters [::weaver_snapshot_masters]
   # The global route of this session starts empty, and an incremental
   # route from there routes every net again, with guides that the existing
@@ -292,6 +347,17 @@ if {$repair || [llength $chains]} {
   # The port paths' chains go in front of their capture pins
   foreach chain $chains {
     eco_insert_chain {*}$chain
+  }
+  # Slow edges, after the timing repairs
+  dict for {name entry} [eco_slow_drivers] {
+    lassign $entry driver slew
+    set setup [get_property $driver slack_max]
+    if {$setup ne "INF" && $setup < 30.0} {
+      utl::warn FLW 949 "ECO: $name reaches [format %.1f $slew] ps, and its setup slack of [format %.1f $setup] ps has no room for a buffer"
+      continue
+    }
+    puts "ECO slow edge: $name reaches [format %.1f $slew] ps, setup slack $setup ps; BUFx4 beside it"
+    eco_buffer_driver $driver BUFx4_ASAP7_75t_R
   }
   # Place the new and the resized cells with every other cell locked. A
   # full detailed placement moved all 50,813 cells of run 38 by 0.7 um on
