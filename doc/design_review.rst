@@ -130,7 +130,7 @@ in run 38, has had its first full sign-off run (runs/19_top_signoff.rst).
      - Followpins and M5 and M6 straps in the top's rows, and a macro grid
        over each memory whose M5 straps cross its M4 pins.
      - sign-off macros and grid checks at the top
-     - not yet run
+     - both pass in run 43's sign-off of the routed top (runs/25_top_run43.rst)
    * - R14
      - With each bump one source point, the memory band at 3.2 W/mm2 and a
        40 um pitch drops about 3.5%, beyond the top's 2.0% (an estimate).
@@ -138,7 +138,9 @@ in run 38, has had its first full sign-off run (runs/19_top_signoff.rst).
      - Each bump enters as points along the M9 straps under its pad, and the
        band gets a closer bump pitch.
      - sign-off ir check at the top
-     - not yet run
+     - passes in run 43's sign-off of the routed top: 1.29% on VDD and 1.25% on
+       VSS against 2.0%, each bump entering as points along the M9 straps
+       under its pad (signoff/weaver_cal.toml, runs/25_top_run43.rst)
    * - R15
      - The locked cell counts are 4/3 of the estimates.
      - none
