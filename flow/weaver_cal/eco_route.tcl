@@ -287,6 +287,7 @@ if {$misses > 300} {
 set listed [eco_mode_hold 5_2_eco_lists_before $::env(RESULTS_DIR)/5_2_route.odb \
   $::env(RESULTS_DIR)/5_2_eco_before.spef]
 set chains {}
+set register_misses {}
 set cells 0
 dict for {key entry} $listed {
   lassign $key instance port
@@ -294,13 +295,16 @@ dict for {key entry} $listed {
   set slow [dict get $entry slow]
   set line [format "%s/%s: hold %s ps at FF, %s ps at SS, setup %s ps at SS, from %s" \
     $instance $port $fast $slow [dict get $entry setup] [dict get $entry start]]
-  if {[dict get $entry kind] ne "port"} {
-    # Register paths are the flow's repair's above
-    puts "ECO register path, left to the repair: $line"
-    continue
-  }
   set need_fast [expr {$fast eq "INF" ? 0.0 : $::weaver_port_hold_target - $fast}]
   set need_slow [expr {$slow eq "INF" ? 0.0 : $::weaver_port_hold_target - $slow}]
+  if {[dict get $entry kind] ne "port"} {
+    # Register paths are the flow's repair's. Those that miss in a mode
+    # session are looked at again after it (below).
+    if {[dict get $entry worst] < 0} {
+      lappend register_misses [list $instance $port $need_fast $need_slow [dict get $entry setup] $line]
+    }
+    continue
+  }
   set chain [eco_chain $need_fast $need_slow [dict get $entry setup]]
   if {![llength $chain]} {
     utl::warn FLW 945 "ECO: no chain fits the setup slack at $line"
@@ -311,10 +315,11 @@ dict for {key entry} $listed {
   incr cells [llength $chain]
 }
 utl::info FLW 946 "ECO: [llength $chains] port paths get $cells delay cells"
+utl::info FLW 951 "ECO: [llength $register_misses] register paths miss hold in a mode session"
 
 set slow_edges [dict size [eco_slow_drivers]]
 utl::info FLW 950 "ECO: $slow_edges drivers reach $::weaver_slew_limit ps"
-if {$repair || [llength $chains] || $slow_edges} {
+if {$repair || [llength $chains] || [llength $register_misses] || $slow_edges} {
   set masters [::weaver_snapshot_masters]
   # The global route of this session starts empty, and an incremental
   # route from there routes every net again, with guides that the existing
@@ -347,6 +352,28 @@ if {$repair || [llength $chains] || $slow_edges} {
   # The port paths' chains go in front of their capture pins
   foreach chain $chains {
     eco_insert_chain {*}$chain
+  }
+  # A register path that a mode session reads under 0 ps and that this
+  # session's repair left under its 5 ps margin gets a chain too. On run
+  # 43's routed top the repair left two such paths, -2.6 ps from
+  # u_channel3/ddc_valid into g_channel[3].u_port/output_valid and -0.4 ps
+  # into a u_capture.stamp scan input, and stopped at RSZ-0064.
+  foreach miss $register_misses {
+    lassign $miss instance port need_fast need_slow setup line
+    set pin [[sta::find_instance $instance] find_pin $port]
+    set paths [find_timing_paths -to $pin -path_delay min -group_path_count 1 -endpoint_path_count 1]
+    set flow_slack [expr {[llength $paths] ? [get_property [lindex $paths 0] slack] : "INF"}]
+    if {$flow_slack ne "INF" && $flow_slack >= 5.0} {
+      puts "ECO register path, repaired here to [format %.1f $flow_slack] ps: $line"
+      continue
+    }
+    set chain [eco_chain $need_fast $need_slow $setup]
+    if {![llength $chain]} {
+      utl::warn FLW 952 "ECO: no chain fits the setup slack at $line"
+      continue
+    }
+    puts "ECO register path, [llength $chain] cells ([join $chain {, }]): $line"
+    eco_insert_chain $instance $port $chain
   }
   # Slow edges, after the timing repairs
   dict for {name entry} [eco_slow_drivers] {

@@ -1,0 +1,152 @@
+Run 44: the port paths' hold, the last setup and slew misses, and flat timing
+==========================================================================
+
+Run 43's sign-off of the routed top (``runs/25_top_run43.rst``) left three
+classes open: hold on the port paths, 0.7 ps of setup on one endpoint, and
+two pins over the slew limit. This record reads each at its cause, gives
+the fix in the routed ECO (``flow/weaver_cal/eco_route.tcl``) and the
+result of run 44, which reran the top's fill stage, with that ECO, on run
+43's detailed route. It also explains the difference between flat timing
+and the top's sign-off.
+
+What sign-off missed, by start point
+------------------------------------
+
+An own session with one corner's libraries, the sign-off's SPEF of run 43
+and the mode's SDC, as ``signoff`` loads them, listed every hold miss of
+run 43's routed top. It gave the sign-off's figures to 0.1 ps (worst
+slack, count of endpoints):
+
+.. table:: Hold misses of run 43 by start point
+
+   =====  ======  ============  =================================================
+   Mode   Corner  Worst, count  Start points of the misses
+   =====  ======  ============  =================================================
+   wb     SS      -81.4 ps, 85  ``ref_tdata`` 64, ``ref_tuser`` 17, ``ref_tdest``
+                                2, ``ref_tlast``, ``ref_tvalid``
+   wb     FF      -74.5 ps, 87  the same 85, and two register paths: -2.6 ps
+                                from ``u_channel3/ddc_valid`` into
+                                ``g_channel[3].u_port/output_valid`` and -0.4
+                                ps into a ``u_capture.stamp`` scan input
+   shift  SS      -81.4 ps, 94  the 85 ``ref_*`` paths and 9 ``scan_in``
+                                paths into the first flops of the top's chains
+   shift  FF      -74.5 ps, 106 the same, 11 ``apb_pwdata`` paths (to -4.6 ps)
+                                and the two register paths of ``wb``
+   =====  ======  ============  =================================================
+
+Run 43's record said the shift misses were the same paths as in ``wb``;
+the ``scan_in`` and ``apb_pwdata`` paths were not named there.
+
+Cause
+-----
+
+Each port budget counts from the register nearest the mean arrival of its
+clock (``at_mean_arrival`` of the sign-off's SDC helper), with 0 ps of
+minimum input delay. The ``ref_*`` inputs reach ``u_receiver``'s capture
+flops through one input buffer (about 10 ps at FF), and those flops hang on
+``clkbuf_leaf_130``, whose arrival is 322 ps at FF against a mean of about
+250 ps. The ``scan_in`` ports of the top's chains reach their first flops
+the same way.
+
+The flow's hold repairs (after the tree, after global routing and on the
+routed database) leave every port path out. They time the flow's SDC with
+both corners loaded, and on run 38's routed top that session read the
+``ddc`` and ``ref_tready`` outputs about 200 ps worse than the sign-off,
+which times one corner a session (``eco_route.tcl``). Nothing therefore
+repaired the input paths.
+
+Two probes on run 43's routed top show how the flow's own session reads
+the input paths:
+
+- Both corners and the flow's SDC, read with the tree built: the
+  ``ref_*`` paths read -84.9 ps at SS and -73.7 ps at FF (sign-off -81.4
+  and -74.5), but the session lists 324 endpoints under 0 ps at FF (316
+  with the ``wb`` mode's SDC) against the sign-off's 87, most of them the
+  ``ddc`` outputs, which time against the forwarded clocks.
+- The ``apb_pwdata`` paths read +15.1 ps there, since the flow's SDC times
+  the APB inputs against ``pclk``, where the shift mode's SDC counts them
+  from the mean arrival of ``scan_clk``.
+
+A session with one corner and the shift mode's SDC, on the platform's
+Liberty files, read the ``ref_*`` hold 12 ps better than the sign-off
+(-62.6 ps against -74.5 ps at FF) and ``scan_in[3]`` at -43.8 ps against
+-55.8 ps. The platform's clock gates give their CLK to GCLK arc the
+condition ``when : "(ENA) + (!ENA * SE)"``; where the shift mode holds
+those pins by case analysis, OpenSTA passes no edge through the gate, so
+the registers behind it drop out of the mean arrival. Without that
+condition on the timing arcs (the power tables keep theirs) the same
+session gave -74.5 ps and -55.8 ps and 106 endpoints, the sign-off's
+figures. ``flow/lib/liberty.tcl`` writes such copies at run time into
+``build/``; the ECO's sessions and ``scripts/flat_timing.tcl`` read them.
+
+Fix in the routed ECO
+---------------------
+
+``eco_route.tcl`` now runs ``flow/weaver_cal/eco_hold_list.tcl`` once for
+each mode and corner, three sessions at a time, on the detailed route and
+its extracted SPEF. Each session lists every endpoint under 10 ps of hold
+slack with its setup slack. For each endpoint whose worst hold path starts
+at a port, the ECO puts a chain of HB delay cells in front of the capture
+pin: HB4 cells while the fast corner's need exceeds an HB3, then the
+smallest cell that covers the rest, and HB1 cells until the slow corner's
+need is covered, sized from the Liberty delays at the tables' smallest
+point less the 5% derate, and only where the chain's late delay leaves
+20 ps of the setup slack at SS. The lists are made again on the routed
+result and every miss left is reported (FLW-0947). Register paths stay
+with the flow's repair.
+
+The setup repair of the ECO now keeps a 5 ps margin, since this session's
+extraction read +0.1 ps where the sign-off's, which gives the vias their
+resistance, read -0.7 ps. With buffering allowed and that margin, the
+repair stopped the stage (RSZ-0074: a buffer tree built from a global
+route that reached 2 of its 3 pins), so it sizes and swaps thresholds
+only (``-skip_buffering``).
+
+The slew misses were three HB4xp67 cells of the repair after global
+routing, driving long wires to ``g_channel[0].u_port.output_data`` with
+0.307 to 0.325 ns at their loads. The ECO puts a BUFx4 beside each driver
+whose net reaches 0.29 ns at SS, where its setup slack exceeds 30 ps, and
+the buffer takes over all its loads.
+
+Run 44
+------
+
+RESULTS_PENDING
+
+Flat timing against the top's sign-off
+--------------------------------------
+
+Run 43's flat timing (``make check-flat``) read -32.3 ps of setup in
+``wb`` at SS where the top's sign-off read -0.7 ps. Its report
+(``build/weaver_cal/reports/flat_wb_slow.rpt``) names the path: from
+``g_channel[0].u_port/u_cfg_arbiter.cfg_addr[0]`` through an INVx1 that
+drives 16.2 fF to the partition pin ``u_channel0/cfg_addr[0]``, which the
+edge reaches with 260 ps of slew, and inside the partition through a hold
+buffer (111.4 ps) to ``u_coef.read_value[15]``. The top's sign-off times
+the same path to the pin against the partition's timing view and reads
++44.0 ps there.
+
+The view's setup and hold constraints at its input pins are scalars
+(``setup_rising`` 477.9 ps at ``cfg_addr[0]`` at SS), written by
+``write_timing_model`` for a step at the pin. The same view written with
+an input transition of 80 ps and of 260 ps gave the same scalars, so the
+view cannot follow the slew at the pin, and a slow edge into the partition
+costs time that only flat timing sees. At SS, 124 of the 328 non-clock
+input pins of the four partitions see more than 20 ps, 46 more than
+150 ps, and seven more than 320 ps (the ``test_mode`` pins, held constant
+in every mode, up to 722 ps, and ``scan_in`` pins of the partitions' chains
+up to 450 ps); the view gives these pins no slew limit, so the sign-off
+does not judge them.
+
+The hold misses of flat timing are the ``ref_*`` paths above. Flat timing
+reads them at -49.9 ps at FF, since the mean arrival that the budgets
+count from then takes in the partitions' own registers. With the platform's
+Liberty files the shift mode read -79.0 ps; with the clock gates' arcs
+unconditioned (``flow/lib/liberty.tcl``) it reads -49.8 ps, as ``wb`` does
+(rerun of ``scripts/flat_timing.tcl`` on run 43's netlists and SPEF).
+
+Not done: a slew limit at the partition's input pins. Writing one into the
+view (a ``max_transition`` on each input pin) would let the top's repairs
+buffer those wires and the sign-off judge them, and would bound the error
+of the scalar constraints. It changes the top's timing from synthesis on
+and needs a full run of the top.
