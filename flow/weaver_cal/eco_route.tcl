@@ -287,7 +287,7 @@ if {$misses > 300} {
 set listed [eco_mode_hold 5_2_eco_lists_before $::env(RESULTS_DIR)/5_2_route.odb \
   $::env(RESULTS_DIR)/5_2_eco_before.spef]
 set chains {}
-set register_misses {}
+set register_paths {}
 set cells 0
 dict for {key entry} $listed {
   lassign $key instance port
@@ -298,14 +298,22 @@ dict for {key entry} $listed {
   set need_fast [expr {$fast eq "INF" ? 0.0 : $::weaver_port_hold_target - $fast}]
   set need_slow [expr {$slow eq "INF" ? 0.0 : $::weaver_port_hold_target - $slow}]
   if {[dict get $entry kind] ne "port"} {
-    # Register paths are the flow's repair's. Those that miss in a mode
-    # session are looked at again after it (below).
-    if {[dict get $entry worst] < 0} {
-      lappend register_misses [list $instance $port $need_fast $need_slow [dict get $entry setup] $line]
-    }
+    # Register paths are the flow's repair's, and are looked at again after
+    # it (below), from this session's hold slack at the pin before it.
+    set pin [[sta::find_instance $instance] find_pin $port]
+    lappend register_paths [list $instance $port $fast $slow [dict get $entry setup] \
+      [get_property $pin slack_min] $line]
     continue
   }
-  set chain [eco_chain $need_fast $need_slow [dict get $entry setup]]
+  # The setup slack that bounds the chain is the smaller of the slow
+  # sessions' and this session's: an endpoint that misses only at FF is in
+  # no slow session's list.
+  set setup [dict get $entry setup]
+  set flow_setup [get_property [[sta::find_instance $instance] find_pin $port] slack_max]
+  if {$setup eq "INF" || ($flow_setup ne "INF" && $flow_setup < $setup)} {
+    set setup $flow_setup
+  }
+  set chain [eco_chain $need_fast $need_slow $setup]
   if {![llength $chain]} {
     utl::warn FLW 945 "ECO: no chain fits the setup slack at $line"
     continue
@@ -315,11 +323,18 @@ dict for {key entry} $listed {
   incr cells [llength $chain]
 }
 utl::info FLW 946 "ECO: [llength $chains] port paths get $cells delay cells"
-utl::info FLW 951 "ECO: [llength $register_misses] register paths miss hold in a mode session"
+utl::info FLW 951 "ECO: [llength $register_paths] register paths under $::weaver_port_hold_target ps in a mode session"
 
 set slow_edges [dict size [eco_slow_drivers]]
 utl::info FLW 950 "ECO: $slow_edges drivers reach $::weaver_slew_limit ps"
-if {$repair || [llength $chains] || [llength $register_misses] || $slow_edges} {
+set register_missing 0
+foreach path $register_paths {
+  lassign $path instance port fast slow
+  if {($fast ne "INF" && $fast < 0) || ($slow ne "INF" && $slow < 0)} {
+    incr register_missing
+  }
+}
+if {$repair || [llength $chains] || $register_missing || $slow_edges} {
   set masters [::weaver_snapshot_masters]
   # The global route of this session starts empty, and an incremental
   # route from there routes every net again, with guides that the existing
@@ -353,26 +368,37 @@ if {$repair || [llength $chains] || [llength $register_misses] || $slow_edges} {
   foreach chain $chains {
     eco_insert_chain {*}$chain
   }
-  # A register path that a mode session reads under 0 ps and that this
-  # session's repair left under its 5 ps margin gets a chain too. On run
-  # 43's routed top the repair left two such paths, -2.6 ps from
-  # u_channel3/ddc_valid into g_channel[3].u_port/output_valid and -0.4 ps
-  # into a u_capture.stamp scan input, and stopped at RSZ-0064.
-  foreach miss $register_misses {
-    lassign $miss instance port need_fast need_slow setup line
+  # Register paths after the repair
+  # A register path's slack in the mode sessions is moved by the change
+  # that this session's repair made to its slack at the pin. Where the
+  # result is under 0 ps, the path gets a chain too. On run 43's routed top
+  # the repair left -0.4 ps into a u_capture.stamp scan input, and moved
+  # u_channel3/ddc_valid into g_channel[3].u_port/output_valid from +0.1 ps
+  # to -2.6 ps. The setup slack that bounds the chain is the smaller of the
+  # slow sessions' and this session's.
+  foreach path $register_paths {
+    lassign $path instance port fast slow setup before line
     set pin [[sta::find_instance $instance] find_pin $port]
-    set paths [find_timing_paths -to $pin -path_delay min -group_path_count 1 -endpoint_path_count 1]
-    set flow_slack [expr {[llength $paths] ? [get_property [lindex $paths 0] slack] : "INF"}]
-    if {$flow_slack ne "INF" && $flow_slack >= 5.0} {
-      puts "ECO register path, repaired here to [format %.1f $flow_slack] ps: $line"
+    set after [get_property $pin slack_min]
+    set shift [expr {$before eq "INF" || $after eq "INF" ? 0.0 : $after - $before}]
+    set fast [expr {$fast eq "INF" ? "INF" : $fast + $shift}]
+    set slow [expr {$slow eq "INF" ? "INF" : $slow + $shift}]
+    if {($fast eq "INF" || $fast >= 0) && ($slow eq "INF" || $slow >= 0)} {
       continue
     }
+    set flow_setup [get_property $pin slack_max]
+    if {$setup eq "INF" || ($flow_setup ne "INF" && $flow_setup < $setup)} {
+      set setup $flow_setup
+    }
+    set need_fast [expr {$fast eq "INF" ? 0.0 : $::weaver_port_hold_target - $fast}]
+    set need_slow [expr {$slow eq "INF" ? 0.0 : $::weaver_port_hold_target - $slow}]
     set chain [eco_chain $need_fast $need_slow $setup]
+    set state [format "now %s ps at FF, %s ps at SS, setup %s ps" $fast $slow $setup]
     if {![llength $chain]} {
-      utl::warn FLW 952 "ECO: no chain fits the setup slack at $line"
+      utl::warn FLW 952 "ECO: no chain fits the setup slack at $line ($state)"
       continue
     }
-    puts "ECO register path, [llength $chain] cells ([join $chain {, }]): $line"
+    puts "ECO register path, [llength $chain] cells ([join $chain {, }]): $line ($state)"
     eco_insert_chain $instance $port $chain
   }
   # Slow edges, after the timing repairs
