@@ -838,11 +838,11 @@ What is not signed off
 
 The top is not signed off. The partition passes ``signoff`` at every mode
 and corner (SIGNOFF PASS in runs 29 and 42, ``runs/23_release_attempt.rst``).
-The top of the present RTL was routed in run 43 and had a full
-``signoff run`` (``runs/25_top_run43.rst``): routing, LVS, equivalence,
-gate-level simulation, the benches, power, clocks and IR drop pass; slack
-and electrical do not. ``signoff/pending`` lists the open
-items:
+The best routed top is run 44, run 43's route with its routed ECO run
+again (``runs/26_top_port_hold.rst``); its full ``signoff run`` passed
+routing, DRC, LVS, equivalence, gate-level simulation, the benches, clocks
+and crossings, and with the partition's own sign-off beside it power and
+IR drop. ``signoff/pending`` lists the open items:
 
 .. list-table::
    :header-rows: 1
@@ -850,27 +850,23 @@ items:
    * - Item
      - State
    * - ``weaver_cal:slack``
-     - Setup -0.7 ps in ``wb`` at SS on one endpoint inside the LMS engine;
-       ``nr`` and ``shift`` meet setup, and every ``ddc`` and ``ref_tready``
-       budget is met. Hold: every register-to-register path meets it; the
-       ``ref_*`` input paths into the receiver miss by up to -81.4 ps at SS
-       and -74.5 ps at FF (85 to 106 endpoints by mode and corner). Until
-       they are repaired, the reference generator's data must stay at the
-       block's pins for 81.4 ps at SS and 74.5 ps at FF after the mean
-       ``core_clk`` arrival at the block's registers, where the section
-       Port budgets allows it to change at that arrival.
-   * - ``weaver_cal:electrical``
-     - Slew 0.3247 ns and 0.3235 ns on two pins at SS, against 0.32 ns.
+     - Setup meets in every mode (+3.9 ps in ``wb``, +80.0 ps in ``nr`` at
+       SS), and every ``ddc``, ``ref_tready`` and input budget is met at
+       every corner, the ``ref_*`` inputs' hold included. Hold misses at FF
+       by 2.6 ps and 0.4 ps on two register paths inside the block, which
+       the ECO of commit 9401cbb repairs in a run not yet routed. Neither
+       touches a port.
    * - ``flat_timing``
-     - Flat timing across both levels reads -32.3 ps of setup in ``wb`` at
-       SS where sign-off reads -0.7 ps; the difference is not yet traced.
-       Hold reads -49.9 ps at FF in ``wb`` and ``nr`` and -79.0 ps in
-       ``shift``.
+     - Flat timing across both levels agrees with the sign-off on hold
+       within 0.7 ps and reads -32.9 ps of setup on one path into the
+       partition pin ``cfg_addr[0]``, whose edge arrives with 260 ps of
+       slew, where the partition's timing view has scalar constraints
+       (``runs/26_top_port_hold.rst``).
    * - ``mode_switch``
      - Passes at zero delay on the RTL and on the routed tops of runs 34,
        38 and 43; pulse widths after the mux are not checked against real
        delays (``runs/16_mode_switch.rst``).
 
-``core_clk`` insertion is 508.7 ps and its skew 89.0 ps at SS on the routed
-top of run 43, within the 600 ps and 100 ps of the specification
+``core_clk`` insertion is 508.6 ps and its skew 89.0 ps at SS on the routed
+top of run 44, within the 600 ps and 100 ps of the specification
 (``make check-clocks``).

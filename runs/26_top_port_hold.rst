@@ -93,7 +93,18 @@ need is covered, sized from the Liberty delays at the tables' smallest
 point less the 5% derate, and only where the chain's late delay leaves
 20 ps of the setup slack at SS. The lists are made again on the routed
 result and every miss left is reported (FLW-0947). Register paths stay
-with the flow's repair.
+with the flow's repair, and are judged again after it: each one's slack in
+the mode sessions is moved by the change that the flow's repair made to
+its slack at the pin, and where the result is under 0 ps it gets a chain
+as well. On run 43's route, run 44 left two such misses (below); the
+judging after the repair was added after run 44 and ran in run 46, a
+rerun of the same stage at commit 9401cbb stopped after the legalization
+(before its detailed route, for want of memory beside the release run),
+which put an HB1 in front of the
+``u_capture.stamp`` scan input and an HB2 in front of ``output_valid``.
+The bound on a chain's late delay is the smaller of the slow sessions'
+setup slack and the flow's, since an endpoint that misses only at FF is in
+no slow session's list.
 
 The setup repair of the ECO now keeps a 5 ps margin, since this session's
 extraction read +0.1 ps where the sign-off's, which gives the vias their
@@ -111,7 +122,76 @@ the buffer takes over all its loads.
 Run 44
 ------
 
-RESULTS_PENDING
+Run 44 reran the top's fill stage with ``make final-weaver_cal`` at
+commit 9a5a4be, on run 43's detailed route (a copy of its build folder;
+the partition of run 42), 8 threads, then ran
+``signoff run -j 6 signoff/weaver_cal.toml --record``.
+
+ECO on the routed database, as its log states:
+
+- Before: -20.7 ps of setup and -14.7 ps of hold on the flow's timer, 114
+  endpoints missing (as in run 43).
+- The mode sessions (six, one to two minutes each) listed 113 port paths
+  under 10 ps: the 85 ``ref_*`` inputs, ``scan_in`` into the first flops
+  of the top's chains, and the APB inputs in shift mode. They got 272 HB
+  cells: 70 chains of three (HB4, HB4 and HB2 or HB1 on the ``ref_tdata``
+  paths, worst -73.2 ps at FF and -84.4 ps at SS before), 19 of two and
+  24 of one.
+- Setup repair at a 5 ps margin by sizing: 12 endpoints, 4 threshold
+  swaps; the one endpoint left under the margin is ``scan_in[21]`` into
+  ``u_channel3/scan_in[0]`` at +0.1 ps, a path that only the flow's SDC
+  times against ``dclk3`` (the shift mode meets it by 4.8 ns).
+- Hold repair: 397 endpoints under 5 ps, stopped at -7.3 ps (RSZ-0064),
+  as in run 43.
+- Three BUFx4 beside ``hold10499``, ``hold10547`` and ``hold10761``, whose
+  loads saw 306.6, 312.5 and 324.5 ps.
+- 611 new or resized cells legalized with 46,413 cells locked; no other
+  cell moved; the wires of 116 nets removed.
+- ECO route: 937, 83, 68 and 0 violations; the stage took 71 minutes
+  (23.7 GB peak), with the release run's build beside it.
+- After: +0.1 ps of setup and -7.8 ps of hold on the flow's timer. The
+  mode sessions on the routed result left two misses, both register
+  paths: -2.61 ps from ``u_channel3/ddc_valid`` into
+  ``g_channel[3].u_port/output_valid`` (+0.13 ps before the repair, which
+  moved it) and -0.42 ps into ``g_channel[2].u_port/u_capture.stamp[33]``.
+
+Sign-off of run 44: SIGNOFF FAIL with 26 checks passed.
+
+.. table:: Run 44 against run 43 (sign-off)
+
+   ==============================  ======================  =====================
+   Item                            Run 43                  Run 44
+   ==============================  ======================  =====================
+   setup ``wb`` at SS              -0.7 ps, 1 endpoint     +3.9 ps
+   setup ``nr`` at SS              +75.3 ps                +80.0 ps
+   setup ``shift`` at SS           +192.2 ps               +192.2 ps
+   hold at SS, every mode          -81.4 ps, 85 to 94      +7.7 ps
+   hold at TT, every mode          misses on ``ref_*``     +5.7 ps
+   hold at FF, every mode          -74.5 ps, 87 to 106     -2.6 ps, 2 endpoints
+   slew at SS                      2 pins over 0.32 ns     met
+   DRC, LVS, routing, equivalence  pass                    pass
+   cell area                       7,389.9 um2             7,413.9 um2
+   wire                            321,682 um              321,844 um
+   ==============================  ======================  =====================
+
+The two hold misses at FF are the two register paths above, in every mode.
+``slack`` and ``electrical`` also fail on their pending rows for setup and
+slew, under which nothing fails any more; those rows are removed.
+``levels`` failed because run 44's build folder held no sign-off of the
+partition (the partition's GDS is run 42's, which passed its own
+sign-off); and the power check, with no partition run to read, counted the
+four partitions at their Liberty's power, none, so its 73.2 mW and the IR
+drop of this run are not the block's. With run 42's partition sign-off
+copied beside it, ``signoff run -j 4 signoff/weaver_cal.toml --only
+levels,power,ir`` (its own ``--out``; SIGNOFF PARTIAL) passed all three on
+run 44's top: ``levels`` as in run 43, 132.6 mW on the workload at TT
+(each partition counted with the 14.85 mW of its own run), and a static
+IR drop of 1.29% on VDD and 1.25% on VSS, against 2.0%.
+
+The register paths' judging after the repair (commit 9401cbb) came after
+run 44. In run 46 it put an HB1 in front of the stamp scan input and an
+HB2 in front of ``output_valid``; run 46 stopped before its route, so
+those two are not yet routed or signed off.
 
 Flat timing against the top's sign-off
 --------------------------------------
@@ -145,8 +225,35 @@ Liberty files the shift mode read -79.0 ps; with the clock gates' arcs
 unconditioned (``flow/lib/liberty.tcl``) it reads -49.8 ps, as ``wb`` does
 (rerun of ``scripts/flat_timing.tcl`` on run 43's netlists and SPEF).
 
-Not done: a slew limit at the partition's input pins. Writing one into the
-view (a ``max_transition`` on each input pin) would let the top's repairs
-buffer those wires and the sign-off judge them, and would bound the error
-of the scalar constraints. It changes the top's timing from synthesis on
-and needs a full run of the top.
+On run 44 (``make check-flat`` in its build, with the clock gates' arcs
+unconditioned) flat timing reads setup -32.9 ps in ``wb`` at SS on the
+same ``cfg_addr[0]`` path alone, +43.2 ps in ``nr`` and +192.2 ps in
+``shift``, and hold -1.9 ps at FF in every mode, on the two register
+paths that the sign-off reads at -2.6 ps and -0.4 ps. Hold now agrees
+with the sign-off within 0.7 ps; setup differs on that one path, for the
+reason above.
+
+Run 45, a trial that is not kept: the views written with a
+``max_transition`` of 60 ps on each of the partition's 82 data input pins,
+and the top built from synthesis to global routing on them (commit
+2dbee99 with the change, 8 threads, the partition of run 42). The limit
+does what it should at the pins (report_check_types on run 43's routed top
+with that view at SS lists 86 partition pins over it), but it also enters
+the timing-driven global placement, whose repair inserted 198 buffers in
+140 nets. That
+placement converged normally, where run 42's had diverged at iteration 379
+and gone back to a snapshot with 18% overflow (GPL-0324, GPL-0999), so the
+two are not comparable: the trial's legalized HPWL was 307.6 mm against
+240.2 mm, the tree took 5,747 hold cells against 4,843, and at the end of
+the global route stage the wire was 499.6 mm against 398.2 mm, setup
+-41.7 ps against -43.4 ps and hold -13.5 ps against +5.0 ps. The change is
+not kept. That the top's placement rests on a diverged global placement
+is a weakness of its own.
+
+Open: a slew limit at the partition's input pins, which would let the
+top's repairs buffer those wires, the sign-off judge them, and bound the
+error of the scalar constraints. Run 45 shows that it cannot go into the
+views that the top's placement reads without changing the placement
+itself; applied from the tree stage on, it would not. The main flat setup
+miss (``cfg_addr[0]``) could also be met at its driver by sizing. Neither
+is done.

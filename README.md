@@ -19,85 +19,103 @@ APB. It is built in ASAP7 at 1.0625 GHz (`clk_wb`) and 983.04 MHz (`clk_nr`).
 Not signed off. The partition passes `signoff` at every mode and corner:
 SIGNOFF PASS in run 29, and again in run 42, built by `make` from a clean
 checkout of commit 350a540 with an empty `build/`, with the same figures
-to the last digit (`runs/23_release_attempt.rst`). The top of the present
-RTL was routed in run 43 (commit b87a530, `make final-weaver_cal` from the
-tree stage on, in the build of run 42) and signed off with
-`signoff run --record` (`runs/25_top_run43.rst`): SIGNOFF FAIL with 25
-checks passed, DRC, LVS, routing, equivalence, gate-level simulation,
-the benches and the mutants among them; `slack` fails and `electrical` is
-open, and `clocks` and `ir` failed only on pending rows that nothing fails
-under any more, which are removed. Its routed database is the top of the
-hand-off. What run 43 changed and showed:
+to the last digit (`runs/23_release_attempt.rst`). The best top is run 44:
+run 43's route (commit b87a530, `runs/25_top_run43.rst`) with the fill
+stage and its ECO run again at commit 9a5a4be (`runs/26_top_port_hold.rst`).
+Its `signoff run --record` gave SIGNOFF FAIL with 26 checks passed, DRC,
+LVS, routing, equivalence, gate-level simulation, the benches, the mutants,
+clocks and crossings among them. What fails:
 
-- The tree's hold repair filled the west region, where the shared logic
-  stands, from 72% to 97% of its rows with 9,841 delay cells at a 15 ps
-  margin, and the repair cells after global routing then found free sites
-  only 12 um away on average and cost 347 ps of setup (run 42). The tree's
-  hold repair now keeps the port paths out and uses 5 ps, as the repair
-  after global routing does: 4,843 cells, 398 mm of global route instead
-  of 454 mm, and -43.4 ps of setup and +5.0 ps of hold at the end of the
-  global route stage (`runs/24_top_hold_density.rst`). Letting the cells
-  near each repair cell move did worse and is not used.
-- The ECO on the routed database repaired 114 missing endpoints with 335
-  cells, with every other cell locked, and its route ended clean.
-- At sign-off every register-to-register path meets hold at every corner
-  and in every mode (run 38: 1,120 misses), setup misses by 0.7 ps on one
-  endpoint in `wb`, and `nr` and `shift` meet setup. The misses left are
-  the `ref_*` input paths' hold (-81.4 ps at SS, -74.5 ps at FF, 85 to 106
-  endpoints), which no repair of the flow takes in, and two pins 0.005 ns
-  over the slew limit. Clocks and IR drop pass at sign-off (1.29% on VDD,
-  1.25% on VSS, with M8 and M9 at half the pitch of run 38).
-- `core_clk` insertion and skew meet their targets for the first time:
-  508.7 ps and 89.0 ps at SS, 339.5 ps and 96.6 ps at FF (`make
-  check-clocks`).
+- Hold at FF, in every mode: -2.6 ps and -0.4 ps on two register paths
+  (from `u_channel3/ddc_valid` into `g_channel[3].u_port/output_valid`,
+  and into a `u_capture.stamp` scan input). Setup meets in every mode
+  (+3.9 ps in `wb`, +80.0 ps in `nr`, +192.2 ps in `shift` at SS), and
+  hold meets at SS and TT. The ECO of commit 9401cbb puts delay cells in
+  front of both; it ran in run 46 up to legalization only, so that fix is
+  neither routed nor signed off.
+- `levels`, `power` and `ir` failed or read low in run 44 only because its
+  build folder held no sign-off of the partition. With run 42's partition
+  sign-off beside it, a rerun of those three (`--only levels,power,ir`)
+  passed: 132.6 mW, IR drop 1.29% on VDD and 1.25% on VSS.
+- `slack` and `electrical` also fail on two pending rows (setup in `wb`,
+  slew) under which nothing fails any more; the rows are removed.
+
+What run 44 changed, against run 43:
+
+- Every port path now meets hold. The `ref_*` inputs into `u_receiver`
+  had missed by 81.4 ps at SS and 74.5 ps at FF, `scan_in` by up to
+  55.8 ps and `apb_pwdata` by 4.6 ps in shift mode: each budget counts
+  from the mean clock arrival, the capture flops sit about 70 ps after it,
+  and the flow's hold repairs leave port paths out. The routed ECO now
+  reads those misses as the sign-off does, one mode and one corner a
+  session with the mode's SDC, and puts a chain of HB delay cells in front
+  of each capture pin (272 cells on 113 paths).
+- The clock gates' `when` condition in the platform's Liberty made such
+  sessions, and flat timing, read the shift mode's budgets 12 ps to 30 ps
+  off; the ECO's sessions and `scripts/flat_timing.tcl` read copies
+  without it (`flow/lib/liberty.tcl`), as the sign-off does.
+- The ECO's setup repair keeps 5 ps of margin (sizing only), which took
+  the last setup miss from -0.7 ps to +3.9 ps, and a BUFx4 beside each of
+  three delay cells that drove long wires cleared the two slew misses.
+- Flat timing (`make check-flat` on run 44) agrees with the sign-off on
+  hold within 0.7 ps; it reads -32.9 ps of setup on one path into the
+  partition pin `cfg_addr[0]`, which the edge reaches with 260 ps of slew.
+  The partition's timing view gives its pins scalar constraints that do
+  not follow the slew, and no slew limit; a limit written into the view
+  changed the top's placement (trial run 45) and is not kept.
 
 The figures below come from the runs named beside them (run numbers of
 `runs/runs.csv`): the partition's from commit 350a540 (run 42, equal to
-run 29's), the top's from b87a530 (run 43). `TAPS` is 3.
+run 29's), the top's from run 44 (commit 9a5a4be on run 43's route of
+commit b87a530). `TAPS` is 3.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Clock, `wb` | 941.176 ps at SS | partition +0.3 ps; top -0.7 ps on 1 endpoint (sign-off), flat -32.3 ps | runs 42 and 43 |
-| Clock, `nr` | 1017.253 ps at SS | partition +76.4 ps; top met at sign-off, flat +43.8 ps | runs 42 and 43 |
-| Hold at FF | 0 ps | partition +13.2 ps in every mode; top: register paths met, `ref_*` inputs -74.5 ps (87 endpoints in `wb` and `nr`, 106 in `shift`) | runs 42 and 43 |
+| Clock, `wb` | 941.176 ps at SS | partition +0.3 ps; top +3.9 ps (sign-off), flat -32.9 ps on one path | runs 42 and 44 |
+| Clock, `nr` | 1017.253 ps at SS | partition +76.4 ps; top +80.0 ps (sign-off), flat +43.2 ps | runs 42 and 44 |
+| Hold at FF | 0 ps | partition +13.2 ps in every mode; top -2.6 ps on 2 register endpoints in every mode, every port path met (sign-off) | runs 42 and 44 |
 | Throughput | at least 4.0 samples per cycle | 4.0000 | bench, workload run |
 | Latency, FIFO read to output | at most 11 cycles, equal in all channels | 10 in every channel | bench, reset_passthrough run |
 | `core_clk` pulses in a switch | at least 470 ps | 470.588 ps at zero delay on the RTL and on the routed top of run 43; not checked with real delays | `make check-modeswitch` (`runs/16_mode_switch.rst`) |
 | Partition utilization | 62% | 62.03% placed, 63.95% routed | run 42 |
 | Channels between partitions | at most 10 um | 7.938 um | `flow/weaver_cal/floorplan.tcl` |
-| SLVT share | at most 25% | partition 0.00%; top 0.80% (374 of 46,750 cells of the final netlist, tap and filler cells left out) | runs 42 and 43 |
-| `dclk` insertion and skew | at most 350 ps, 80 ps | 182.3 to 244.8 ps, 27.1 ps at SS | `make check-clocks` on run 43 |
-| `core_clk` skew in a partition | 80 ps | 18.5 ps at SS | `make check-clocks` on run 43 |
-| `core_clk` insertion from the block pin | 600 ps | 508.7 ps at SS, 339.5 ps at FF | `make check-clocks` on run 43 |
-| `core_clk` skew across the block | 100 ps | 89.0 ps at SS, 96.6 ps at FF | `make check-clocks` on run 43 |
-| Static IR drop | 2.0% top, 1.0% partition | partition 0.16%; top 1.29% on VDD, 1.25% on VSS (sign-off) | runs 42 and 43 |
-| DRC, LVS, antennas | clean | clean at both levels (drc, lvs, routing; the kit has no antenna rules) | runs 42 and 43 |
-| Top's own cells at synthesis | at most 64,050 | 39,008 | run 43 (sign-off) |
+| SLVT share | at most 25% | partition 0.00%; top 0.80% (376 of 47,024 cells of the final netlist, tap and filler cells left out) | runs 42 and 44 |
+| `dclk` insertion and skew | at most 350 ps, 80 ps | 182.3 to 244.8 ps, 27.1 ps at SS | `make check-clocks` on run 44 |
+| `core_clk` skew in a partition | 80 ps | 18.5 ps at SS | `make check-clocks` on run 44 |
+| `core_clk` insertion from the block pin | 600 ps | 508.6 ps at SS, 339.5 ps at FF | `make check-clocks` on run 44 |
+| `core_clk` skew across the block | 100 ps | 89.0 ps at SS, 96.6 ps at FF | `make check-clocks` on run 44 |
+| Static IR drop | 2.0% top, 1.0% partition | partition 0.16%; top 1.29% on VDD, 1.25% on VSS (sign-off) | runs 42 and 44 |
+| DRC, LVS, antennas | clean | clean at both levels (drc, lvs, routing; the kit has no antenna rules) | runs 42 and 44 |
+| Top's own cells at synthesis | at most 64,050 | 39,008 | run 44 (sign-off) |
+
+`runs/signoff.csv` still holds run 43's record for the top: run 44's
+`--record` counted the partitions' power at none (above), so its figures
+are not taken. The record is to come from the release run.
 
 Open items (each with its figure in `signoff/pending`):
 
-- Hold on the `ref_*` inputs: the port budget counts from the mean
-  `core_clk` arrival with 0 ps minimum delay, and `u_receiver`'s capture
-  flops are clocked after that mean. The flow's hold repairs leave the
-  port paths out, because its two-corner timer reads false misses there;
-  a repair of the input paths in a session with the fast corner alone is
-  the next step.
-- Setup -0.7 ps on one endpoint in `wb`, and two pins 0.005 ns over the
-  slew limit, both after the routed ECO.
-- Flat timing reads -32.3 ps of setup in `wb` against sign-off's -0.7 ps;
-  the difference is not yet traced.
+- The two register hold misses above, until a run routes and signs off
+  the ECO of 9401cbb.
+- Flat timing's setup on the `cfg_addr[0]` path (above).
 - The `totals_saturation` run, which drives 512 windows until a total
   saturates, takes 35 to 45 seconds and runs only from `make bench`.
 - Three mutants of the top survive the bench, above the bars (28 of 30
   and 19 of 20 caught): one that only the local `totals_saturation` run
   reaches, one that the reset's second cycle hides, and one that changes
   `ddc1_data` only while `ddc1_valid` is low (`runs/21_top_mutants.rst`).
-- `make signoff` from a clean checkout in one go has not been run to its
-  end: run 42 started as that run and passed the partition, and run 43
-  built the top from run 42's placement. Release 1.0 and its release run
-  are not done. A full run takes about 6.5 hours on this machine
-  (partition 1.5 hours and its sign-off 48 minutes at 4 threads; the top
-  about 4 hours and its sign-off at 8 threads).
+- Weaknesses: the top's placement comes from a global placement that
+  diverged and went back to a snapshot with 18% overflow (run 45 shows
+  how far a converged one lands); the partitions' `test_mode` and some
+  `scan_in` pins see 250 ps to 720 ps of slew, which no check judges;
+  the scan hops still account for most hold cells.
+- Release 1.0 and its release run are not done. A clean-checkout run of
+  commit fea2c49 (`make -j2 signoff-weaver_cal`, then `make signoff` and
+  `make handoff`, in a fresh clone with an empty `build/`) is under way as
+  this README lands; fea2c49 comes before run 44's ECO, so that run
+  checks that the build repeats from a clean checkout, not the closure.
+  A full run takes about 6.5 hours on this machine (partition 1.5 hours
+  and its sign-off 48 minutes at 4 threads; the top about 4 hours and its
+  sign-off at 8 threads).
 
 RTL freeze is declared at commit fc31a02. From there an RTL change needs
 a reason from a report, a review finding or a failing test. The one change
@@ -130,8 +148,8 @@ f5a8ef6 in 30 minutes (`runs/11_ci_mutants.rst`), on cc061ed in
 32 minutes, on 039637e in 33.5 minutes (beside the top's global
 route), on 350a540 in 28.5 minutes, on 207793e in 28 minutes, on
 9263597 in 28.5 minutes, on 51552b4 in 27 minutes (beside the top's
-detailed route) and on c64655d in 28 minutes; the commits after c64655d
-change records only.
+detailed route), on c64655d in 28 minutes and on 9401cbb in 33.5
+minutes (beside the release run's detailed route and run 44's sign-off).
 Other targets:
 
 | Target | What it does |
