@@ -108,14 +108,15 @@ Open items (each with its figure in `signoff/pending`):
   how far a converged one lands); the partitions' `test_mode` and some
   `scan_in` pins see 250 ps to 720 ps of slew, which no check judges;
   the scan hops still account for most hold cells.
-- Release 1.0 and its release run are not done. A clean-checkout run of
-  commit fea2c49 (`make -j2 signoff-weaver_cal`, then `make signoff` and
-  `make handoff`, in a fresh clone with an empty `build/`) is under way as
-  this README lands; fea2c49 comes before run 44's ECO, so that run
-  checks that the build repeats from a clean checkout, not the closure.
-  A full run takes about 6.5 hours on this machine (partition 1.5 hours
-  and its sign-off 48 minutes at 4 threads; the top about 4 hours and its
-  sign-off at 8 threads).
+- Release 1.0 and its release run are not done. Run 47, a clean-checkout
+  run of commit fea2c49 (before run 44's ECO), passed the partition's
+  sign-off with run 42's figures to the last digit and repeated run 43's
+  top through the global route and the first three passes of the
+  detailed route, where a script of this session stopped it by mistake
+  (`runs/27_clean_checkout_run47.rst`). A full run takes about 6.5 hours
+  on this machine (partition 1.2 to 1.5 hours and its sign-off 50
+  minutes at 4 threads, beside the top's build; the top about 4 hours
+  and its sign-off 47 minutes at 8 threads).
 
 RTL freeze is declared at commit fc31a02. From there an RTL change needs
 a reason from a report, a review finding or a failing test. The one change
