@@ -864,7 +864,7 @@ IR drop. ``signoff/pending`` lists the open items:
        (``runs/26_top_port_hold.rst``).
    * - ``mode_switch``
      - Passes at zero delay on the RTL and on the routed tops of runs 34,
-       38 and 43; pulse widths after the mux are not checked against real
+       38, 43 and 44; pulse widths after the mux are not checked against real
        delays (``runs/16_mode_switch.rst``).
 
 ``core_clk`` insertion is 508.6 ps and its skew 89.0 ps at SS on the routed

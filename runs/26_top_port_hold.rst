@@ -193,6 +193,16 @@ run 44. In run 46 it put an HB1 in front of the stamp scan input and an
 HB2 in front of ``output_valid``; run 46 stopped before its route, so
 those two are not yet routed or signed off.
 
+The project's own checks on run 44's build: ``make check-clocks`` passes
+(``core_clk`` 508.6 ps of insertion and 89.0 ps of skew at SS, 339.5 ps
+and 96.6 ps at FF; ``dclk`` 182.3 to 244.8 ps and 27.1 ps; 18.5 ps inside
+a partition), as do ``check-scan``, ``check-shift-crossings``,
+``check-reset`` and ``check-modeswitch`` (470.588 ps at zero delay at the
+mux, a partition pin and both forwarded clocks; taps and totals intact
+after both switches). ``make handoff-weaver_cal`` built every view of run
+44's top, and its arc and SDC read-back checks passed. The SLVT share is
+0.80% (376 of 47,024 cells of the final netlist).
+
 Flat timing against the top's sign-off
 --------------------------------------
 

@@ -12,7 +12,7 @@ rebuilds from decoded data, learns the FIR taps by sign-error LMS and keeps
 the offset and gain sums from which firmware solves new corrections over
 APB. It is built in ASAP7 at 1.0625 GHz (`clk_wb`) and 983.04 MHz (`clk_nr`).
 
-![Routed top, run 43](runs/weaver_cal_route.png)
+![Routed top, run 44](runs/weaver_cal_route.png)
 
 ## Status
 
@@ -76,7 +76,7 @@ commit b87a530). `TAPS` is 3.
 | Hold at FF | 0 ps | partition +13.2 ps in every mode; top -2.6 ps on 2 register endpoints in every mode, every port path met (sign-off) | runs 42 and 44 |
 | Throughput | at least 4.0 samples per cycle | 4.0000 | bench, workload run |
 | Latency, FIFO read to output | at most 11 cycles, equal in all channels | 10 in every channel | bench, reset_passthrough run |
-| `core_clk` pulses in a switch | at least 470 ps | 470.588 ps at zero delay on the RTL and on the routed top of run 43; not checked with real delays | `make check-modeswitch` (`runs/16_mode_switch.rst`) |
+| `core_clk` pulses in a switch | at least 470 ps | 470.588 ps at zero delay on the RTL and on the routed tops of runs 43 and 44; not checked with real delays | `make check-modeswitch` (`runs/16_mode_switch.rst`) |
 | Partition utilization | 62% | 62.03% placed, 63.95% routed | run 42 |
 | Channels between partitions | at most 10 um | 7.938 um | `flow/weaver_cal/floorplan.tcl` |
 | SLVT share | at most 25% | partition 0.00%; top 0.80% (376 of 47,024 cells of the final netlist, tap and filler cells left out) | runs 42 and 44 |
@@ -250,8 +250,9 @@ the top placed in run 26, which has no tree, the budgets were written
 against `core_clk` without a reference pin, and all three SDCs read back
 without a warning.
 
-`make handoff-weaver_cal` built every view of the routed top of run 43
-(commit b87a530, in 9 minutes): the arc check passed for every port family
+`make handoff-weaver_cal` built every view of the routed top of run 44
+(in 10 minutes), and before it of run 43 (commit b87a530, in 9 minutes):
+on each, the arc check passed for every port family
 in both modes' views (`ddc*` 228 of 228 outputs with clock to output,
 `ref_*` 85 of 85 inputs with setup and hold, `adcN_*` 49 of 49), and the
 three SDCs read back without a warning. It did the same on run 38's top.
