@@ -258,6 +258,59 @@ proc eco_buffer_driver {driver cell} {
 }
 set ::weaver_slew_count 0
 
+# Slow edges into the partition
+# The partition's timing view gives each input pin a scalar setup and hold
+# constraint, written for a sharp edge, and no slew limit. On run 44's
+# routed top, INVx1 cells behind the QN-only flops of g_channel[*].u_port
+# drove the cfg_* pins over 15 fF with 140 to 290 ps of slew at SS, and
+# flat timing read -32.9 ps of setup through u_channel0/cfg_addr[0] where
+# the view gave +43.6 ps (runs/26_top_port_hold.rst). A timed data pin of
+# a partition whose edge takes more than 100 ps gets its driver sized up
+# to the same family's x4 cell, which changes no wiring. On run 44's top,
+# with its wires, that took the 43 such cfg_* and reset pins from up to
+# 290.7 ps to at most 109.9 ps (216.1 ps at one rst_n pin, a bounded reset
+# path), before the resized cells' new pin shapes are routed.
+set ::weaver_partition_pin_slew 100.0
+set ::weaver_partition_masters {cal_channel}
+set ::weaver_stronger {INVx1 INVx4 INVx2 INVx4 INVx3 INVx4 BUFx2 BUFx4 BUFx3 BUFx4}
+proc eco_partition_pin_drivers {} {
+  set drivers [dict create]
+  foreach pin [get_pins -hierarchical *] {
+    if {[get_property $pin direction] ne "input"} {
+      continue
+    }
+    set cell [get_cells -of_objects $pin]
+    if {[string match *_ASAP7_75t_* [get_property $cell ref_name]]} {
+      continue
+    }
+    if {[[[sta::sta_to_db_inst $cell] getMaster] getName] ni $::weaver_partition_masters} {
+      continue
+    }
+    set slew [get_property $pin slew_max]
+    if {$slew eq "INF" || $slew <= $::weaver_partition_pin_slew} {
+      continue
+    }
+    # Only pins that a functional path reaches; test_mode, scan_en and the
+    # scan inputs are constant or timed on the 10 ns scan clock
+    if {[get_property $pin slack_max] eq "INF"} {
+      continue
+    }
+    set net [get_nets -quiet -of_objects $pin]
+    foreach driver [get_pins -quiet -of_objects $net -filter "direction == output"] {
+      set master [get_property [get_cells -of_objects $driver] ref_name]
+      if {![regexp {^([A-Z]+x[0-9]+)_ASAP7_75t_(\w+)$} $master -> family vt]} {
+        continue
+      }
+      if {![dict exists $::weaver_stronger $family]} {
+        utl::warn FLW 953 "ECO: [get_full_name $pin] reaches [format %.1f $slew] ps from $master, which has no stronger cell here"
+        continue
+      }
+      dict set drivers [get_full_name $driver] [list $driver [dict get $::weaver_stronger $family]_ASAP7_75t_$vt [get_full_name $pin] $slew]
+    }
+  }
+  return $drivers
+}
+
 # Report the worst setup and hold slack
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
@@ -325,8 +378,8 @@ dict for {key entry} $listed {
 utl::info FLW 946 "ECO: [llength $chains] port paths get $cells delay cells"
 utl::info FLW 951 "ECO: [llength $register_paths] register paths under $::weaver_port_hold_target ps in a mode session"
 
-set slow_edges [dict size [eco_slow_drivers]]
-utl::info FLW 950 "ECO: $slow_edges drivers reach $::weaver_slew_limit ps"
+set slow_edges [expr {[dict size [eco_slow_drivers]] + [dict size [eco_partition_pin_drivers]]}]
+utl::info FLW 950 "ECO: $slow_edges drivers reach $::weaver_slew_limit ps, or $::weaver_partition_pin_slew ps at a partition pin"
 set register_missing 0
 foreach path $register_paths {
   lassign $path instance port fast slow
@@ -400,6 +453,13 @@ if {$repair || [llength $chains] || $register_missing || $slow_edges} {
     }
     puts "ECO register path, [llength $chain] cells ([join $chain {, }]): $line ($state)"
     eco_insert_chain $instance $port $chain
+  }
+  # Slow edges into the partition, by sizing
+  dict for {name entry} [eco_partition_pin_drivers] {
+    lassign $entry driver master pin slew
+    set inst [sta::sta_to_db_inst [get_cells -of_objects $driver]]
+    puts "ECO partition pin: $pin reaches [format %.1f $slew] ps from $name ([[$inst getMaster] getName]); $master"
+    $inst swapMaster [[ord::get_db] findMaster $master]
   }
   # Slow edges, after the timing repairs
   dict for {name entry} [eco_slow_drivers] {
