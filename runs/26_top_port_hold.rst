@@ -260,10 +260,16 @@ the global route stage the wire was 499.6 mm against 398.2 mm, setup
 not kept. That the top's placement rests on a diverged global placement
 is a weakness of its own.
 
-Open: a slew limit at the partition's input pins, which would let the
-top's repairs buffer those wires, the sign-off judge them, and bound the
-error of the scalar constraints. Run 45 shows that it cannot go into the
-views that the top's placement reads without changing the placement
-itself; applied from the tree stage on, it would not. The main flat setup
-miss (``cfg_addr[0]``) could also be met at its driver by sizing. Neither
-is done.
+The routed ECO now sizes the drivers instead (commit 81bed70): each
+timed data pin of a partition whose edge takes more than 100 ps at SS gets
+its driver swapped for the same family's x4 cell. On run 44's top with its
+wires, a one-corner session with the ``wb`` SDC picked 43 such pins
+(``cfg_*`` behind INVx1 cells of ``g_channel[*].u_port``, and the reset
+pins) and took them from up to 290.7 ps to at most 109.9 ps, and 216.1 ps
+at one ``rst_n`` pin, whose path is bounded by ``set_max_delay``. The
+``test_mode``, ``scan_en`` and ``scan_in`` pins are left out: they are
+constant in the functional modes and timed on the 10 ns scan clock in
+shift mode. A slew limit in the partition's view, which would let the
+sign-off judge those pins, stays open: run 45 shows that it cannot go into
+the views that the top's placement reads without changing the placement
+itself.
