@@ -149,8 +149,10 @@ f5a8ef6 in 30 minutes (`runs/11_ci_mutants.rst`), on cc061ed in
 32 minutes, on 039637e in 33.5 minutes (beside the top's global
 route), on 350a540 in 28.5 minutes, on 207793e in 28 minutes, on
 9263597 in 28.5 minutes, on 51552b4 in 27 minutes (beside the top's
-detailed route), on c64655d in 28 minutes and on 9401cbb in 33.5
-minutes (beside the release run's detailed route and run 44's sign-off).
+detailed route), on c64655d in 28 minutes, on 9401cbb in 33.5
+minutes (beside run 47's detailed route and run 44's sign-off) and on
+81bed70 in 26 minutes (beside run 48's routed ECO); the commits after
+81bed70 change records only.
 Other targets:
 
 | Target | What it does |
