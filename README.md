@@ -31,8 +31,10 @@ clocks and crossings among them. What fails:
   and into a `u_capture.stamp` scan input). Setup meets in every mode
   (+3.9 ps in `wb`, +80.0 ps in `nr`, +192.2 ps in `shift` at SS), and
   hold meets at SS and TT. The ECO of commit 9401cbb puts delay cells in
-  front of both; it ran in run 46 up to legalization only, so that fix is
-  neither routed nor signed off.
+  front of both; it ran in run 46 up to legalization only. The ECO of
+  81bed70 adds the sizing of partition-pin drivers (below), and that of
+  8a5f71f a 2 ps floor for register paths; runs 48 and 49 carry them on
+  run 43's route and are not yet recorded.
 - `levels`, `power` and `ir` failed or read low in run 44 only because its
   build folder held no sign-off of the partition. With run 42's partition
   sign-off beside it, a rerun of those three (`--only levels,power,ir`)
@@ -62,7 +64,8 @@ What run 44 changed, against run 43:
   partition pin `cfg_addr[0]`, which the edge reaches with 260 ps of slew.
   The partition's timing view gives its pins scalar constraints that do
   not follow the slew, and no slew limit; a limit written into the view
-  changed the top's placement (trial run 45) and is not kept.
+  changed the top's placement (trial run 45) and is not kept. The routed
+  ECO now sizes the drivers of such pins instead (commit 81bed70).
 
 The figures below come from the runs named beside them (run numbers of
 `runs/runs.csv`): the partition's from commit 350a540 (run 42, equal to
