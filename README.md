@@ -155,7 +155,8 @@ route), on 350a540 in 28.5 minutes, on 207793e in 28 minutes, on
 detailed route), on c64655d in 28 minutes, on 9401cbb in 33.5
 minutes (beside run 47's detailed route and run 44's sign-off) and on
 81bed70 in 26 minutes (beside run 48's routed ECO); the commits after
-81bed70 change records only.
+81bed70 change records and the routed ECO's script, which CI does not
+run.
 Other targets:
 
 | Target | What it does |
