@@ -53,7 +53,7 @@ set_false_path -hold -to [all_outputs]
 set ::weaver_port_hold_target 10.0
 # Register paths that the mode sessions read under this many ps after the
 # flow's repair get a chain as well (below)
-set ::weaver_register_hold_floor 2.0
+set ::weaver_register_hold_floor 5.0
 
 # The sessions read the libraries of their corner with the clock gates'
 # arcs unconditioned, as the sign-off times them (flow/lib/liberty.tcl).
@@ -427,9 +427,10 @@ if {$repair || [llength $chains] || $register_missing || $slow_edges} {
   # Register paths after the repair
   # A register path's slack in the mode sessions is moved by the change
   # that this session's repair made to its slack at the pin. Where the
-  # result is under 2 ps, the path gets a chain too: the ECO's own route
-  # moves such slacks by a few tenths of a ps, and on run 48 it took three
-  # register paths from above 0 ps to -0.35, -0.19 and -0.09 ps. On run 43's routed top
+  # result is under 5 ps, the path gets a chain too: the ECO's own route
+  # moves such slacks, and on run 48 it took three register paths of
+  # u_totals from +1.52, +2.59 and +2.60 ps to -0.35, -0.19 and -0.09 ps,
+  # shifts of 1.9 to 2.8 ps. On run 43's routed top
   # the repair left -0.4 ps into a u_capture.stamp scan input, and moved
   # u_channel3/ddc_valid into g_channel[3].u_port/output_valid from +0.1 ps
   # to -2.6 ps. The setup slack that bounds the chain is the smaller of the
