@@ -203,6 +203,38 @@ after both switches). ``make handoff-weaver_cal`` built every view of run
 44's top, and its arc and SDC read-back checks passed. The SLVT share is
 0.80% (376 of 47,024 cells of the final netlist).
 
+Run 48
+------
+
+Run 48 reran the same fill stage on run 43's detailed route at commit
+81bed70 (the judging of register paths after the repair, and the sizing
+of partition-pin drivers), 8 threads, with the partition's sign-off of
+run 42 in the build folder, and with the hold rows of ``signoff/pending``
+left out of its checkout, since they describe run 44's misses.
+
+ECO on the routed database, as its log states: the same 113 port paths
+and 272 HB cells as in run 44; 45 partition-pin drivers sized to x4 (the
+``cfg_*`` inverters behind ``g_channel[*].u_port``'s flops, and reset
+buffers), with three FLW-0953 warnings for drivers that have no larger
+cell in the table (two ``core_rst_n`` inverters at 106.0 and 115.7 ps and
+``scan_in[2]`` of ``u_channel2``); chains of one cell on the two register
+paths of run 44; the three BUFx4 of run 44; 658 cells legalized with
+46,368 locked, 205 nets unrouted; an ECO route of 1,341, 114, 82, 1, 1
+and 0 violations; 68 minutes for the stage, 24.4 GB at peak. After it, the
+mode sessions read three new register misses in ``u_totals``: -0.35 ps
+into ``group_value[28]``, -0.19 ps into ``head[25]`` and -0.09 ps into
+``head[29]``, which had read +1.52, +2.59 and +2.60 ps before the ECO.
+The ECO's route had moved them by 1.9 to 2.8 ps. Commit 8a5f71f gives the
+register paths a floor of 2 ps after the repair (run 49), and 54c4f6b of
+5 ps, which would have covered these three; neither is signed off.
+
+Sign-off of run 48: SIGNOFF FAIL with 28 checks passed (electrical,
+levels, power, ir, drc, lvs and clocks among them); ``slack`` fails only on
+the three ``u_totals`` hold paths at FF, -0.35 ps at worst, 0.6 ps in all.
+Flat timing on run 48 reads -0.4 ps of hold at FF on the same paths. Run
+49 (floor 2 ps) still left two of them after its route (-0.19 and
+-0.03 ps); its sign-off did not run in this session.
+
 Flat timing against the top's sign-off
 --------------------------------------
 
