@@ -19,28 +19,26 @@ APB. It is built in ASAP7 at 1.0625 GHz (`clk_wb`) and 983.04 MHz (`clk_nr`).
 Not signed off. The partition passes `signoff` at every mode and corner:
 SIGNOFF PASS in run 29, and again in run 42, built by `make` from a clean
 checkout of commit 350a540 with an empty `build/`, with the same figures
-to the last digit (`runs/23_release_attempt.rst`). The best top is run 44:
+to the last digit (`runs/23_release_attempt.rst`). The best top is run 48:
 run 43's route (commit b87a530, `runs/25_top_run43.rst`) with the fill
-stage and its ECO run again at commit 9a5a4be (`runs/26_top_port_hold.rst`).
-Its `signoff run --record` gave SIGNOFF FAIL with 26 checks passed, DRC,
-LVS, routing, equivalence, gate-level simulation, the benches, the mutants,
-clocks and crossings among them. What fails:
+stage and its ECO run again at commit 81bed70 (`runs/26_top_port_hold.rst`).
+Its `signoff run` gave SIGNOFF FAIL with 28 checks passed, DRC, LVS,
+routing, equivalence, electrical, levels, power, IR drop, clocks,
+gate-level simulation, the benches and the mutants among them. What fails:
 
-- Hold at FF, in every mode: -2.6 ps and -0.4 ps on two register paths
-  (from `u_channel3/ddc_valid` into `g_channel[3].u_port/output_valid`,
-  and into a `u_capture.stamp` scan input). Setup meets in every mode
-  (+3.9 ps in `wb`, +80.0 ps in `nr`, +192.2 ps in `shift` at SS), and
-  hold meets at SS and TT. The ECO of commit 9401cbb puts delay cells in
-  front of both; it ran in run 46 up to legalization only. The ECO of
-  81bed70 adds the sizing of partition-pin drivers (below), and that of
-  8a5f71f a 2 ps floor for register paths; runs 48 and 49 carry them on
-  run 43's route and are not yet recorded.
-- `levels`, `power` and `ir` failed or read low in run 44 only because its
-  build folder held no sign-off of the partition. With run 42's partition
-  sign-off beside it, a rerun of those three (`--only levels,power,ir`)
-  passed: 132.6 mW, IR drop 1.29% on VDD and 1.25% on VSS.
-- `slack` and `electrical` also fail on two pending rows (setup in `wb`,
-  slew) under which nothing fails any more; the rows are removed.
+- Hold at FF: three register paths in `u_totals`, -0.35 ps at worst
+  (into `group_value[28]`, `head[25]` and `head[29]`), 0.6 ps in all.
+  They read +1.5 to +2.6 ps before the ECO, whose route moved them. Setup
+  meets in every mode, and hold meets at SS and TT and on every port path.
+  Commit 54c4f6b gives register paths a floor of 5 ps after the ECO's
+  repair, which covers these three; the release run (below) carries it.
+
+The release run, `make -k signoff` and `make -k handoff` from a clean
+checkout with an empty `build/`, is under way; this
+section and the table below take its figures once it has ended. Until
+then the table gives run 44's figures, the best top with a full record.
+`signoff/pending` holds no hold rows for that run: the sign-off fails a
+row under which nothing fails, and the rows named run 44's paths.
 
 What run 44 changed, against run 43:
 
@@ -97,8 +95,8 @@ are not taken. The record is to come from the release run.
 
 Open items (each with its figure in `signoff/pending`):
 
-- The two register hold misses above, until a run routes and signs off
-  the ECO of 9401cbb.
+- The three register hold misses of run 48 above, until a run routes and
+  signs off the ECO of 54c4f6b.
 - Flat timing's setup on the `cfg_addr[0]` path (above).
 - The `totals_saturation` run, which drives 512 windows until a total
   saturates, takes 35 to 45 seconds and runs only from `make bench`.
