@@ -51,3 +51,4 @@ run,block,stage,rtl_snapshot,outline_um,setup_wns_wb_ps,setup_tns_wb_ps,setup_wn
 44,weaver_cal,final,15,383.562 x 127.44,3.9,0.0,80.0,-2.6,0,0,7413.9,,,,26_top_port_hold.rst
 45,weaver_cal,cts,15,383.562 x 127.44,-80.0,,,5.0,,,,,,,26_top_port_hold.rst
 45,weaver_cal,grt,15,383.562 x 127.44,-41.7,,,-13.5,0,,,,,,26_top_port_hold.rst
+48,weaver_cal,final,15,383.562 x 127.44,,,,-0.35,0,0,,,,,26_top_port_hold.rst

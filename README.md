@@ -152,9 +152,10 @@ route), on 350a540 in 28.5 minutes, on 207793e in 28 minutes, on
 9263597 in 28.5 minutes, on 51552b4 in 27 minutes (beside the top's
 detailed route), on c64655d in 28 minutes, on 9401cbb in 33.5
 minutes (beside run 47's detailed route and run 44's sign-off) and on
-81bed70 in 26 minutes (beside run 48's routed ECO); the commits after
-81bed70 change records and the routed ECO's script, which CI does not
-run.
+81bed70 in 26 minutes (beside run 48's routed ECO) and on 7c47112 in
+14.5 minutes, on a newer machine, beside the release run's partition
+flow; the commits after 7c47112 change records and `signoff/pending`'s
+hold rows, which CI's checks do not read.
 Other targets:
 
 | Target | What it does |
