@@ -7,7 +7,8 @@
 # and propagates every clock. It writes each endpoint whose hold slack is
 # under ECO_MARGIN ps as one line: the instance's full name, its pin, the
 # hold slack and the setup slack at the pin in ps, the start point, and
-# whether that is a port.
+# whether that is a port. With ECO_SETUP_PINS set, it writes instead the
+# setup slack at each pin that the file names.
 #
 # The flow's session has both corners loaded and reads the flow SDC, whose
 # shift paths are those of the functional clocks: on run 43's routed top it
@@ -24,6 +25,33 @@ foreach clock [all_clocks] {
   if {![$clock is_virtual]} {
     set_propagated_clock $clock
   }
+}
+
+# The setup query: the setup slack at each pin named in ECO_SETUP_PINS, one
+# line each (instance, pin, slack in ps or INF), and nothing else.
+if {[info exists ::env(ECO_SETUP_PINS)] && $::env(ECO_SETUP_PINS) ne ""} {
+  set in [open $::env(ECO_SETUP_PINS)]
+  set out [open $::env(ECO_LIST) w]
+  set count 0
+  while {[gets $in line] >= 0} {
+    lassign $line instance port
+    set inst [sta::find_instance $instance]
+    if {$inst eq "NULL" || $inst eq ""} {
+      error "ECO setup query: no instance $instance"
+    }
+    set pin [$inst find_pin $port]
+    if {$pin eq "NULL" || $pin eq ""} {
+      error "ECO setup query: no pin $instance/$port"
+    }
+    set setup [find_timing_paths -path_delay max -to $pin -group_path_count 1 -endpoint_path_count 1]
+    set setup_slack [expr {[llength $setup] ? [format %.2f [get_property [lindex $setup 0] slack]] : "INF"}]
+    puts $out [list $instance $port $setup_slack]
+    incr count
+  }
+  close $in
+  close $out
+  puts "ECO setup query: $count pins in [file tail $::env(ECO_SDC)] at $corner"
+  exit
 }
 
 set margin $::env(ECO_MARGIN)

@@ -136,6 +136,71 @@ proc eco_mode_hold {stem database spef} {
   return $found
 }
 
+# The setup slack at SS of every listed pin, from one session a mode
+# (eco_hold_list.tcl's setup query): {instance port} -> the worst over the
+# modes. The hold lists of the slow sessions name only pins whose hold is
+# under the target at SS, and the flow's own session, with both corners
+# and the flow SDC, read 111 to 124 ps of setup at the SRAM data pins of
+# u_sram_out3 where the sign-off, after a delay cell each, read -11.9 to
+# -21.1 ps (release run 50, runs/28_release_run.rst).
+proc eco_mode_setup {stem database spef keys} {
+  set libs [eco_session_libs slow]
+  set pins $::env(RESULTS_DIR)/${stem}_pins.txt
+  set out [open $pins w]
+  foreach key $keys {
+    puts $out $key
+  }
+  close $out
+  set script $::env(RESULTS_DIR)/${stem}_sessions.sh
+  set out [open $script w]
+  puts $out "status=0"
+  set lists {}
+  set batch 0
+  foreach mode {wb nr shift} {
+    set list $::env(RESULTS_DIR)/${stem}_${mode}_slow.txt
+    lappend lists $list
+    set command [list env ECO_DATABASE=$database ECO_SPEF=$spef ECO_CORNER=slow \
+      SLOW_LIB_FILES=$libs \
+      ECO_SDC=$::env(WEAVER_ROOT)/constraints/weaver_cal_$mode.sdc \
+      ECO_SETUP_PINS=$pins ECO_LIST=$list \
+      $::env(OPENROAD_EXE) -no_init -threads 1 -exit \
+      $::env(WEAVER_ROOT)/flow/weaver_cal/eco_hold_list.tcl]
+    set quoted [lmap word $command {string cat ' [string map {' '\\''} $word] '}]
+    puts $out "[join $quoted] > '$::env(LOG_DIR)/${stem}_${mode}_slow.log' 2>&1 &"
+    puts $out "pid$batch=\$!"
+    incr batch
+  }
+  for {set i 0} {$i < $batch} {incr i} {
+    puts $out "wait \$pid$i || status=1"
+  }
+  puts $out "exit \$status"
+  close $out
+  if {[catch {exec sh $script} message]} {
+    error "ECO: a setup query session failed ($message); see $::env(LOG_DIR)/${stem}_*.log"
+  }
+  set found [dict create]
+  foreach list $lists {
+    set count 0
+    set in [open $list]
+    while {[gets $in line] >= 0} {
+      lassign $line instance port setup
+      set key [list $instance $port]
+      incr count
+      if {$setup eq "INF"} {
+        continue
+      }
+      if {![dict exists $found $key] || $setup < [dict get $found $key]} {
+        dict set found $key $setup
+      }
+    }
+    close $in
+    if {$count != [llength $keys]} {
+      error "ECO: the setup query $list has $count of [llength $keys] pins"
+    }
+  }
+  return $found
+}
+
 # Delays of the HB delay cells in ps, from the platform's RVT Liberty: the
 # early figures are the rise delay at the tables' smallest point (5 ps
 # input slew, 0.36 fF) at FF and at SS, less the 5% early derate; the late
@@ -184,13 +249,22 @@ proc eco_chain {need_fast need_slow setup} {
   return $chain
 }
 
-# Puts the chain of delay cells in front of one pin, beside its cell
+# Puts the chain of delay cells in front of one pin, at the pin. The cell's
+# origin served for a standard cell, but for an SRAM it is the macro's
+# corner: in release run 50 the HB1 cells of u_sram_out3's data pins were
+# legalized there and drove up to 10 fF of wire to their pins, 144 ps at SS
+# where the chain's figure is 35.5 ps.
 proc eco_insert_chain {instance port chain} {
   set block [ord::get_db_block]
   set pin [[sta::find_instance $instance] find_pin $port]
   set iterm [sta::sta_to_db_pin $pin]
   set net [$iterm getNet]
-  set location [[$iterm getInst] getLocation]
+  lassign [$iterm getAvgXY] found x y
+  if {$found} {
+    set location [list $x $y]
+  } else {
+    set location [[$iterm getInst] getLocation]
+  }
   set driven $net
   foreach cell $chain {
     set master [[ord::get_db] findMaster $cell]
@@ -342,6 +416,17 @@ if {$misses > 300} {
 # The port paths' chains, from the mode sessions on the routed database
 set listed [eco_mode_hold 5_2_eco_lists_before $::env(RESULTS_DIR)/5_2_route.odb \
   $::env(RESULTS_DIR)/5_2_eco_before.spef]
+# Every listed pin's setup slack at SS in each mode bounds its chain
+set setups [eco_mode_setup 5_2_eco_setup_before $::env(RESULTS_DIR)/5_2_route.odb \
+  $::env(RESULTS_DIR)/5_2_eco_before.spef [dict keys $listed]]
+dict for {key entry} $listed {
+  if {[dict exists $setups $key]} {
+    set setup [dict get $setups $key]
+    if {[dict get $entry setup] eq "INF" || $setup < [dict get $entry setup]} {
+      dict set listed $key setup $setup
+    }
+  }
+}
 set chains {}
 set register_paths {}
 set cells 0
@@ -362,8 +447,7 @@ dict for {key entry} $listed {
     continue
   }
   # The setup slack that bounds the chain is the smaller of the slow
-  # sessions' and this session's: an endpoint that misses only at FF is in
-  # no slow session's list.
+  # sessions' (hold lists and setup query) and this session's.
   set setup [dict get $entry setup]
   set flow_setup [get_property [[sta::find_instance $instance] find_pin $port] slack_max]
   if {$setup eq "INF" || ($flow_setup ne "INF" && $flow_setup < $setup)} {
