@@ -139,10 +139,11 @@ proc eco_mode_hold {stem database spef} {
 # The setup slack at SS of every listed pin, from one session a mode
 # (eco_hold_list.tcl's setup query): {instance port} -> the worst over the
 # modes. The hold lists of the slow sessions name only pins whose hold is
-# under the target at SS, and the flow's own session, with both corners
-# and the flow SDC, read 111 to 124 ps of setup at the SRAM data pins of
-# u_sram_out3 where the sign-off, after a delay cell each, read -11.9 to
-# -21.1 ps (release run 50, runs/28_release_run.rst).
+# under the target at SS, so a pin listed only at FF had its chain bounded
+# by the flow's own session alone, which has both corners loaded and the
+# flow SDC. On run 50's route the query read the same 111 to 125 ps at
+# u_sram_out3's data pins as that session did; it makes the bound the
+# sign-off's view of each mode for every pin.
 proc eco_mode_setup {stem database spef keys} {
   set libs [eco_session_libs slow]
   set pins $::env(RESULTS_DIR)/${stem}_pins.txt
@@ -253,7 +254,8 @@ proc eco_chain {need_fast need_slow setup} {
 # origin served for a standard cell, but for an SRAM it is the macro's
 # corner: in release run 50 the HB1 cells of u_sram_out3's data pins were
 # legalized there and drove up to 10 fF of wire to their pins, 144 ps at SS
-# where the chain's figure is 35.5 ps.
+# where the chain's figure is 35.5 ps, which took setup in wb from 113.3 ps
+# to -21.1 ps at wd_in[15] (runs/28_release_run.rst).
 proc eco_insert_chain {instance port chain} {
   set block [ord::get_db_block]
   set pin [[sta::find_instance $instance] find_pin $port]
