@@ -16,29 +16,24 @@ APB. It is built in ASAP7 at 1.0625 GHz (`clk_wb`) and 983.04 MHz (`clk_nr`).
 
 ## Status
 
-Not signed off. The partition passes `signoff` at every mode and corner:
-SIGNOFF PASS in run 29, and again in run 42, built by `make` from a clean
-checkout of commit 350a540 with an empty `build/`, with the same figures
-to the last digit (`runs/23_release_attempt.rst`). The best top is run 48:
-run 43's route (commit b87a530, `runs/25_top_run43.rst`) with the fill
-stage and its ECO run again at commit 81bed70 (`runs/26_top_port_hold.rst`).
-Its `signoff run` gave SIGNOFF FAIL with 28 checks passed, DRC, LVS,
-routing, equivalence, electrical, levels, power, IR drop, clocks,
-gate-level simulation, the benches and the mutants among them. What fails:
+Not signed off yet. The partition passes `signoff` at every mode and
+corner: SIGNOFF PASS in runs 29, 42 and 50, the last two built by `make`
+from clean checkouts with an empty `build/`, with the same figures to the
+last digit (`runs/23_release_attempt.rst`, `runs/28_release_run.rst`).
 
-- Hold at FF: three register paths in `u_totals`, -0.35 ps at worst
-  (into `group_value[28]`, `head[25]` and `head[29]`), 0.6 ps in all.
-  They read +1.5 to +2.6 ps before the ECO, whose route moved them. Setup
-  meets in every mode, and hold meets at SS and TT and on every port path.
-  Commit 54c4f6b gives register paths a floor of 5 ps after the ECO's
-  repair, which covers these three; the release run (below) carries it.
-
-The release run, `make -k signoff` and `make -k handoff` from a clean
-checkout with an empty `build/`, is under way; this
-section and the table below take its figures once it has ended. Until
-then the table gives run 44's figures, the best top with a full record.
-`signoff/pending` holds no hold rows for that run: the sign-off fails a
-row under which nothing fails, and the rows named run 44's paths.
+Run 50, from a clean checkout of commit 48a2c07, repeated run 43's top
+through the detailed route; its routed ECO then cleared every hold miss
+(+2.0 ps at FF at worst, every mode), and the top's `signoff run` gave
+SIGNOFF FAIL with 28 checks passed and one failed: setup in `wb` at SS,
+-21.1 ps on 7 data pins of `u_sram_out3`. The ECO had put a delay cell on
+each of those register paths at the macro's corner, far from its pin.
+Commits a3f8297 and 6820a93 place each chain at its pin. Run 52, that fix
+on run 50's route, passed `slack`: setup +5.0 ps in `wb`, +81.1 ps in `nr`
+and +192.2 ps in `shift` at SS, hold +1.8 ps at FF
+(`runs/28_release_run.rst`). The release run from a clean checkout of
+6820a93 is under way; this section and the table below take its figures
+once it has ended. Until then the table gives run 44's figures, the last
+top with a full record before run 50.
 
 What run 44 changed, against run 43:
 
@@ -95,8 +90,7 @@ are not taken. The record is to come from the release run.
 
 Open items (each with its figure in `signoff/pending`):
 
-- The three register hold misses of run 48 above, until a run routes and
-  signs off the ECO of 54c4f6b.
+- The top's sign-off, until the release run ends (above).
 - Flat timing's setup on the `cfg_addr[0]` path (above).
 - The `totals_saturation` run, which drives 512 windows until a total
   saturates, takes 35 to 45 seconds and runs only from `make bench`.
