@@ -113,3 +113,73 @@ mode sessions read no hold miss.
    hold at SS, every mode      +9.0 ps             +8.9 ps
    hold at TT, every mode      +7.4 ps             +7.3 ps
    ==========================  ==================  ==================
+
+Run 51: release run, clean checkout of 6820a93
+----------------------------------------------
+
+Run 51 is the release run of release 1.0: a fresh clone of commit 6820a93
+with an empty ``build/`` (a link to an empty cache folder), built with
+``make -j2 signoff-weaver_cal``, then the rest of ``make signoff``, its
+checks, with ``make -k -j3 check-scan check-reset check-clocks check-flat
+check-modeswitch`` (the sign-off targets are phony, so ``make signoff``
+would have run both sign-offs again), then ``make -k handoff``. It took
+2 hours 35 minutes to the top's sign-off verdict.
+
+Both levels: SIGNOFF PASS.
+
+- ``cal_channel``: SIGNOFF PASS, 27 checks passed (frozen, macros,
+  antenna, rebuilt, levels, faults and record not applicable), with run
+  42's figures to the last digit.
+- ``weaver_cal``: SIGNOFF PASS, 29 checks passed (frozen, antenna,
+  rebuilt, faults and record not applicable). The top repeated run 50
+  through the detailed route and run 52 through the fill stage: the same
+  ECO choices, the same route (1,399, 116, 93, 1, 1 and 0 violations), and
+  the same slacks.
+- ``runs/signoff.csv`` is this run's ``--record``.
+
+.. table:: Run 51, sign-off of the top (``slack`` and the figures)
+
+   ==============================  ==========================================
+   Item                            Run 51
+   ==============================  ==========================================
+   setup at SS                     +5.0 ps ``wb``, +81.1 ps ``nr``, +192.2 ps ``shift``
+   setup at TT and FF              +85.4 and +70.8 ps in ``wb`` (worst mode)
+   hold at FF, SS, TT              +1.8 ps, +8.9 ps, +7.3 ps in every mode
+   power, workload at TT           132.6 mW
+   static IR drop                  1.29% (9.04 mV)
+   DRC, LVS, routing               0 violations, pass, pass
+   placed cells, cell area         47,094 cells, 7,419.9 um2
+   utilization (macros counted)    72.2%
+   wire                            322,188 um
+   cells at synthesis              39,008
+   ==============================  ==========================================
+
+The project's own checks on run 51's build:
+
+- ``check-scan``: both levels' chains shift (3 chains in the partition,
+  24 at the top), and ``check-shift-crossings`` passes at both levels.
+- ``check-reset``: pass. ``check-modeswitch``: pass on the RTL and on the
+  routed netlists at zero delay.
+- ``check-clocks``: ``core_clk`` 510.7 ps of insertion and 90.4 ps of skew
+  at SS, 341.2 ps and 97.9 ps at FF; ``dclk`` 182.3 to 244.8 ps and up to
+  27.1 ps of skew at SS; 18.5 ps of ``core_clk`` skew inside a partition.
+- ``check-flat``: fails on setup in ``wb`` at SS, -6.9 ps on seven paths
+  (-18.6 ps in all), where the sign-off reads +5.0 ps. Hold agrees with the
+  sign-off (+1.8 ps at FF in every mode); setup reads +69.2 ps in ``nr``
+  (sign-off +81.1 ps) and +192.2 ps in ``shift``.
+- SLVT share 0.80% (376 of 47,094 cells of the final netlist, tap and
+  filler cells left out, counted from ``6_final.v``).
+
+The seven flat misses all start at ``g_channel[3].u_port/partition_rst_n``
+and end at ``u_channel3/g_lane[0].u_gain_lane.result[*]``, through the
+partition pin ``u_channel3/rst_n``: 465 ps of clock, 437 ps to the pin
+(a BUFx3, a BUFx16f, an INVx8 and a BUFx4 at the top) and 428 ps inside
+the partition, whose first cell, a NAND2x1 behind the input buffer, takes
+128.7 ps. The sign-off times the top part against the partition's timing
+view, whose setup constraint at ``rst_n`` is a scalar, and reads the path
+as met; flat timing reads it 11.9 ps worse. The same mechanism (a scalar
+pin constraint that does not follow the edge at the pin) explained the
+``cfg_addr[0]`` miss of run 44, which the ECO's driver sizing removed;
+for ``rst_n`` it is the likely cause, and it is not yet confirmed by a
+slew reading at the pin. In run 50 flat timing read the same paths at
+-4.7 and -3.6 ps beside the SRAM misses.

@@ -54,3 +54,4 @@ run,block,stage,rtl_snapshot,outline_um,setup_wns_wb_ps,setup_tns_wb_ps,setup_wn
 48,weaver_cal,final,15,383.562 x 127.44,,,,-0.35,0,0,,,,,26_top_port_hold.rst
 50,weaver_cal,final,15,383.562 x 127.44,-21.1,-96.7,55.0,2.0,0,0,7419.9,72.2,47094,,28_release_run.rst
 52,weaver_cal,final,15,383.562 x 127.44,5.0,0.0,81.1,1.8,,,,,,,28_release_run.rst
+51,weaver_cal,final,15,383.562 x 127.44,5.0,0.0,81.1,1.8,0,0,7419.9,72.2,47094,0.80,28_release_run.rst
