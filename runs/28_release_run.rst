@@ -172,10 +172,10 @@ The project's own checks on run 51's build:
 
 The seven flat misses all start at ``g_channel[3].u_port/partition_rst_n``
 and end at ``u_channel3/g_lane[0].u_gain_lane.result[*]``, through the
-partition pin ``u_channel3/rst_n``: 465 ps of clock, 437 ps to the pin
-(a BUFx3, a BUFx16f, an INVx8 and a BUFx4 at the top) and 428 ps inside
-the partition, whose first cell, a NAND2x1 behind the input buffer, takes
-128.7 ps. The sign-off times the top part against the partition's timing
+partition pin ``u_channel3/rst_n``: 465 ps of clock, 357 ps from the
+flop's clock pin to the partition pin (the flop, a BUFx3, a BUFx16f, an
+INVx8 and a BUFx4) and 508 ps inside the partition, where the input
+buffer takes 80.2 ps and the NAND2x1 behind it 128.7 ps. The sign-off times the top part against the partition's timing
 view, whose setup constraint at ``rst_n`` is a scalar, and reads the path
 as met; flat timing reads it 11.9 ps worse. The same mechanism (a scalar
 pin constraint that does not follow the edge at the pin) explained the
