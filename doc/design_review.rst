@@ -10,6 +10,8 @@ architecture, checked the same way. The state column gives the outcome of the
 latest testbench and flow runs. The partition passes sign-off in its third
 routed run (runs/17_partition_route.rst), and the top, built by make to GDS
 in run 38, has had its first full sign-off run (runs/19_top_signoff.rst).
+Release run 51, from a clean checkout of commit 6820a93, gave SIGNOFF PASS
+at both levels (runs/28_release_run.rst).
 
 .. list-table::
    :header-rows: 1

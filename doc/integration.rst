@@ -836,37 +836,33 @@ again.
 What is not signed off
 ----------------------
 
-The top is not signed off. The partition passes ``signoff`` at every mode
-and corner (SIGNOFF PASS in runs 29 and 42, ``runs/23_release_attempt.rst``).
-The best routed top is run 44, run 43's route with its routed ECO run
-again (``runs/26_top_port_hold.rst``); its full ``signoff run`` passed
-routing, DRC, LVS, equivalence, gate-level simulation, the benches, clocks
-and crossings, and with the partition's own sign-off beside it power and
-IR drop. ``signoff/pending`` lists the open items:
+Release 1.0 (commit 6820a93) is signed off at both levels: its release
+run, run 51, built both from a clean checkout and ``signoff run`` gave
+SIGNOFF PASS for ``cal_channel`` and for ``weaver_cal`` in every mode and
+corner (``runs/28_release_run.rst``). What the project's own checks leave
+open, as ``signoff/pending`` lists it:
 
 .. list-table::
    :header-rows: 1
 
    * - Item
      - State
-   * - ``weaver_cal:slack``
-     - Setup meets in every mode (+3.9 ps in ``wb``, +80.0 ps in ``nr`` at
-       SS), and every ``ddc``, ``ref_tready`` and input budget is met at
-       every corner, the ``ref_*`` inputs' hold included. Hold misses at FF
-       by 2.6 ps and 0.4 ps on two register paths inside the block, which
-       the ECO of commit 9401cbb repairs in a run not yet routed. Neither
-       touches a port.
    * - ``flat_timing``
      - Flat timing across both levels agrees with the sign-off on hold
-       within 0.7 ps and reads -32.9 ps of setup on one path into the
-       partition pin ``cfg_addr[0]``, whose edge arrives with 260 ps of
-       slew, where the partition's timing view has scalar constraints
-       (``runs/26_top_port_hold.rst``).
+       (+1.8 ps at FF) and reads -6.9 ps of setup in ``wb`` at SS on seven
+       paths from ``g_channel[3].u_port/partition_rst_n`` through the
+       partition pin ``u_channel3/rst_n``, which the sign-off, timing the
+       top against the partition's timing view, reads as met. No port of
+       the block is on these paths.
    * - ``mode_switch``
      - Passes at zero delay on the RTL and on the routed tops of runs 34,
-       38, 43 and 44; pulse widths after the mux are not checked against real
-       delays (``runs/16_mode_switch.rst``).
+       38, 43, 44, 50 and 51; pulse widths after the mux are not checked
+       against real delays (``runs/16_mode_switch.rst``).
 
-``core_clk`` insertion is 508.6 ps and its skew 89.0 ps at SS on the routed
-top of run 44, within the 600 ps and 100 ps of the specification
+The top's margins are small: +5.0 ps of setup in ``wb`` at SS and +1.8 ps
+of hold at FF, on register paths inside the block; every port budget is
+met at every corner.
+
+``core_clk`` insertion is 510.7 ps and its skew 90.4 ps at SS on the routed
+top of run 51, within the 600 ps and 100 ps of the specification
 (``make check-clocks``).

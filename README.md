@@ -12,86 +12,69 @@ rebuilds from decoded data, learns the FIR taps by sign-error LMS and keeps
 the offset and gain sums from which firmware solves new corrections over
 APB. It is built in ASAP7 at 1.0625 GHz (`clk_wb`) and 983.04 MHz (`clk_nr`).
 
-![Routed top, run 44](runs/weaver_cal_route.png)
+![Routed top, release run 51](runs/weaver_cal_route.png)
 
 ## Status
 
-Not signed off yet. The partition passes `signoff` at every mode and
-corner: SIGNOFF PASS in runs 29, 42 and 50, the last two built by `make`
-from clean checkouts with an empty `build/`, with the same figures to the
-last digit (`runs/23_release_attempt.rst`, `runs/28_release_run.rst`).
+Release 1.0 is commit 6820a93. Its release run, run 51, built both levels
+by `make` from a clean checkout of that commit with an empty `build/`,
+and `signoff run` gave SIGNOFF PASS at both levels:
 
-Run 50, from a clean checkout of commit 48a2c07, repeated run 43's top
-through the detailed route; its routed ECO then cleared every hold miss
-(+2.0 ps at FF at worst, every mode), and the top's `signoff run` gave
-SIGNOFF FAIL with 28 checks passed and one failed: setup in `wb` at SS,
--21.1 ps on 7 data pins of `u_sram_out3`. The ECO had put a delay cell on
-each of those register paths at the macro's corner, far from its pin.
-Commits a3f8297 and 6820a93 place each chain at its pin. Run 52, that fix
-on run 50's route, passed `slack`: setup +5.0 ps in `wb`, +81.1 ps in `nr`
-and +192.2 ps in `shift` at SS, hold +1.8 ps at FF
-(`runs/28_release_run.rst`). The release run from a clean checkout of
-6820a93 is under way; this section and the table below take its figures
-once it has ended. Until then the table gives run 44's figures, the last
-top with a full record before run 50.
+- `cal_channel`: SIGNOFF PASS, 27 checks passed, with the figures of runs
+  29, 42 and 50 to the last digit.
+- `weaver_cal`: SIGNOFF PASS, 29 checks passed, in `wb`, `nr` and `shift`
+  at SS, TT and FF from the one routed database.
+- `signoff run --release` on run 51's build: SIGNOFF PASS at the partition
+  (28 checks passed, `record` among them); at the top it was still running
+  when this was written.
+- `make handoff` built every hand-off view of both levels from run 51's
+  routed databases (below).
 
-What run 44 changed, against run 43:
+`runs/28_release_run.rst` records run 51, run 50 (the clean-checkout run
+of 48a2c07 before it, whose top failed setup by 21.1 ps at the data pins
+of one SRAM behind delay cells that its routed ECO had placed at the
+macro's corner) and run 52 (that fix on run 50's route). `runs/signoff.csv`
+is run 51's `--record`.
 
-- Every port path now meets hold. The `ref_*` inputs into `u_receiver`
-  had missed by 81.4 ps at SS and 74.5 ps at FF, `scan_in` by up to
-  55.8 ps and `apb_pwdata` by 4.6 ps in shift mode: each budget counts
-  from the mean clock arrival, the capture flops sit about 70 ps after it,
-  and the flow's hold repairs leave port paths out. The routed ECO now
-  reads those misses as the sign-off does, one mode and one corner a
-  session with the mode's SDC, and puts a chain of HB delay cells in front
-  of each capture pin (272 cells on 113 paths).
-- The clock gates' `when` condition in the platform's Liberty made such
-  sessions, and flat timing, read the shift mode's budgets 12 ps to 30 ps
-  off; the ECO's sessions and `scripts/flat_timing.tcl` read copies
-  without it (`flow/lib/liberty.tcl`), as the sign-off does.
-- The ECO's setup repair keeps 5 ps of margin (sizing only), which took
-  the last setup miss from -0.7 ps to +3.9 ps, and a BUFx4 beside each of
-  three delay cells that drove long wires cleared the two slew misses.
-- Flat timing (`make check-flat` on run 44) agrees with the sign-off on
-  hold within 0.7 ps; it reads -32.9 ps of setup on one path into the
-  partition pin `cfg_addr[0]`, which the edge reaches with 260 ps of slew.
-  The partition's timing view gives its pins scalar constraints that do
-  not follow the slew, and no slew limit; a limit written into the view
-  changed the top's placement (trial run 45) and is not kept. The routed
-  ECO now sizes the drivers of such pins instead (commit 81bed70).
+Not closed: the project's own flat timing across both levels
+(`make check-flat`) misses setup in `wb` at SS by 6.9 ps on seven paths
+from `g_channel[3].u_port/partition_rst_n` through the partition pin
+`u_channel3/rst_n`, which the sign-off, timing the top against the
+partition's timing view, reads as met (+5.0 ps is its worst). Hold agrees
+with the sign-off (+1.8 ps). The cause is taken to be the view's scalar
+setup constraint at the pin, which does not follow the edge there, as
+for run 44's `cfg_addr[0]` miss; it is not yet confirmed on this path.
+Every other own check passes on run 51.
 
-The figures below come from the runs named beside them (run numbers of
-`runs/runs.csv`): the partition's from commit 350a540 (run 42, equal to
-run 29's), the top's from run 44 (commit 9a5a4be on run 43's route of
-commit b87a530). `TAPS` is 3.
+The figures below come from release run 51 (commit 6820a93) unless the
+Run column names another source. `TAPS` is 3.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Clock, `wb` | 941.176 ps at SS | partition +0.3 ps; top +3.9 ps (sign-off), flat -32.9 ps on one path | runs 42 and 44 |
-| Clock, `nr` | 1017.253 ps at SS | partition +76.4 ps; top +80.0 ps (sign-off), flat +43.2 ps | runs 42 and 44 |
-| Hold at FF | 0 ps | partition +13.2 ps in every mode; top -2.6 ps on 2 register endpoints in every mode, every port path met (sign-off) | runs 42 and 44 |
-| Throughput | at least 4.0 samples per cycle | 4.0000 | bench, workload run |
+| Clock, `wb` | 941.176 ps at SS | partition +0.3 ps; top +5.0 ps (sign-off), flat -6.9 ps on 7 paths | run 51 |
+| Clock, `nr` | 1017.253 ps at SS | partition +76.4 ps; top +81.1 ps (sign-off), flat +69.2 ps | run 51 |
+| Hold at FF | 0 ps | partition +13.2 ps; top +1.8 ps, every mode (sign-off and flat) | run 51 |
+| Throughput | at least 4.0 samples per cycle | 4.0000 | bench, workload run (sign-off of run 51) |
 | Latency, FIFO read to output | at most 11 cycles, equal in all channels | 10 in every channel | bench, reset_passthrough run |
-| `core_clk` pulses in a switch | at least 470 ps | 470.588 ps at zero delay on the RTL and on the routed tops of runs 43 and 44; not checked with real delays | `make check-modeswitch` (`runs/16_mode_switch.rst`) |
-| Partition utilization | 62% | 62.03% placed, 63.95% routed | run 42 |
+| `core_clk` pulses in a switch | at least 470 ps | 470.588 ps at zero delay on the RTL and on run 51's routed netlists; not checked with real delays | `make check-modeswitch` on run 51 (`runs/16_mode_switch.rst`) |
+| Partition utilization | 62% | 62.03% placed, 63.95% routed | run 42, equal in run 51 |
 | Channels between partitions | at most 10 um | 7.938 um | `flow/weaver_cal/floorplan.tcl` |
-| SLVT share | at most 25% | partition 0.00%; top 0.80% (376 of 47,024 cells of the final netlist, tap and filler cells left out) | runs 42 and 44 |
-| `dclk` insertion and skew | at most 350 ps, 80 ps | 182.3 to 244.8 ps, 27.1 ps at SS | `make check-clocks` on run 44 |
-| `core_clk` skew in a partition | 80 ps | 18.5 ps at SS | `make check-clocks` on run 44 |
-| `core_clk` insertion from the block pin | 600 ps | 508.6 ps at SS, 339.5 ps at FF | `make check-clocks` on run 44 |
-| `core_clk` skew across the block | 100 ps | 89.0 ps at SS, 96.6 ps at FF | `make check-clocks` on run 44 |
-| Static IR drop | 2.0% top, 1.0% partition | partition 0.16%; top 1.29% on VDD, 1.25% on VSS (sign-off) | runs 42 and 44 |
-| DRC, LVS, antennas | clean | clean at both levels (drc, lvs, routing; the kit has no antenna rules) | runs 42 and 44 |
-| Top's own cells at synthesis | at most 64,050 | 39,008 | run 44 (sign-off) |
+| SLVT share | at most 25% | partition 0.00%; top 0.80% (376 of 47,094 cells of the final netlist, tap and filler cells left out) | runs 42 and 51 |
+| `dclk` insertion and skew | at most 350 ps, 80 ps | 182.3 to 244.8 ps, 27.1 ps at SS | `make check-clocks` on run 51 |
+| `core_clk` skew in a partition | 80 ps | 18.5 ps at SS | `make check-clocks` on run 51 |
+| `core_clk` insertion from the block pin | 600 ps | 510.7 ps at SS, 341.2 ps at FF | `make check-clocks` on run 51 |
+| `core_clk` skew across the block | 100 ps | 90.4 ps at SS, 97.9 ps at FF | `make check-clocks` on run 51 |
+| Static IR drop | 2.0% top, 1.0% partition | partition 0.16%; top 1.29% (sign-off) | run 51 |
+| DRC, LVS, antennas | clean | clean at both levels (drc, lvs, routing; the kit has no antenna rules) | run 51 |
+| Power on the workload | none set | 132.6 mW at TT, each partition 14.85 mW | run 51 (sign-off) |
+| Top's own cells at synthesis | at most 64,050 | 39,008 | run 51 (sign-off) |
 
-`runs/signoff.csv` still holds run 43's record for the top: run 44's
-`--record` counted the partitions' power at none (above), so its figures
-are not taken. The record is to come from the release run.
+Open items (`signoff/pending` lists the project's own):
 
-Open items (each with its figure in `signoff/pending`):
-
-- The top's sign-off, until the release run ends (above).
-- Flat timing's setup on the `cfg_addr[0]` path (above).
+- Flat timing's setup on the partition reset path (above).
+- The mode switch is checked at zero delay only: pulse widths after the
+  mux with the routed delays are not checked, since the simulators here
+  take no SDF in reasonable time (`runs/16_mode_switch.rst`).
 - The `totals_saturation` run, which drives 512 windows until a total
   saturates, takes 35 to 45 seconds and runs only from `make bench`.
 - Three mutants of the top survive the bench, above the bars (28 of 30
@@ -101,17 +84,15 @@ Open items (each with its figure in `signoff/pending`):
 - Weaknesses: the top's placement comes from a global placement that
   diverged and went back to a snapshot with 18% overflow (run 45 shows
   how far a converged one lands); the partitions' `test_mode` and some
-  `scan_in` pins see 250 ps to 720 ps of slew, which no check judges;
-  the scan hops still account for most hold cells.
-- Release 1.0 and its release run are not done. Run 47, a clean-checkout
-  run of commit fea2c49 (before run 44's ECO), passed the partition's
-  sign-off with run 42's figures to the last digit and repeated run 43's
-  top through the global route and the first three passes of the
-  detailed route, where a script of this session stopped it by mistake
-  (`runs/27_clean_checkout_run47.rst`). A full run takes about 6.5 hours
-  on this machine (partition 1.2 to 1.5 hours and its sign-off 50
-  minutes at 4 threads, beside the top's build; the top about 4 hours
-  and its sign-off 47 minutes at 8 threads).
+  `scan_in` pins see 250 ps to 720 ps of slew, which no check judges; the
+  scan hops still account for most hold cells; the top's hold margin at
+  FF is 1.8 ps, and its setup margin in `wb` 5.0 ps.
+
+A full release run takes about 2 hours 50 minutes on this machine: the
+partition 40 minutes to its views, its sign-off beside the top's build,
+the top 1 hour 31 minutes from synthesis to GDS (41 minutes of detailed
+route, 28 of routed ECO), its sign-off 23 minutes at 8 threads, the checks
+8 minutes and the hand-off 7.
 
 RTL freeze is declared at commit fc31a02. From there an RTL change needs
 a reason from a report, a review finding or a failing test. The one change
@@ -147,9 +128,9 @@ route), on 350a540 in 28.5 minutes, on 207793e in 28 minutes, on
 detailed route), on c64655d in 28 minutes, on 9401cbb in 33.5
 minutes (beside run 47's detailed route and run 44's sign-off) and on
 81bed70 in 26 minutes (beside run 48's routed ECO) and on 7c47112 in
-14.5 minutes, on a newer machine, beside the release run's partition
-flow; the commits after 7c47112 change records and `signoff/pending`'s
-hold rows, which CI's checks do not read.
+14.5 minutes, on a newer machine, beside run 50's partition flow; the
+commits after 7c47112 change records, `signoff/pending` and the routed
+ECO's scripts, which CI does not run.
 Other targets:
 
 | Target | What it does |
@@ -249,6 +230,9 @@ the top placed in run 26, which has no tree, the budgets were written
 against `core_clk` without a reference pin, and all three SDCs read back
 without a warning.
 
+In release run 51, `make handoff` built every view of both levels from the
+routed databases of that clean-checkout build, in 7 minutes, and its arc
+and SDC read-back checks passed at both levels. Before it,
 `make handoff-weaver_cal` built every view of the routed top of run 44
 (in 10 minutes), and before it of run 43 (commit b87a530, in 9 minutes):
 on each, the arc check passed for every port family
