@@ -183,3 +183,19 @@ pin constraint that does not follow the edge at the pin) explained the
 for ``rst_n`` it is the likely cause, and it is not yet confirmed by a
 slew reading at the pin. In run 50 flat timing read the same paths at
 -4.7 and -3.6 ps beside the SRAM misses.
+
+Release bars
+~~~~~~~~~~~~
+
+``signoff run --release`` on run 51's build, with ``-j 4`` at the
+partition and ``-j 6`` at the top, each with its own ``--out``: SIGNOFF
+PASS for ``cal_channel`` (28 checks passed; frozen, macros, antenna,
+rebuilt, levels and faults not applicable) and for ``weaver_cal`` (30
+checks passed; frozen, antenna, rebuilt and faults not applicable). The
+``record`` check, which compares the run with ``runs/signoff.csv``, passed
+at both levels.
+
+``make handoff`` in run 51 built every view of both levels (GDS, LEF,
+Liberty of the partition at SS, TT and FF and of the top in ``wb`` and
+``nr`` at each, netlists, SPEF, and the SDC of each mode) in 7 minutes,
+and its arc and SDC read-back checks passed.

@@ -24,9 +24,9 @@ and `signoff run` gave SIGNOFF PASS at both levels:
   29, 42 and 50 to the last digit.
 - `weaver_cal`: SIGNOFF PASS, 29 checks passed, in `wb`, `nr` and `shift`
   at SS, TT and FF from the one routed database.
-- `signoff run --release` on run 51's build: SIGNOFF PASS at the partition
-  (28 checks passed, `record` among them); at the top it was still running
-  when this was written.
+- `signoff run --release` on run 51's build, each with its own `--out`:
+  SIGNOFF PASS at the partition (28 checks passed) and at the top (30
+  checks passed), `record` among them at both.
 - `make handoff` built every hand-off view of both levels from run 51's
   routed databases (below).
 
@@ -127,10 +127,9 @@ route), on 350a540 in 28.5 minutes, on 207793e in 28 minutes, on
 9263597 in 28.5 minutes, on 51552b4 in 27 minutes (beside the top's
 detailed route), on c64655d in 28 minutes, on 9401cbb in 33.5
 minutes (beside run 47's detailed route and run 44's sign-off) and on
-81bed70 in 26 minutes (beside run 48's routed ECO) and on 7c47112 in
-14.5 minutes, on a newer machine, beside run 50's partition flow; the
-commits after 7c47112 change records, `signoff/pending` and the routed
-ECO's scripts, which CI does not run.
+81bed70 in 26 minutes (beside run 48's routed ECO), on 7c47112 in
+14.5 minutes, on a newer machine, beside run 50's partition flow, and on
+034e92f in 14.5 minutes, beside the top's `signoff run --release`.
 Other targets:
 
 | Target | What it does |
