@@ -851,7 +851,7 @@ open, as ``signoff/pending`` lists it:
      - Flat timing across both levels agrees with the sign-off on hold
        (+1.8 ps at FF) and reads -6.9 ps of setup in ``wb`` at SS on seven
        paths from ``g_channel[3].u_port/partition_rst_n`` through the
-       partition pin ``u_channel3/rst_n``, which the sign-off, timing the
+       partition pin ``u_channel3/core_rst_n``, which the sign-off, timing the
        top against the partition's timing view, reads as met. No port of
        the block is on these paths.
    * - ``mode_switch``

@@ -172,17 +172,31 @@ The project's own checks on run 51's build:
 
 The seven flat misses all start at ``g_channel[3].u_port/partition_rst_n``
 and end at ``u_channel3/g_lane[0].u_gain_lane.result[*]``, through the
-partition pin ``u_channel3/rst_n``: 465 ps of clock, 357 ps from the
+partition pin ``u_channel3/core_rst_n``: 465 ps of clock, 357 ps from the
 flop's clock pin to the partition pin (the flop, a BUFx3, a BUFx16f, an
 INVx8 and a BUFx4) and 508 ps inside the partition, where the input
-buffer takes 80.2 ps and the NAND2x1 behind it 128.7 ps. The sign-off times the top part against the partition's timing
-view, whose setup constraint at ``rst_n`` is a scalar, and reads the path
-as met; flat timing reads it 11.9 ps worse. The same mechanism (a scalar
-pin constraint that does not follow the edge at the pin) explained the
-``cfg_addr[0]`` miss of run 44, which the ECO's driver sizing removed;
-for ``rst_n`` it is the likely cause, and it is not yet confirmed by a
-slew reading at the pin. In run 50 flat timing read the same paths at
--4.7 and -3.6 ps beside the SRAM misses.
+buffer takes 80.2 ps and the NAND2x1 behind it 128.7 ps. The sign-off
+times the top part against the partition's timing view, whose setup
+constraint at ``core_rst_n`` is a scalar (``setup_rising`` 340.4 ps rise,
+342.0 ps fall at SS), written by ``write_timing_model`` for a step at the
+pin, and reads the path as met; flat timing reads it 11.9 ps worse.
+
+A probe on run 51's netlists and SPEF (the set-up of
+``scripts/flat_timing.tcl`` in ``wb`` at SS, then ``report_checks
+-through u_channel3/core_rst_n`` with slews) shows the edge that the view
+leaves out: the top's BUFx4 ``place4439`` drives 20.6 fF with 77.7 ps of
+slew, and the edge reaches the partition's input buffer ``input80``
+(BUFx12f) 28.0 ps later with 111.1 ps of slew. The same mechanism, a
+scalar pin constraint that does not follow the edge at the pin, explained
+the ``cfg_addr[0]`` miss of run 44, which the ECO's driver sizing removed.
+Here that sizing is already in: the ECO's partition-pin pass read this
+pin at 124.3 ps and swapped ``place4439`` from BUFx3 to BUFx4, the
+largest cell of its family in the pass's table, which left the 111.1 ps
+above. What would remove the difference, and is not yet tried: a strong
+buffer beside the partition pin, or views written for the slew that the
+top delivers rather than for a step (which changes what the top's
+placement reads, as run 45 showed for a slew limit). In run 50 flat
+timing read the same paths at -4.7 and -3.6 ps beside the SRAM misses.
 
 Release bars
 ~~~~~~~~~~~~

@@ -39,11 +39,12 @@ is run 51's `--record`.
 Not closed: the project's own flat timing across both levels
 (`make check-flat`) misses setup in `wb` at SS by 6.9 ps on seven paths
 from `g_channel[3].u_port/partition_rst_n` through the partition pin
-`u_channel3/rst_n`, which the sign-off, timing the top against the
+`u_channel3/core_rst_n`, which the sign-off, timing the top against the
 partition's timing view, reads as met (+5.0 ps is its worst). Hold agrees
-with the sign-off (+1.8 ps). The cause is taken to be the view's scalar
-setup constraint at the pin, which does not follow the edge there, as
-for run 44's `cfg_addr[0]` miss; it is not yet confirmed on this path.
+with the sign-off (+1.8 ps). The cause, read on run 51's netlists, is the
+view's scalar setup constraint at the pin, written for a step, while the
+edge reaches the partition's input buffer with 111 ps of slew after the
+ECO's driver sizing; it is the mechanism of run 44's `cfg_addr[0]` miss.
 Every other own check passes on run 51.
 
 The figures below come from release run 51 (commit 6820a93) unless the
