@@ -130,7 +130,8 @@ detailed route), on c64655d in 28 minutes, on 9401cbb in 33.5
 minutes (beside run 47's detailed route and run 44's sign-off) and on
 81bed70 in 26 minutes (beside run 48's routed ECO), on 7c47112 in
 14.5 minutes, on a newer machine, beside run 50's partition flow, and on
-034e92f in 14.5 minutes, beside the top's `signoff run --release`.
+034e92f in 14.5 minutes, beside the top's `signoff run --release`, and
+on 05b9cef in 14.5 minutes; the commits after it change the README only.
 Other targets:
 
 | Target | What it does |
