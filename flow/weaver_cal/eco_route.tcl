@@ -339,19 +339,64 @@ set ::weaver_slew_count 0
 
 # Slow edges into the partition
 # The partition's timing view gives each input pin a scalar setup and hold
-# constraint, written for a sharp edge, and no slew limit. On run 44's
-# routed top, INVx1 cells behind the QN-only flops of g_channel[*].u_port
-# drove the cfg_* pins over 15 fF with 140 to 290 ps of slew at SS, and
-# flat timing read -32.9 ps of setup through u_channel0/cfg_addr[0] where
-# the view gave +43.6 ps (runs/26_top_port_hold.rst). A timed data pin of
-# a partition whose edge takes more than 100 ps gets its driver sized up
-# to the same family's x4 cell, which changes no wiring. On run 44's top,
-# with its wires, that took the 43 such cfg_* and reset pins from up to
-# 290.7 ps to at most 109.9 ps (216.1 ps at one rst_n pin, a bounded reset
-# path), before the resized cells' new pin shapes are routed.
+# constraint, written for a sharp edge, and no slew limit; the same view
+# written for 80 ps and for 260 ps of input transition gave the same
+# scalars (runs/26_top_port_hold.rst). On run 44's routed top, INVx1 cells
+# behind the QN-only flops of g_channel[*].u_port drove the cfg_* pins over
+# 15 fF with 140 to 290 ps of slew at SS, and flat timing read -32.9 ps of
+# setup through u_channel0/cfg_addr[0] where the view gave +43.6 ps. A
+# timed data pin of a partition whose edge takes more than 100 ps gets its
+# driver sized up along its family's drive strengths, one step at a time
+# with this session's timer, until the edge at the pin takes 100 ps or
+# less. A step is kept only while the pin's setup slack stays at least what
+# it was before the first step, and its hold slack at least the smaller of
+# its value then and the port paths' 10 ps target; the last kept step
+# stands. Sizing changes no wiring.
+#
+# Until run 51 the pass went no further than each family's x4 cell. On run
+# 51's top that left u_channel3/core_rst_n at 111.1 ps behind a BUFx4 that
+# drives 20.6 fF, and flat timing read -6.9 ps of setup in wb at SS on its
+# seven paths where the sign-off read +5.0 ps against the view. The same
+# flat session with that driver as BUFx4f, BUFx5, BUFx6f and BUFx8 read
+# +9.2, +5.3, +20.4 and +10.9 ps, with 108.1, 101.2, 93.7 and 90.3 ps at the
+# partition's input buffer (runs/29_partition_pin_ladder.rst).
 set ::weaver_partition_pin_slew 100.0
 set ::weaver_partition_masters {cal_channel}
-set ::weaver_stronger {INVx1 INVx4 INVx2 INVx4 INVx3 INVx4 BUFx2 BUFx4 BUFx3 BUFx4}
+set ::weaver_ladders {
+  BUF {BUFx2 BUFx3 BUFx4 BUFx4f BUFx5 BUFx6f BUFx8 BUFx10 BUFx12 BUFx12f BUFx16f}
+  INV {INVx1 INVx2 INVx3 INVx4 INVx5 INVx6 INVx8 INVx11 INVx13}
+}
+
+# The stronger cells of a driver's family that the flow may use, weakest
+# first, or an empty list where the driver has no family here
+proc eco_stronger_cells {master} {
+  if {![regexp {^(BUF|INV)(x\w+)_ASAP7_75t_(\w+)$} $master -> family size vt]} {
+    return {}
+  }
+  set ladder [dict get $::weaver_ladders $family]
+  set position [lsearch -exact $ladder $family$size]
+  if {$position < 0} {
+    return {}
+  }
+  if {![info exists ::env(DONT_USE_CELLS)]} {
+    error "ECO: DONT_USE_CELLS is not set, so the drive strengths that the flow may use are unknown"
+  }
+  set cells {}
+  foreach step [lrange $ladder [expr {$position + 1}] end] {
+    set cell ${step}_ASAP7_75t_$vt
+    set barred 0
+    foreach pattern $::env(DONT_USE_CELLS) {
+      if {[string match $pattern $cell]} {
+        set barred 1
+      }
+    }
+    if {!$barred && [[ord::get_db] findMaster $cell] ne "NULL"} {
+      lappend cells $cell
+    }
+  }
+  return $cells
+}
+
 proc eco_partition_pin_drivers {} {
   set drivers [dict create]
   foreach pin [get_pins -hierarchical *] {
@@ -377,17 +422,55 @@ proc eco_partition_pin_drivers {} {
     set net [get_nets -quiet -of_objects $pin]
     foreach driver [get_pins -quiet -of_objects $net -filter "direction == output"] {
       set master [get_property [get_cells -of_objects $driver] ref_name]
-      if {![regexp {^([A-Z]+x[0-9]+)_ASAP7_75t_(\w+)$} $master -> family vt]} {
+      if {![string match *_ASAP7_75t_* $master]} {
         continue
       }
-      if {![dict exists $::weaver_stronger $family]} {
+      if {![llength [eco_stronger_cells $master]]} {
         utl::warn FLW 953 "ECO: [get_full_name $pin] reaches [format %.1f $slew] ps from $master, which has no stronger cell here"
         continue
       }
-      dict set drivers [get_full_name $driver] [list $driver [dict get $::weaver_stronger $family]_ASAP7_75t_$vt [get_full_name $pin] $slew]
+      dict set drivers [get_full_name $driver] [list $driver [get_full_name $pin] $slew]
     }
   }
   return $drivers
+}
+
+# Sizes a partition pin's driver up its family, as above, and returns a
+# line that gives each step
+proc eco_size_partition_driver {driver pin_name slew} {
+  set inst [sta::sta_to_db_inst [get_cells -of_objects $driver]]
+  set pin [get_pins $pin_name]
+  set first [[$inst getMaster] getName]
+  set kept $first
+  set setup [get_property $pin slack_max]
+  set hold [get_property $pin slack_min]
+  set hold_floor [expr {$hold eq "INF" ? "INF" : min($hold, $::weaver_port_hold_target)}]
+  set steps [format "%s %.1f ps" $first $slew]
+  foreach cell [eco_stronger_cells $first] {
+    $inst swapMaster [[ord::get_db] findMaster $cell]
+    set step_slew [get_property $pin slew_max]
+    set step_setup [get_property $pin slack_max]
+    set step_hold [get_property $pin slack_min]
+    if {($setup ne "INF" && $step_setup ne "INF" && $step_setup < $setup)
+        || ($hold_floor ne "INF" && $step_hold ne "INF" && $step_hold < $hold_floor)} {
+      append steps [format ", %s refused (setup %.1f ps, hold %.1f ps)" $cell $step_setup $step_hold]
+      break
+    }
+    set kept $cell
+    append steps [format ", %s %.1f ps" $cell $step_slew]
+    if {$step_slew <= $::weaver_partition_pin_slew} {
+      break
+    }
+  }
+  if {[[$inst getMaster] getName] ne $kept} {
+    $inst swapMaster [[ord::get_db] findMaster $kept]
+  }
+  set line [format "%s from %s: %s; kept %s (setup %s, hold %s ps before)" \
+    $pin_name [get_full_name $driver] $steps $kept $setup $hold]
+  if {[get_property $pin slew_max] > $::weaver_partition_pin_slew} {
+    utl::warn FLW 954 "ECO: $pin_name still reaches [format %.1f [get_property $pin slew_max]] ps after sizing its driver"
+  }
+  return $line
 }
 
 # Report the worst setup and hold slack
@@ -549,10 +632,8 @@ if {$repair || [llength $chains] || $register_missing || $slow_edges} {
   }
   # Slow edges into the partition, by sizing
   dict for {name entry} [eco_partition_pin_drivers] {
-    lassign $entry driver master pin slew
-    set inst [sta::sta_to_db_inst [get_cells -of_objects $driver]]
-    puts "ECO partition pin: $pin reaches [format %.1f $slew] ps from $name ([[$inst getMaster] getName]); $master"
-    $inst swapMaster [[ord::get_db] findMaster $master]
+    lassign $entry driver pin slew
+    puts "ECO partition pin: [eco_size_partition_driver $driver $pin $slew]"
   }
   # Slow edges, after the timing repairs
   dict for {name entry} [eco_slow_drivers] {
