@@ -347,20 +347,24 @@ set ::weaver_slew_count 0
 # setup through u_channel0/cfg_addr[0] where the view gave +43.6 ps. A
 # timed data pin of a partition whose edge takes more than 100 ps gets its
 # driver sized up along its family's drive strengths, one step at a time
-# with this session's timer, until the edge at the pin takes 100 ps or
-# less. A step is kept only while the pin's setup slack stays at least what
-# it was before the first step, and its hold slack at least the smaller of
-# its value then and the port paths' 10 ps target; the last kept step
-# stands. Sizing changes no wiring.
+# with this session's timer, to the weakest cell that brings the edge at
+# the pin to 100 ps or less, or else to the one with the fastest edge. A
+# cell is refused where the pin's setup slack would fall under the smaller
+# of its value before and 50 ps, or its hold slack under the smaller of its
+# value before and the port paths' 10 ps target. Sizing changes no wiring.
 #
 # Until run 51 the pass went no further than each family's x4 cell. On run
-# 51's top that left u_channel3/core_rst_n at 111.1 ps behind a BUFx4 that
+# 51's top that left u_channel3/core_rst_n at 111 ps behind a BUFx4 that
 # drives 20.6 fF, and flat timing read -6.9 ps of setup in wb at SS on its
-# seven paths where the sign-off read +5.0 ps against the view. The same
-# flat session with that driver as BUFx4f, BUFx5, BUFx6f and BUFx8 read
-# +9.2, +5.3, +20.4 and +10.9 ps, with 108.1, 101.2, 93.7 and 90.3 ps at the
-# partition's input buffer (runs/29_partition_pin_ladder.rst).
+# seven paths, where the top against the view read +37.2 ps at the pin.
+# The view carries neither the slew at the pin nor the 5% derate on the
+# partition's own delays. With that driver as BUFx4f, BUFx5, BUFx6f and
+# BUFx8, flat timing read +9.2, +5.3, +20.4 and +10.9 ps, and the view
+# +52.8, +47.7, +61.5 and +51.3 ps, so the ladder is not monotonic
+# (runs/29_partition_pin_ladder.rst). The 50 ps floor covers the 44 ps
+# that the view read above flat timing there.
 set ::weaver_partition_pin_slew 100.0
+set ::weaver_partition_pin_setup_floor 50.0
 set ::weaver_partition_masters {cal_channel}
 set ::weaver_ladders {
   BUF {BUFx2 BUFx3 BUFx4 BUFx4f BUFx5 BUFx6f BUFx8 BUFx10 BUFx12 BUFx12f BUFx16f}
@@ -419,6 +423,9 @@ proc eco_partition_pin_drivers {} {
     if {[get_property $pin slack_max] eq "INF"} {
       continue
     }
+    if {[regexp {/(scan_in|scan_en|test_mode)(\[\d+\])?$} [get_full_name $pin]]} {
+      continue
+    }
     set net [get_nets -quiet -of_objects $pin]
     foreach driver [get_pins -quiet -of_objects $net -filter "direction == output"] {
       set master [get_property [get_cells -of_objects $driver] ref_name]
@@ -441,30 +448,34 @@ proc eco_size_partition_driver {driver pin_name slew} {
   set inst [sta::sta_to_db_inst [get_cells -of_objects $driver]]
   set pin [get_pins $pin_name]
   set first [[$inst getMaster] getName]
-  set kept $first
   set setup [get_property $pin slack_max]
   set hold [get_property $pin slack_min]
+  set setup_floor [expr {$setup eq "INF" ? "INF" : min($setup, $::weaver_partition_pin_setup_floor)}]
   set hold_floor [expr {$hold eq "INF" ? "INF" : min($hold, $::weaver_port_hold_target)}]
+
+  # Try every stronger cell, since the ladder is not monotonic
+  set kept $first
+  set kept_slew $slew
   set steps [format "%s %.1f ps" $first $slew]
   foreach cell [eco_stronger_cells $first] {
     $inst swapMaster [[ord::get_db] findMaster $cell]
     set step_slew [get_property $pin slew_max]
     set step_setup [get_property $pin slack_max]
     set step_hold [get_property $pin slack_min]
-    if {($setup ne "INF" && $step_setup ne "INF" && $step_setup < $setup)
+    if {($setup_floor ne "INF" && $step_setup ne "INF" && $step_setup < $setup_floor)
         || ($hold_floor ne "INF" && $step_hold ne "INF" && $step_hold < $hold_floor)} {
-      append steps [format ", %s refused (setup %.1f ps, hold %.1f ps)" $cell $step_setup $step_hold]
-      break
+      append steps [format ", %s refused (%.1f ps, setup %.1f ps, hold %.1f ps)" $cell $step_slew $step_setup $step_hold]
+      continue
     }
-    set kept $cell
     append steps [format ", %s %.1f ps" $cell $step_slew]
-    if {$step_slew <= $::weaver_partition_pin_slew} {
-      break
+    if {$kept_slew > $::weaver_partition_pin_slew && $step_slew < $kept_slew} {
+      set kept $cell
+      set kept_slew $step_slew
     }
   }
-  if {[[$inst getMaster] getName] ne $kept} {
-    $inst swapMaster [[ord::get_db] findMaster $kept]
-  }
+
+  # Keep the first cell that meets the limit, or else the fastest edge
+  $inst swapMaster [[ord::get_db] findMaster $kept]
   set line [format "%s from %s: %s; kept %s (setup %s, hold %s ps before)" \
     $pin_name [get_full_name $driver] $steps $kept $setup $hold]
   if {[get_property $pin slew_max] > $::weaver_partition_pin_slew} {
