@@ -348,7 +348,10 @@ set ::weaver_slew_count 0
 # timed data pin of a partition whose edge takes more than 100 ps gets its
 # driver sized up along its family's drive strengths, one step at a time
 # with this session's timer, to the weakest cell that brings the edge at
-# the pin to 100 ps or less, or else to the one with the fastest edge. A
+# the pin to 100 ps or less, or else to the one with the fastest edge.
+# Where the pin's setup slack is under 100 ps, the cell with the most setup
+# slack among those that meet the 100 ps is kept instead, because the view
+# reads such a pin up to about 44 ps better than flat timing (below). A
 # cell is refused where the pin's setup slack would fall under the smaller
 # of its value before and 50 ps, or its hold slack under the smaller of its
 # value before and the port paths' 10 ps target. Sizing changes no wiring.
@@ -360,10 +363,11 @@ set ::weaver_slew_count 0
 # The view carries neither the slew at the pin nor the 5% derate on the
 # partition's own delays. With that driver as BUFx4f, BUFx5, BUFx6f and
 # BUFx8, flat timing read +9.2, +5.3, +20.4 and +10.9 ps, and the view
-# +52.8, +47.7, +61.5 and +51.3 ps, so the ladder is not monotonic
-# (runs/29_partition_pin_ladder.rst). The 50 ps floor covers the 44 ps
-# that the view read above flat timing there.
+# +52.8, +47.7, +61.5 and +51.3 ps, so the ladder is not monotonic, and
+# the view's slack follows flat timing's from one cell to the next
+# (runs/29_partition_pin_ladder.rst).
 set ::weaver_partition_pin_slew 100.0
+set ::weaver_partition_pin_tight 100.0
 set ::weaver_partition_pin_setup_floor 50.0
 set ::weaver_partition_masters {cal_channel}
 set ::weaver_ladders {
@@ -454,8 +458,10 @@ proc eco_size_partition_driver {driver pin_name slew} {
   set hold_floor [expr {$hold eq "INF" ? "INF" : min($hold, $::weaver_port_hold_target)}]
 
   # Try every stronger cell, since the ladder is not monotonic
+  set tight [expr {$setup ne "INF" && $setup < $::weaver_partition_pin_tight}]
   set kept $first
   set kept_slew $slew
+  set kept_setup $setup
   set steps [format "%s %.1f ps" $first $slew]
   foreach cell [eco_stronger_cells $first] {
     $inst swapMaster [[ord::get_db] findMaster $cell]
@@ -467,14 +473,23 @@ proc eco_size_partition_driver {driver pin_name slew} {
       append steps [format ", %s refused (%.1f ps, setup %.1f ps, hold %.1f ps)" $cell $step_slew $step_setup $step_hold]
       continue
     }
-    append steps [format ", %s %.1f ps" $cell $step_slew]
-    if {$kept_slew > $::weaver_partition_pin_slew && $step_slew < $kept_slew} {
+    append steps [format ", %s %.1f ps setup %.1f ps" $cell $step_slew $step_setup]
+    set limit $::weaver_partition_pin_slew
+    if {$kept_slew > $limit && $step_slew < $kept_slew} {
+      set better 1
+    } elseif {$tight && $step_slew <= $limit && $step_setup ne "INF" && $step_setup > $kept_setup} {
+      set better 1
+    } else {
+      set better 0
+    }
+    if {$better} {
       set kept $cell
       set kept_slew $step_slew
+      set kept_setup $step_setup
     }
   }
 
-  # Keep the first cell that meets the limit, or else the fastest edge
+  # Keep the chosen cell
   $inst swapMaster [[ord::get_db] findMaster $kept]
   set line [format "%s from %s: %s; kept %s (setup %s, hold %s ps before)" \
     $pin_name [get_full_name $driver] $steps $kept $setup $hold]
