@@ -11,7 +11,8 @@ latest testbench and flow runs. The partition passes sign-off in its third
 routed run (runs/17_partition_route.rst), and the top, built by make to GDS
 in run 38, has had its first full sign-off run (runs/19_top_signoff.rst).
 Release run 51, from a clean checkout of commit 6820a93, gave SIGNOFF PASS
-at both levels (runs/28_release_run.rst).
+at both levels (runs/28_release_run.rst), and so did release run 56 of
+commit 06e2e52 (runs/29_partition_pin_ladder.rst).
 
 .. list-table::
    :header-rows: 1

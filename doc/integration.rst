@@ -809,7 +809,8 @@ file under Hand-off views.
      - with the port budgets resolved
      - with the port budgets resolved
    * - Mode-switch record
-     - ``runs/16_mode_switch.rst``
+     - ``runs/16_mode_switch.rst`` (zero delay) and
+       ``runs/30_mode_switch_delays.rst`` (routed delays of the clock path)
      -
 
 The top's Liberty views time ``ref_*`` and ``ddc*`` against ``clk_wb`` in the
@@ -817,8 +818,18 @@ The top's Liberty views time ``ref_*`` and ``ddc*`` against ``clk_wb`` in the
 no clock generated inside the block. Use the views of the mode in which you
 time the chip. The memory timing inside these views rests on a typical-only
 memory model, so those figures are estimates. ``make handoff`` wrote every
-view of the routed top of run 38 (built at commit 64713b0), which is not
-signed off (below).
+view of both levels from the routed databases of release run 56.
+
+Every Liberty view is written by OpenROAD's ``write_timing_model``, which
+ignores ``set_timing_derate`` and writes each input constraint for a step at
+the pin. A view's setup and hold constraints therefore leave out the 5%
+derate on the block's own delays behind the pin and the slew that your
+netlist delivers there. On the partition of run 51 this made the top read
+the path through ``u_channel3/core_rst_n`` 44.1 ps better than flat timing,
+29.1 ps of it from the derate and 15.0 ps from a 111 ps edge
+(``runs/29_partition_pin_ladder.rst``). Where a path across the block's
+boundary is tight, time it flat with the block's netlist and SPEF, and
+keep the edges at its inputs near 100 ps at SS.
 
 The hand-off SDCs bound every clock-domain crossing from its launching
 registers to its capturing registers, as listed in the Specification under
@@ -828,41 +839,37 @@ bounds from clock to clock, which serves the implementation only. If you
 time the block flat with the partitions' netlists, the top's SDC does not
 reach the FIFO crossings inside each ``u_channelN``. Restate them for every
 partition in every mode, ``shift`` included, as ``scripts/flat_timing.tcl``
-does. The SDCs that ``make handoff`` wrote from run 38 predate this and
-still bound the crossings from clock to clock, until the views are written
-again.
+does.
 
 
 What is not signed off
 ----------------------
 
-Release 1.0 (commit 6820a93) is signed off at both levels: its release
-run, run 51, built both from a clean checkout and ``signoff run`` gave
+Release 1.1 (commit 06e2e52) is signed off at both levels: its release
+run, run 56, built both from a clean checkout and ``signoff run`` gave
 SIGNOFF PASS for ``cal_channel`` and for ``weaver_cal`` in every mode and
-corner (``runs/28_release_run.rst``). What the project's own checks leave
-open, as ``signoff/pending`` lists it:
+corner (``runs/29_partition_pin_ladder.rst``). Flat timing across both
+levels agrees with the sign-off. What the project's own checks leave open,
+as ``signoff/pending`` lists it:
 
 .. list-table::
    :header-rows: 1
 
    * - Item
      - State
-   * - ``flat_timing``
-     - Flat timing across both levels agrees with the sign-off on hold
-       (+1.8 ps at FF) and reads -6.9 ps of setup in ``wb`` at SS on seven
-       paths from ``g_channel[3].u_port/partition_rst_n`` through the
-       partition pin ``u_channel3/core_rst_n``, which the sign-off, timing the
-       top against the partition's timing view, reads as met. No port of
-       the block is on these paths.
    * - ``mode_switch``
-     - Passes at zero delay on the RTL and on the routed tops of runs 34,
-       38, 43, 44, 50 and 51; pulse widths after the mux are not checked
-       against real delays (``runs/16_mode_switch.rst``).
+     - No switch makes a ``core_clk`` pulse shorter than those of the
+       running clock, at zero delay on the RTL and the routed netlists and
+       with the routed delays of the clock path at SS and FF. With those
+       delays, though, every low phase of ``clk_wb`` misses the 470 ps
+       limit (436.6 ps at ``u_channel2/core_clk`` at SS, 453.6 ps at FF),
+       because the falling edge reaches the partition pins 16 to 34 ps
+       after the rising edge at SS (``runs/30_mode_switch_delays.rst``).
 
-The top's margins are small: +5.0 ps of setup in ``wb`` at SS and +1.8 ps
+The top's margins are small: +4.4 ps of setup in ``wb`` at SS and +0.8 ps
 of hold at FF, on register paths inside the block; every port budget is
 met at every corner.
 
-``core_clk`` insertion is 510.7 ps and its skew 90.4 ps at SS on the routed
-top of run 51, within the 600 ps and 100 ps of the specification
-(``make check-clocks``).
+``core_clk`` insertion is 511.0 ps and its skew 90.8 ps at SS on the routed
+top of run 56 (341.5 ps and 98.3 ps at FF), within the 600 ps and 100 ps
+of the specification (``make check-clocks``).

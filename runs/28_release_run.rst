@@ -164,7 +164,8 @@ The project's own checks on run 51's build:
   at SS, 341.2 ps and 97.9 ps at FF; ``dclk`` 182.3 to 244.8 ps and up to
   27.1 ps of skew at SS; 18.5 ps of ``core_clk`` skew inside a partition.
 - ``check-flat``: fails on setup in ``wb`` at SS, -6.9 ps on seven paths
-  (-18.6 ps in all), where the sign-off reads +5.0 ps. Hold agrees with the
+  (-18.6 ps in all); the sign-off's worst ``wb`` path, +5.0 ps, is another
+  one, into ``u_engine.gradients[38]``. Hold agrees with the
   sign-off (+1.8 ps at FF in every mode); setup reads +69.2 ps in ``nr``
   (sign-off +81.1 ps) and +192.2 ps in ``shift``.
 - SLVT share 0.80% (376 of 47,094 cells of the final netlist, tap and
@@ -179,7 +180,11 @@ buffer takes 80.2 ps and the NAND2x1 behind it 128.7 ps. The sign-off
 times the top part against the partition's timing view, whose setup
 constraint at ``core_rst_n`` is a scalar (``setup_rising`` 340.4 ps rise,
 342.0 ps fall at SS), written by ``write_timing_model`` for a step at the
-pin, and reads the path as met; flat timing reads it 11.9 ps worse.
+pin, and reads +37.2 ps at the pin; flat timing reads the path 44.1 ps
+worse. An earlier version of this record gave 11.9 ps, taking the
+sign-off's worst slack for this path's; ``runs/29_partition_pin_ladder.rst``
+splits the 44.1 ps into the view's missing derate (29.1 ps) and the edge
+at the pin (15.0 ps).
 
 A probe on run 51's netlists and SPEF (the set-up of
 ``scripts/flat_timing.tcl`` in ``wb`` at SS, then ``report_checks

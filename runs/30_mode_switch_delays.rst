@@ -133,6 +133,22 @@ SS (3.4 ps and 11.0 to 16.9 ps at FF). The low phase shrinks by that much
 from the 470.588 ps of ``clk_wb``. The limit of 470 ps leaves 0.588 ps for
 this, which a buffered tree cannot hold. No fix was made here.
 
+Release run 56
+--------------
+
+``make check-modeswitch`` in release run 56 (commit 06e2e52, whose top
+differs from run 51's in the routed ECO) gave the same verdicts: the RTL
+and the netlists passed at zero delay, and the routed-delay step failed
+at every probe on the low phase of the running ``clk_wb``, with the
+shortest pulse inside the switches equal to it::
+
+   mux_output                 SS   23411      486.904     454.272      486.904     454.272  FAIL
+   u_channel0/core_clk        SS   23410      495.517     445.659      495.517     445.659  FAIL
+   u_channel2/core_clk        SS   23410      504.548     436.628      504.548     436.628  FAIL
+   u_channel2/core_clk        FF   23270      487.616     453.560      487.616     453.560  FAIL
+
+The miss stays open in ``signoff/pending``.
+
 Failing input
 -------------
 

@@ -55,3 +55,5 @@ run,block,stage,rtl_snapshot,outline_um,setup_wns_wb_ps,setup_tns_wb_ps,setup_wn
 50,weaver_cal,final,15,383.562 x 127.44,-21.1,-96.7,55.0,2.0,0,0,7419.9,72.2,47094,,28_release_run.rst
 52,weaver_cal,final,15,383.562 x 127.44,5.0,0.0,81.1,1.8,,,,,,,28_release_run.rst
 51,weaver_cal,final,15,383.562 x 127.44,5.0,0.0,81.1,1.8,0,0,7419.9,72.2,47094,0.80,28_release_run.rst
+55,weaver_cal,final,15,383.562 x 127.44,4.4,0.0,80.5,0.8,,,,,,,29_partition_pin_ladder.rst
+56,weaver_cal,final,15,383.562 x 127.44,4.4,0.0,80.5,0.8,0,0,7419.5,72.2,47094,0.80,29_partition_pin_ladder.rst

@@ -12,70 +12,76 @@ rebuilds from decoded data, learns the FIR taps by sign-error LMS and keeps
 the offset and gain sums from which firmware solves new corrections over
 APB. It is built in ASAP7 at 1.0625 GHz (`clk_wb`) and 983.04 MHz (`clk_nr`).
 
-![Routed top, release run 51](runs/weaver_cal_route.png)
+![Routed top, release run 56](runs/weaver_cal_route.png)
 
 ## Status
 
-Release 1.0 is commit 6820a93. Its release run, run 51, built both levels
+Release 1.1 is commit 06e2e52. Its release run, run 56, built both levels
 by `make` from a clean checkout of that commit with an empty `build/`,
 and `signoff run` gave SIGNOFF PASS at both levels:
 
-- `cal_channel`: SIGNOFF PASS, 27 checks passed, with the figures of runs
-  29, 42 and 50 to the last digit.
+- `cal_channel`: SIGNOFF PASS, 27 checks passed, with the figures of run
+  51 to the last digit.
 - `weaver_cal`: SIGNOFF PASS, 29 checks passed, in `wb`, `nr` and `shift`
   at SS, TT and FF from the one routed database.
-- `signoff run --release` on run 51's build, each with its own `--out`:
+- `signoff run --release` on run 56's build, each with its own `--out`:
   SIGNOFF PASS at the partition (28 checks passed) and at the top (30
   checks passed), `record` among them at both.
-- `make handoff` built every hand-off view of both levels from run 51's
+- `make handoff` built every hand-off view of both levels from run 56's
   routed databases (below).
 
-`runs/28_release_run.rst` records run 51, run 50 (the clean-checkout run
-of 48a2c07 before it, whose top failed setup by 21.1 ps at the data pins
-of one SRAM behind delay cells that its routed ECO had placed at the
-macro's corner) and run 52 (that fix on run 50's route). `runs/signoff.csv`
-is run 51's `--record`.
+Release 1.1 differs from release 1.0 (commit 6820a93, run 51) in the top's
+routed ECO only. Its partition-pin pass now sizes a partition input's
+driver along its family until the edge at the pin takes 100 ps at SS,
+which took flat timing across both levels (`make check-flat`) from
+-6.9 ps to +4.4 ps of setup in `wb` at SS. The partition's timing views
+leave out the 5% derate on the partition's own delays and the edge at
+each pin, so the top read that path 44.1 ps better than flat timing did
+(`runs/29_partition_pin_ladder.rst`). Flat timing and the sign-off now
+read the same worst paths and slacks. `runs/28_release_run.rst` records
+release 1.0, and `runs/signoff.csv` is run 56's `--record`.
 
-Not closed: the project's own flat timing across both levels
-(`make check-flat`) misses setup in `wb` at SS by 6.9 ps on seven paths
-from `g_channel[3].u_port/partition_rst_n` through the partition pin
-`u_channel3/core_rst_n`, which the sign-off, timing the top against the
-partition's timing view, reads as met (+5.0 ps is its worst). Hold agrees
-with the sign-off (+1.8 ps). The cause, read on run 51's netlists, is the
-view's scalar setup constraint at the pin, written for a step, while the
-edge reaches the partition's input buffer with 111 ps of slew after the
-ECO's driver sizing; it is the mechanism of run 44's `cfg_addr[0]` miss.
-Every other own check passes on run 51.
+Not closed: `make check-modeswitch` now also simulates the routed clock
+path with its SDF at SS and FF (`runs/30_mode_switch_delays.rst`). No
+switch makes a pulse shorter than those of the running clock, but the
+running clock itself misses the 470 ps limit of half a wideband period:
+its falling edge reaches the partition pins 16 to 34 ps after its rising
+edge at SS, so every low phase of `clk_wb` is 436.6 to 454.3 ps there
+(453.6 to 467.2 ps at FF). The limit leaves 0.588 ps for that distortion,
+which no buffered clock path holds. Every other own check passes on run
+56.
 
-The figures below come from release run 51 (commit 6820a93) unless the
+The figures below come from release run 56 (commit 06e2e52) unless the
 Run column names another source. `TAPS` is 3.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Clock, `wb` | 941.176 ps at SS | partition +0.3 ps; top +5.0 ps (sign-off), flat -6.9 ps on 7 paths | run 51 |
-| Clock, `nr` | 1017.253 ps at SS | partition +76.4 ps; top +81.1 ps (sign-off), flat +69.2 ps | run 51 |
-| Hold at FF | 0 ps | partition +13.2 ps; top +1.8 ps, every mode (sign-off and flat) | run 51 |
-| Throughput | at least 4.0 samples per cycle | 4.0000 | bench, workload run (sign-off of run 51) |
+| Clock, `wb` | 941.176 ps at SS | partition +0.3 ps; top +4.4 ps (sign-off and flat) | run 56 |
+| Clock, `nr` | 1017.253 ps at SS | partition +76.4 ps; top +80.5 ps (sign-off and flat) | run 56 |
+| Hold at FF | 0 ps | partition +13.2 ps; top +0.8 ps, every mode (sign-off and flat) | run 56 |
+| Throughput | at least 4.0 samples per cycle | 4.0000 | bench, workload run (sign-off of run 56) |
 | Latency, FIFO read to output | at most 11 cycles, equal in all channels | 10 in every channel | bench, reset_passthrough run |
-| `core_clk` pulses in a switch | at least 470 ps | 470.588 ps at zero delay on the RTL and on run 51's routed netlists; not checked with real delays | `make check-modeswitch` on run 51 (`runs/16_mode_switch.rst`) |
-| Partition utilization | 62% | 62.03% placed, 63.95% routed | run 42, equal in run 51 |
+| `core_clk` pulses in a switch | at least 470 ps | 470.588 ps at zero delay on the RTL and on run 56's routed netlists; with the routed clock path's delays, 436.6 ps at SS and 453.6 ps at FF, every one a low phase of the running `clk_wb`, none shorter in a switch (miss) | `make check-modeswitch` on run 56 (`runs/16_mode_switch.rst`, `runs/30_mode_switch_delays.rst`) |
+| Partition utilization | 62% | 62.03% placed, 63.95% routed | run 42, equal in run 56 |
 | Channels between partitions | at most 10 um | 7.938 um | `flow/weaver_cal/floorplan.tcl` |
-| SLVT share | at most 25% | partition 0.00%; top 0.80% (376 of 47,094 cells of the final netlist, tap and filler cells left out) | runs 42 and 51 |
-| `dclk` insertion and skew | at most 350 ps, 80 ps | 182.3 to 244.8 ps, 27.1 ps at SS | `make check-clocks` on run 51 |
-| `core_clk` skew in a partition | 80 ps | 18.5 ps at SS | `make check-clocks` on run 51 |
-| `core_clk` insertion from the block pin | 600 ps | 510.7 ps at SS, 341.2 ps at FF | `make check-clocks` on run 51 |
-| `core_clk` skew across the block | 100 ps | 90.4 ps at SS, 97.9 ps at FF | `make check-clocks` on run 51 |
-| Static IR drop | 2.0% top, 1.0% partition | partition 0.16%; top 1.29% (sign-off) | run 51 |
-| DRC, LVS, antennas | clean | clean at both levels (drc, lvs, routing; the kit has no antenna rules) | run 51 |
-| Power on the workload | none set | 132.6 mW at TT, each partition 14.85 mW | run 51 (sign-off) |
-| Top's own cells at synthesis | at most 64,050 | 39,008 | run 51 (sign-off) |
+| SLVT share | at most 25% | partition 0.00%; top 0.80% (376 of 47,094 cells of the final netlist, tap and filler cells left out) | runs 42 and 56 |
+| `dclk` insertion and skew | at most 350 ps, 80 ps | 182.3 to 244.8 ps, 27.1 ps at SS | `make check-clocks` on run 56 |
+| `core_clk` skew in a partition | 80 ps | 18.5 ps at SS | `make check-clocks` on run 56 |
+| `core_clk` insertion from the block pin | 600 ps | 511.0 ps at SS, 341.5 ps at FF | `make check-clocks` on run 56 |
+| `core_clk` skew across the block | 100 ps | 90.8 ps at SS, 98.3 ps at FF | `make check-clocks` on run 56 |
+| Static IR drop | 2.0% top, 1.0% partition | partition 0.16%; top 1.29% (sign-off) | run 56 |
+| DRC, LVS, antennas | clean | clean at both levels (drc, lvs, routing; the kit has no antenna rules) | run 56 |
+| Power on the workload | none set | 132.6 mW at TT, each partition 14.85 mW | run 56 (sign-off) |
+| Top's own cells at synthesis | at most 64,050 | 39,008 | run 56 (sign-off) |
 
 Open items (`signoff/pending` lists the project's own):
 
-- Flat timing's setup on the partition reset path (above).
-- The mode switch is checked at zero delay only: pulse widths after the
-  mux with the routed delays are not checked, since the simulators here
-  take no SDF in reasonable time (`runs/16_mode_switch.rst`).
+- The clock's low phases with routed delays against the 470 ps limit of
+  the mode switch (above).
+- The partitions' timing views carry neither the 5% derate on the
+  partition's own delays nor the edge at each pin, so the sign-off reads
+  every path across a partition's boundary better than flat timing does;
+  only `make check-flat` sees that margin (`runs/29_partition_pin_ladder.rst`).
 - The `totals_saturation` run, which drives 512 windows until a total
   saturates, takes 35 to 45 seconds and runs only from `make bench`.
 - Three mutants of the top survive the bench, above the bars (28 of 30
@@ -87,13 +93,14 @@ Open items (`signoff/pending` lists the project's own):
   how far a converged one lands); the partitions' `test_mode` and some
   `scan_in` pins see 250 ps to 720 ps of slew, which no check judges; the
   scan hops still account for most hold cells; the top's hold margin at
-  FF is 1.8 ps, and its setup margin in `wb` 5.0 ps.
+  FF is 0.8 ps, and its setup margin in `wb` 4.4 ps.
 
-A full release run takes about 2 hours 50 minutes on this machine: the
-partition 40 minutes to its views, its sign-off beside the top's build,
-the top 1 hour 31 minutes from synthesis to GDS (41 minutes of detailed
-route, 28 of routed ECO), its sign-off 23 minutes at 8 threads, the checks
-8 minutes and the hand-off 7.
+A full release run takes about 3 hours on this machine. Run 56 reached
+the top's sign-off verdict in 2 hours 45 minutes (in run 51 the partition
+took 40 minutes to its views, the top 1 hour 31 minutes from synthesis to
+GDS with 41 minutes of detailed route and 28 of routed ECO, and its
+sign-off 23 minutes at 8 threads), then the checks took 10 minutes and the
+hand-off 7.
 
 RTL freeze is declared at commit fc31a02. From there an RTL change needs
 a reason from a report, a review finding or a failing test. The one change
@@ -131,7 +138,8 @@ minutes (beside run 47's detailed route and run 44's sign-off) and on
 81bed70 in 26 minutes (beside run 48's routed ECO), on 7c47112 in
 14.5 minutes, on a newer machine, beside run 50's partition flow, and on
 034e92f in 14.5 minutes, beside the top's `signoff run --release`, and
-on 05b9cef in 14.5 minutes; the commits after it change the README only.
+on 05b9cef in 14.5 minutes, and on 06e2e52 in 16 minutes, beside the top's
+flow of run 56.
 Other targets:
 
 | Target | What it does |
@@ -231,9 +239,10 @@ the top placed in run 26, which has no tree, the budgets were written
 against `core_clk` without a reference pin, and all three SDCs read back
 without a warning.
 
-In release run 51, `make handoff` built every view of both levels from the
-routed databases of that clean-checkout build, in 7 minutes, and its arc
-and SDC read-back checks passed at both levels. Before it,
+In release run 56, as in release run 51, `make handoff` built every view of
+both levels from the routed databases of that clean-checkout build, in 7
+minutes, and its arc and SDC read-back checks passed at both levels.
+Before them,
 `make handoff-weaver_cal` built every view of the routed top of run 44
 (in 10 minutes), and before it of run 43 (commit b87a530, in 9 minutes):
 on each, the arc check passed for every port family
