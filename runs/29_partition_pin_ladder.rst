@@ -100,7 +100,11 @@ Run 56 is the release run of commit 06e2e52: a fresh clone with an empty
 ``build/``, built as run 51 was (``make -j2 signoff-weaver_cal``, then the
 checks by name, then ``make -k handoff``). Its partition repeated run 51's
 figures, and its top repeated run 55's ECO choices and sign-off figures
-to the last digit. Two earlier clean-checkout runs of the first two versions were
+to the last digit. ``signoff run --release`` on run 56's build, each level
+with its own ``--out``, gave SIGNOFF PASS at the partition (28 checks
+passed) and at the top (30 checks passed), ``record`` among them, and
+``make handoff`` built every view with its arc and SDC read-back checks
+passing. Two earlier clean-checkout runs of the first two versions were
 stopped during the partition's flow.
 
 ::
