@@ -149,6 +149,19 @@ shortest pulse inside the switches equal to it::
 
 The miss stays open in ``signoff/pending``.
 
+Where the distortion comes from
+------------------------------
+
+The cut's SDF at SS from release run 56 gives each cell's rise and fall
+delay. The falling edge lags by 16.3 ps at the mux output, and the cells
+on that path give it 13.9 ps in the OR2x4 that joins the two gated clocks,
+2.2 ps in the test mux's functional arc (AO22x2, ``B1`` to ``Y`` with
+``scan_clk`` and ``test_mode`` low) and 0.8 ps in the clock gate. The tree's BUFx12f
+cells add 0.1 to 5.9 ps each, the most in ``clkbuf_regs_2_core_clk``,
+which brings the lag to 25 to 34 ps at the partition pins. A join with
+balanced edges and a tree of inverter pairs would shrink the distortion,
+but not to the 0.588 ps that the limit leaves; none of these is tried.
+
 Failing input
 -------------
 
