@@ -138,8 +138,9 @@ minutes (beside run 47's detailed route and run 44's sign-off) and on
 81bed70 in 26 minutes (beside run 48's routed ECO), on 7c47112 in
 14.5 minutes, on a newer machine, beside run 50's partition flow, and on
 034e92f in 14.5 minutes, beside the top's `signoff run --release`, and
-on 05b9cef in 14.5 minutes, and on 06e2e52 in 16 minutes, beside the top's
-flow of run 56.
+on 05b9cef in 14.5 minutes, on 06e2e52 in 16 minutes, beside the top's
+flow of run 56, and on 14e36a4 in 16.5 minutes; the commits after it
+change the README and run records only.
 Other targets:
 
 | Target | What it does |
