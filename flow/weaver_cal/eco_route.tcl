@@ -499,6 +499,75 @@ proc eco_size_partition_driver {driver pin_name slew} {
   return $line
 }
 
+# Trial routes of the ECO
+# Run 63's ECO route stopped at 30% of its first pass on
+# "DRT-1231 Pin u_engine.count_ring\[22\]$_DFF_P_/SE does not have access
+# point", a pin whose net and neighbours the ECO had not changed. The
+# router takes the nets that a worker holds from the wires inside the
+# worker's box, and this pin's wire met the pin's Metal2 shape at its far
+# end from the access points that the new session's pin access gave it, in
+# another worker's box. Padding the changed cells by a site and a pin
+# access run before the route stopped on the same pin; a trial route from
+# the ECO's database before its route, with that net's wires removed,
+# passed that point (runs/31_clock_duty_cycle.rst). Each trial reads the
+# database before the route, removes the wires of the nets held so far and
+# routes; a stop on DRT-1231 adds the pin's net and starts another trial.
+# Returns the held nets once a trial ends routed. Any other stop, a pin
+# whose net is held already, or more than this many trials ends the stage.
+set ::weaver_eco_route_trials 8
+proc eco_trial_routes {database arguments} {
+  set block [ord::get_db_block]
+  set held {}
+  for {set trial 1} {$trial <= $::weaver_eco_route_trials} {incr trial} {
+    set log $::env(LOG_DIR)/5_2_eco_trial_$trial.log
+    set failed [catch {exec env ECO_DATABASE=$database ECO_NETS=$held ECO_ARGUMENTS=$arguments \
+      $::env(OPENROAD_EXE) -no_init -threads $::env(NUM_CORES) -exit \
+      $::env(WEAVER_ROOT)/flow/weaver_cal/eco_drt.tcl > $log 2>@1} message]
+    if {!$failed} {
+      utl::info FLW 955 "ECO: trial route $trial ended routed, with the wires of [llength $held] unchanged nets removed ([join $held {, }])"
+      return $held
+    }
+    set in [open $log]
+    set text [read $in]
+    close $in
+    if {![regexp {\[ERROR DRT-1231\] Pin (\S+) does not have access point} $text -> pin]} {
+      error "ECO: trial route $trial stopped ($message); see $log"
+    }
+    set slash [string last / $pin]
+    set instance [string range $pin 0 [expr {$slash - 1}]]
+    set term [string range $pin [expr {$slash + 1}] end]
+    if {$instance eq "PIN"} {
+      set bterm [$block findBTerm $term]
+      set net [expr {$bterm eq "NULL" ? "NULL" : [$bterm getNet]}]
+    } else {
+      set inst [$block findInst $instance]
+      set iterm [expr {$inst eq "NULL" ? "NULL" : [$inst findITerm $term]}]
+      set net [expr {$iterm eq "NULL" ? "NULL" : [$iterm getNet]}]
+    }
+    if {$net eq "NULL" || $net eq ""} {
+      error "ECO: trial route $trial stopped on $pin, which this session does not find; see $log"
+    }
+    set name [$net getName]
+    if {$name in $held} {
+      error "ECO: trial route $trial stopped on $pin again, whose net $name had no wires; see $log"
+    }
+    utl::warn FLW 956 "ECO: trial route $trial stopped on $pin without access point (DRT-1231); the next trial removes the wires of its net $name"
+    lappend held $name
+  }
+  error "ECO: $::weaver_eco_route_trials trial routes stopped; held nets: $held"
+}
+
+# Removes the wires of the named nets
+proc eco_unroute_nets {names} {
+  set block [ord::get_db_block]
+  foreach name $names {
+    set wire [[$block findNet $name] getWire]
+    if {$wire ne "NULL" && $wire ne ""} {
+      odb::dbWire_destroy $wire
+    }
+  }
+}
+
 # Report the worst setup and hold slack
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
@@ -687,11 +756,20 @@ if {$repair || [llength $chains] || $register_missing || $slow_edges} {
   global_connect
 
   # Route the changed nets, with the detailed route's settings
-  set arguments [list -output_drc $::env(REPORTS_DIR)/5_3_eco_drc.rpt -verbose 1]
+  set arguments [list -verbose 1]
   if {[env_var_exists_and_non_empty DETAILED_ROUTE_END_ITERATION]} {
     lappend arguments -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION)
   }
-  detailed_route {*}$arguments
+  # Trial routes first, each in a session of its own, since a route that
+  # stops ends this session. Where a trial stops on a pin without access
+  # point (DRT-1231), that pin's net loses its wires as well and the next
+  # trial routes it anew; this session then routes with the same nets'
+  # wires removed.
+  orfs_write_db $::env(RESULTS_DIR)/5_2_eco_preroute.odb
+  set held [eco_trial_routes $::env(RESULTS_DIR)/5_2_eco_preroute.odb \
+    [concat [list -output_drc $::env(REPORTS_DIR)/5_3_eco_trial_drc.rpt] $arguments]]
+  eco_unroute_nets $held
+  detailed_route -output_drc $::env(REPORTS_DIR)/5_3_eco_drc.rpt {*}$arguments
   if {![design_is_routed]} {
     error "ECO: the design has unrouted nets after the ECO route"
   }
