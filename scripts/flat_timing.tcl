@@ -85,8 +85,19 @@ set tns [sta::total_negative_slack -$side]
 report_checks -path_delay $side -group_path_count 20 -format full_clock_expanded -digits 1 > $prefix.rpt
 report_checks -path_delay $side -group_path_count 1000 -format end -digits 1 > $prefix.endpoints.rpt
 
-set verdict [expr {$wns >= 0.0 ? "PASS" : "FAIL"}]
-set line [format "%s %-5s %-4s %-5s wns %8.1f ps  tns %10.1f ps" $verdict $mode $corner $check $wns $tns]
+# Slew and capacitance at every pin, against the libraries' limits
+# The partition's timing view gives its input pins no slew limit, so the
+# sign-off of the top does not judge the edge that a top wire brings to
+# the partition's first cell; flat, that cell's own limit applies. On run
+# 56's routed top, test_mode reached u_channel3 with 727 ps at SS in the
+# sign-off's parasitics (runs/32_partition_pin_slew.rst).
+set slews [sta::max_slew_violation_count]
+set caps [sta::max_capacitance_violation_count]
+report_check_types -max_slew -max_capacitance -violators -digits 1 > $prefix.electrical.rpt
+
+set verdict [expr {$wns >= 0.0 && $slews == 0 && $caps == 0 ? "PASS" : "FAIL"}]
+set line [format "%s %-5s %-4s %-5s wns %8.1f ps  tns %10.1f ps  slew %d  cap %d" \
+  $verdict $mode $corner $check $wns $tns $slews $caps]
 puts $line
 set report [open $::env(REPORT) a]
 puts $report $line

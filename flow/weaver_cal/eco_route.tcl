@@ -499,6 +499,131 @@ proc eco_size_partition_driver {driver pin_name slew} {
   return $line
 }
 
+# Long wires into the partitions
+# The partition's timing view gives its input pins no slew limit, so
+# neither the flow's repairs nor the sign-off of the top see the edge at a
+# partition pin, while the partition's first cell behind the pin has the
+# library's 320 ps. On run 63's routed top, before this pass, one BUFx4
+# drove test_mode over 335 um of wire to the four partitions and reached
+# u_channel3/test_mode with 658 ps at SS; scan_in[1] of u_channel2 took
+# 455 ps over 234 um, and rst_n 451 ps at u_channel3 over 270 um. The
+# signed-off run 56 had the same: 727 ps at u_channel3/test_mode and 450 ps
+# at u_channel2/scan_in[2] in the sign-off's own parasitics. These wires
+# take their time from resistance, which no driver size mends. A net that
+# reaches a partition input pin with more than weaver_slew_limit gets
+# repeaters: from the driver, each load within weaver_repeat_length um
+# (Manhattan) of the current source stays on it, and a BUFx4 at that
+# distance towards the nearest load beyond takes all the loads beyond; the
+# new buffer is then the source. Returns the number of repeaters.
+set ::weaver_repeat_length 90.0
+proc eco_long_partition_nets {} {
+  set nets [dict create]
+  foreach pin [get_pins -hierarchical *] {
+    if {[get_property $pin direction] ne "input"} {
+      continue
+    }
+    set cell [get_cells -of_objects $pin]
+    if {[string match *_ASAP7_75t_* [get_property $cell ref_name]]} {
+      continue
+    }
+    if {[[[sta::sta_to_db_inst $cell] getMaster] getName] ni $::weaver_partition_masters} {
+      continue
+    }
+    set slew [get_property $pin slew_max]
+    if {$slew eq "INF" || $slew <= $::weaver_slew_limit} {
+      continue
+    }
+    set net [get_nets -quiet -of_objects $pin]
+    if {$net eq ""} {
+      continue
+    }
+    set name [get_full_name $net]
+    if {![dict exists $nets $name] || [dict get $nets $name] < $slew} {
+      dict set nets $name $slew
+    }
+  }
+  return $nets
+}
+
+# The location of a pin or port in um, from the database
+proc eco_pin_location {pin} {
+  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+  if {[string first / [get_full_name $pin]] < 0} {
+    set bterm [[ord::get_db_block] findBTerm [get_full_name $pin]]
+    lassign [$bterm getFirstPinLocation] found x y
+  } else {
+    set iterm [sta::sta_to_db_pin $pin]
+    lassign [$iterm getAvgXY] found x y
+    if {!$found} {
+      lassign [[$iterm getInst] getLocation] x y
+    }
+  }
+  return [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
+}
+
+proc eco_repeat_net {name} {
+  set net [get_nets $name]
+  set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
+  if {[llength $driver] != 1} {
+    set driver [get_ports -quiet -of_objects $net -filter "direction == input"]
+  }
+  if {[llength $driver] != 1} {
+    utl::warn FLW 957 "ECO: $name has no single driver, and gets no repeater"
+    return 0
+  }
+  set source [eco_pin_location $driver]
+  set loads {}
+  foreach pin [get_pins -quiet -of_objects $net -filter "direction == input"] {
+    lappend loads [list $pin [eco_pin_location $pin]]
+  }
+  set distance {{from to} {
+    expr {abs([lindex $from 0] - [lindex $to 0]) + abs([lindex $from 1] - [lindex $to 1])}
+  }}
+  set current $name
+  set count 0
+  set steps {}
+  while {1} {
+    set near {}
+    set far {}
+    foreach load $loads {
+      set d [apply $distance $source [lindex $load 1]]
+      if {$d <= $::weaver_repeat_length} {
+        lappend near $load
+      } else {
+        lappend far [list {*}$load $d]
+      }
+    }
+    if {![llength $far]} {
+      break
+    }
+    set far [lsort -real -index 2 $far]
+    lassign [lindex $far 0] pin target d
+    set fraction [expr {$::weaver_repeat_length / $d}]
+    set x [expr {[lindex $source 0] + ([lindex $target 0] - [lindex $source 0]) * $fraction}]
+    set y [expr {[lindex $source 1] + ([lindex $target 1] - [lindex $source 1]) * $fraction}]
+    set far_pins [lmap load $far {lindex $load 0}]
+    insert_buffer -buffer_cell BUFx4_ASAP7_75t_R -net [get_nets $current] \
+      -load_pins $far_pins -location [list $x $y] \
+      -buffer_name eco_repeat_[incr ::weaver_repeat_count] -net_name eco_repeat_net
+    # insert_buffer may add a number to the names it is given: take the
+    # new net and buffer from the loads
+    set new_net [get_nets -of_objects [lindex $far_pins 0]]
+    set new_driver [get_pins -of_objects $new_net -filter "direction == output"]
+    if {[get_full_name $new_net] eq $current || [llength $new_driver] != 1} {
+      error "ECO: the repeater on $name did not take its loads"
+    }
+    lappend steps [format "%s at (%.1f, %.1f) um for %d loads" \
+      [get_full_name [get_cells -of_objects $new_driver]] $x $y [llength $far]]
+    incr count
+    set current [get_full_name $new_net]
+    set source [list $x $y]
+    set loads [lmap load $far {lrange $load 0 1}]
+  }
+  puts "ECO long wire: $name, [join $steps {; }]"
+  return $count
+}
+set ::weaver_repeat_count 0
+
 # Trial routes of the ECO
 # Run 63's ECO route stopped at 30% of its first pass on
 # "DRT-1231 Pin u_engine.count_ring\[22\]$_DFF_P_/SE does not have access
@@ -645,7 +770,12 @@ dict for {key entry} $listed {
 utl::info FLW 946 "ECO: [llength $chains] port paths get $cells delay cells"
 utl::info FLW 951 "ECO: [llength $register_paths] register paths under $::weaver_port_hold_target ps in a mode session"
 
-set slow_edges [expr {[dict size [eco_slow_drivers]] + [dict size [eco_partition_pin_drivers]]}]
+set long_nets [eco_long_partition_nets]
+dict for {name slew} $long_nets {
+  puts [format "ECO before, long wire: %s reaches a partition pin with %.1f ps" $name $slew]
+}
+utl::info FLW 958 "ECO: [dict size $long_nets] nets reach a partition pin with more than $::weaver_slew_limit ps"
+set slow_edges [expr {[dict size [eco_slow_drivers]] + [dict size [eco_partition_pin_drivers]] + [dict size $long_nets]}]
 utl::info FLW 950 "ECO: $slow_edges drivers reach $::weaver_slew_limit ps, or $::weaver_partition_pin_slew ps at a partition pin"
 set register_missing 0
 foreach path $register_paths {
@@ -725,6 +855,12 @@ if {$repair || [llength $chains] || $register_missing || $slow_edges} {
     puts "ECO register path, [llength $chain] cells ([join $chain {, }]): $line ($state)"
     eco_insert_chain $instance $port $chain
   }
+  # Long wires into the partition, by repeaters, ahead of the sizing below
+  set repeaters 0
+  dict for {name slew} $long_nets {
+    incr repeaters [eco_repeat_net $name]
+  }
+  utl::info FLW 959 "ECO: $repeaters repeaters on [dict size $long_nets] nets into the partitions"
   # Slow edges into the partition, by sizing
   dict for {name entry} [eco_partition_pin_drivers] {
     lassign $entry driver pin slew
