@@ -579,7 +579,7 @@ proc eco_repeat_net {name} {
   set distance {{from to} {
     expr {abs([lindex $from 0] - [lindex $to 0]) + abs([lindex $from 1] - [lindex $to 1])}
   }}
-  set current $name
+  set current [sta::sta_to_db_net $net]
   set count 0
   set steps {}
   while {1} {
@@ -601,21 +601,27 @@ proc eco_repeat_net {name} {
     set fraction [expr {$::weaver_repeat_length / $d}]
     set x [expr {[lindex $source 0] + ([lindex $target 0] - [lindex $source 0]) * $fraction}]
     set y [expr {[lindex $source 1] + ([lindex $target 1] - [lindex $source 1]) * $fraction}]
-    set far_pins [lmap load $far {lindex $load 0}]
-    insert_buffer -buffer_cell BUFx4_ASAP7_75t_R -net [get_nets $current] \
-      -load_pins $far_pins -location [list $x $y] \
-      -buffer_name eco_repeat_[incr ::weaver_repeat_count] -net_name eco_repeat_net
-    # insert_buffer may add a number to the names it is given: take the
-    # new net and buffer from the loads
-    set new_net [get_nets -of_objects [lindex $far_pins 0]]
-    set new_driver [get_pins -of_objects $new_net -filter "direction == output"]
-    if {[get_full_name $new_net] eq $current || [llength $new_driver] != 1} {
-      error "ECO: the repeater on $name did not take its loads"
+    # The repeater is made in the database, as the chains above are:
+    # insert_buffer runs a detailed placement of every cell after each
+    # buffer in this session, which moved 912 locked cells by up to
+    # 0.5 um in a first try of run 65 and left 2,726 nets to route again
+    set block [ord::get_db_block]
+    set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+    set buffer_name eco_repeat_[incr ::weaver_repeat_count]
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx4_ASAP7_75t_R] $buffer_name]
+    $buffer setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
+    $buffer setPlacementStatus PLACED
+    set output [odb::dbNet_create $block ${buffer_name}_net]
+    [$buffer findITerm A] connect $current
+    [$buffer findITerm Y] connect $output
+    foreach load $far {
+      set iterm [sta::sta_to_db_pin [lindex $load 0]]
+      $iterm disconnect
+      $iterm connect $output
     }
-    lappend steps [format "%s at (%.1f, %.1f) um for %d loads" \
-      [get_full_name [get_cells -of_objects $new_driver]] $x $y [llength $far]]
+    lappend steps [format "%s at (%.1f, %.1f) um for %d loads" $buffer_name $x $y [llength $far]]
     incr count
-    set current [get_full_name $new_net]
+    set current $output
     set source [list $x $y]
     set loads [lmap load $far {lrange $load 0 1}]
   }
