@@ -170,13 +170,44 @@ stopped on the same pin at the same point of the route, and both changes
 were taken back: one (2c96bb5) kept a free site on each side of every new
 or resized cell while they were legalized, and one (c3875cc) found the
 access points of every pin again before the route, which left no pin
-without one. The cause is not found yet. The setup before the ECO also
+without one. The setup before the ECO also
 moved. Timed in ``wb`` at SS on the routed database with its extracted
 wires, the worst path is ``scan_out[23]`` at -128.5 ps against -76.2 ps in
 run 56, and the address pins of ``u_sram_out2`` read -50.4 ps. That memory
 was balanced 35.7 ps off its target on the clock tree stage, against at
 most 16.4 ps for the others. Release 1.1 (run 56) stays the signed-off
 state.
+
+The ECO route's stop on DRT-1231
+--------------------------------
+
+In the detailed router's code (``FlexDRWorker::initNet_term_helper``), a
+worker takes the pins that its nets' wires touch inside its box, and
+stops with DRT-1231 where none of such a pin's access points lies inside
+its route box. The flop's SE pin
+spans the cell on Metal2 (from 0.211 to 1.229 um of its 1.3 um). In the
+ECO's database before its route, net5413's wire met that shape at
+x = 47.853 um, 1.2 um from the cell's origin, while the access point that
+the database gave the pin lies at 0.225 um. By that code, the ECO
+session's pin access left the pin no access point in the box that held
+the wire's end; the access points of that session were not dumped. An
+unchanged net can meet this wherever the ECO's session finds other access
+points than the route before it did.
+
+A route of the ECO's database before its route (the state of c3875cc's
+try, taken before its ``pin_access``), in a session of its own with
+net5413's wires removed and nothing else changed, went past the stop and
+ended its first pass with 656 violations, which later passes mend; it
+was stopped in its second pass once that was seen. The ECO now routes in
+trials (4112ba6): ``flow/weaver_cal/eco_drt.tcl`` routes the ECO's
+database in a session of its own; where a trial stops on DRT-1231, the
+pin's net is added to the nets whose wires are removed and the next trial
+starts, up to eight; once a trial ends routed, the ECO's own session
+removes the same wires and routes. Run 64 (run 63's build moved to
+4112ba6) showed the loop working: trial 1 stopped on the same pin at 30%
+of the first pass, and trial 2, with net5413's wires removed, went past
+it. Run 64 was then stopped for the repeaters of
+``runs/32_partition_pin_slew.rst``.
 
 Routed clock path
 -----------------

@@ -1,0 +1,94 @@
+Slew at the partition pins
+==========================
+
+Class: electrical (slew) across the hierarchy, at the top's nets into the
+partitions.
+
+What the tools said
+-------------------
+
+``scripts/flat_timing.tcl`` (``make check-flat``) times the top flat over
+the four partitions' routed netlists and parasitics. It now also counts
+the pins whose slew or load exceeds the libraries' limits, and fails on
+any. Run on release run 56's build (the signed-off release 1.1), with the
+flat check of main at 1109c23, ``wb`` at SS::
+
+   Found 1114 unannotated drivers.
+   FAIL wb    slow setup wns      4.4 ps  tns        0.0 ps  slew 7  cap 0
+
+   Pin                                   Limit   Slew  Slack
+   ---------------------------------------------------------
+   u_channel3/hold3702/A                 320.0  727.7 -407.7 (VIOLATED)
+   u_channel2/hold3702/A                 320.0  704.0 -384.0 (VIOLATED)
+   u_channel1/hold3702/A                 320.0  634.9 -314.9 (VIOLATED)
+   u_channel2/hold3691/A                 320.0  450.5 -130.5 (VIOLATED)
+   u_channel0/hold3702/A                 320.0  436.0 -116.0 (VIOLATED)
+   u_channel2/hold3670/A                 320.0  428.2 -108.2 (VIOLATED)
+   u_channel1/hold3691/A                 320.0  340.0  -20.0 (VIOLATED)
+
+The seven pins are the first cells behind the partitions' ``test_mode``
+(``hold3702``) and scan inputs. Until 1109c23 the flat check judged slack
+alone and passed on run 56; this is the check seen failing on a real
+input. The 1114 unannotated drivers were printed before as well and are
+not looked at here.
+
+Cause
+-----
+
+The partition's timing view (``scripts/write_views.tcl``, OpenROAD's
+``write_timing_model``) gives its input pins no ``max_transition``. The
+top's repairs (placement, clock tree, global route, routed ECO) and the
+sign-off of the top judge slew at pins that carry a limit, so none of
+them judged the edge that a top wire brings to a partition pin, and the
+partition's own sign-off starts from an ideal edge at its pins.
+
+The top's placement drives such nets over long wires from one buffer. On
+run 63's routed top (``5_2_route.odb``), timed at SS on the ECO's own
+extraction::
+
+   net       driver                       wire     worst partition pin
+   net5260   place5262 BUFx4 at x=4.5     335 um   u_channel3/test_mode   658.0 ps
+   net5494   place5496 BUFx6f at x=61.7   270 um   u_channel3/rst_n       451.5 ps
+   net5249   place5251 BUFx6f at x=61.6   234 um   u_channel2/scan_in[1]  455.4 ps
+
+With the platform's placement estimate the same nets read 826.6, 767.1
+and 365.4 ps, so the placement's repair saw the edge and had no limit to
+hold it to. In run 56 the sign-off's own parasitics gave
+``u_channel3/test_mode`` 727.5 ps and ``u_channel2/scan_in[2]`` 450.4 ps.
+The edge takes its time from the wire's resistance: a stronger driver
+leaves most of it (the ECO's sizing pass took ``u_channel3/rst_n`` only
+from 451.5 ps to 403.9 ps with a BUFx16f in run 64).
+
+Fix
+---
+
+- ``make check-flat`` judges slew and capacitance at every pin of the flat
+  design at each corner (1109c23).
+- The routed ECO (``flow/weaver_cal/eco_route.tcl``) gives every net that
+  reaches a partition input pin with more than 290 ps repeaters: loads
+  within 90 um (Manhattan) of the current source stay on it, and a BUFx4
+  placed 90 um towards the nearest load beyond takes all the loads beyond
+  (1109c23). The repeaters are made in the database (844f9b6): made with
+  ``insert_buffer``, each one set off a detailed placement of every cell
+  in the ECO's session, which in a first try of run 65 moved 912 locked
+  cells by up to 0.54 um and left 2,726 nets without wires, against 924 in
+  run 63's ECO; that try was stopped before its route. On run 63's routed
+  top the pass placed seven BUFx4: three on
+  ``test_mode``, two on ``rst_n`` and two on ``scan_in[1]`` of
+  ``u_channel2``. Timed with the placement estimate in a probe session,
+  ``test_mode`` and ``rst_n`` then left the list of pins over 150 ps; the
+  scan inputs read up to 370.9 ps there, against 267.9 ps in the routed
+  extraction.
+- At the cause: the views carry a limit at each input pin. On the branch
+  ``view-slew`` (not on main), ``write_views.tcl`` writes
+  ``max_transition`` on each input pin, the library's 320 ps less the most
+  that the partition's own wire adds to an edge of 320 ps on its way to
+  the pin's loads; on run 63's partition that is 0.0 ps at every pin, so
+  all 82 input pins carry 320.0 ps. Run 66 builds the top with those views
+  up to global route (below).
+
+Figures
+-------
+
+Pending run 65 (the routed ECO with the repeaters) and run 66 (the views
+with limits, to global route).
