@@ -209,6 +209,50 @@ of the first pass, and trial 2, with net5413's wires removed, went past
 it. Run 64 was then stopped for the repeaters of
 ``runs/32_partition_pin_slew.rst``.
 
+Release run 65
+--------------
+
+Run 65 is run 63's build moved to 844f9b6: ``make`` redid the top's
+routed ECO and everything after it, and ran the partition's sign-off
+again. The ECO's trial 1 stopped on the same pin, trial 2 with net5413's
+wires removed ended routed with no violation, and the ECO's own route
+followed::
+
+   ECO before: worst setup -50.4 ps, worst hold -11.3 ps
+   [WARNING FLW-0956] ECO: trial route 1 stopped on u_engine.count_ring\[22\]$_DFF_P_/SE without access point (DRT-1231); ...
+   [INFO FLW-0955] ECO: trial route 2 ended routed, with the wires of 1 unchanged nets removed (net5413)
+   ECO after: worst setup -30.6 ps, worst hold 1.0 ps
+   [INFO FLW-0947] ECO after: 0 endpoints miss hold in the mode sessions, 641 under 10.0 ps
+
+``signoff run`` gave SIGNOFF PASS for ``cal_channel`` (27 checks passed)
+and SIGNOFF FAIL for ``weaver_cal`` on ``slack`` alone (28 checks
+passed)::
+
+   fail setup/wb/SS: -0.030567 ns (at least 0), g_channel[2].u_port/u_capture.state[0]$_SDFFE_PN0P_/QN
+        to u_sram_out2.u_macro/addr_in[1]; 9 of 22811 endpoints miss, by 0.2052 ns in all
+
+On that path ``u_sram_out2``'s clock pin is reached at 432.0 ps, through
+a hang chain and three wire buffers, and the launching flop at 518.1 ps,
+so the memory captures 86 ps early; two HB4 hold cells of the flow's
+earlier repairs (141.0 and 110.6 ps) sit on the path. The ECO's session
+had repaired that pin to +10.5 ps by one threshold swap, and its route
+took it to -30.6 ps. The own checks on run 65's final databases:
+
+- ``make check-flat``: setup in ``wb`` at SS -30.6 ps (the same path), in
+  ``nr`` +45.5 ps, in ``shift`` +188.4 ps; hold at FF +1.8 ps in every
+  mode; no slew or capacitance miss (``runs/32_partition_pin_slew.rst``).
+- ``make check-clocks``: ``core_clk`` skew across the block 120.0 ps at SS
+  and 101.0 ps at FF, against 100 ps (miss); insertion 581.7 ps at SS.
+  One flop makes the SS figure: ``firmware_read_data[45]`` is clocked at
+  581.7 ps, 23.9 ps after the next (557.8 ps), behind a leaf buffer
+  that reaches it through three wire buffers; without it the spread is
+  96.1 ps. Skew inside each partition 18.5 ps, ``dclk`` 27.1 ps.
+- ``make check-modeswitch``: RTL and netlist at zero delay pass; with
+  routed delays the shortest pulse is 462.1 ps at SS (the mux output's
+  high phase) and 466.0 ps at FF (``core_clk_west``), as before the ECO.
+- ``make check-scan``, ``make check-reset``: pass. ``make handoff``
+  wrote every view.
+
 Routed clock path
 -----------------
 

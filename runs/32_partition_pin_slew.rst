@@ -29,8 +29,13 @@ flat check of main at 1109c23, ``wb`` at SS::
 The seven pins are the first cells behind the partitions' ``test_mode``
 (``hold3702``) and scan inputs. Until 1109c23 the flat check judged slack
 alone and passed on run 56; this is the check seen failing on a real
-input. The 1114 unannotated drivers were printed before as well and are
-not looked at here.
+input. The 1114 unannotated drivers were printed before as well. Listed with
+``report_parasitic_annotation -report_unannotated`` on the same netlists
+and parasitics, they are the outputs of the clock trees' load cells
+(591 ``clkload*`` cells of the top and 440 inside the partitions, which
+drive no wire), 64 ``rd_out`` pins of the input SRAMs that nothing reads,
+and 19 APB input ports (``apb_pwdata``, two ``apb_paddr`` bits and
+``apb_penable``); the ports' nets were not traced further.
 
 Cause
 -----

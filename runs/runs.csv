@@ -64,3 +64,6 @@ run,block,stage,rtl_snapshot,outline_um,setup_wns_wb_ps,setup_tns_wb_ps,setup_wn
 61,weaver_cal,grt,16,383.562 x 127.44,-68.0,,,5.0,,,,,,,31_clock_duty_cycle.rst
 62,weaver_cal,cts,16,383.562 x 127.44,-46.1,,,,,,,,,,31_clock_duty_cycle.rst
 63,weaver_cal,grt,16,383.562 x 127.44,-79.7,,,5.0,,,,,,,31_clock_duty_cycle.rst
+64,weaver_cal,eco,16,383.562 x 127.44,-50.4,,,,,,,,,,31_clock_duty_cycle.rst
+65,weaver_cal,signoff,16,383.562 x 127.44,-30.6,-205.2,45.5,1.8,,0,,,,,31_clock_duty_cycle.rst
+66,weaver_cal,grt,16,383.562 x 127.44,-65.3,,,5.0,,,,,,,32_partition_pin_slew.rst
