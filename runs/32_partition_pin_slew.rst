@@ -84,16 +84,36 @@ Fix
   ``test_mode`` and ``rst_n`` then left the list of pins over 150 ps; the
   scan inputs read up to 370.9 ps there, against 267.9 ps in the routed
   extraction.
-- At the cause: the views carry a limit at each input pin. On the branch
-  ``view-slew`` (not on main), ``write_views.tcl`` writes
+- At the cause: the views carry a limit at each input pin (08de11b, on
+  main from 524a3f0). ``write_views.tcl`` writes
   ``max_transition`` on each input pin, the library's 320 ps less the most
   that the partition's own wire adds to an edge of 320 ps on its way to
   the pin's loads; on run 63's partition that is 0.0 ps at every pin, so
   all 82 input pins carry 320.0 ps. Run 66 builds the top with those views
-  up to global route (below).
+  (below), and the top's sign-off then judges the slew at every partition
+  pin.
 
 Figures
 -------
 
-Pending run 65 (the routed ECO with the repeaters) and run 66 (the views
-with limits, to global route).
+Slew at the partition pins at SS, worst pin, in ``wb``:
+
+.. table::
+
+   ========================================  ==============================  ========================
+   Run and state                             worst pin                       parasitics
+   ========================================  ==============================  ========================
+   run 56, final (release 1.1)               727.5 ps u_channel3/test_mode   sign-off's SS extraction
+   run 63, routed, before its ECO            658.0 ps u_channel3/test_mode   the ECO's extraction
+   run 63, global route                      826.6 ps u_channel3/test_mode   placement estimate
+   run 65, final (repeaters in the ECO)      262.2 ps u_channel3/scan_in[1]  sign-off's SS extraction
+   run 66, global route (views with limits)  229.0 ps u_channel3/scan_in[1]  placement estimate
+   ========================================  ==============================  ========================
+
+Run 65's ECO put seven BUFx4 on the three nets (``FLW-0959``), and its
+``make check-flat`` read no slew and no capacitance miss in any mode or
+corner; the sign-off's path report gives ``u_channel3/rst_n`` 122.6 ps
+behind two of them. In run 66 the top's own repairs kept every partition
+pin under the view's 320 ps from placement on: its routed ECO found no net
+over 290 ps (``FLW-0958``: 0 nets) and placed no repeater, and its setup
+before the ECO was +2.5 ps against -50.4 ps in run 63's placement.
