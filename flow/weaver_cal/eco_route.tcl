@@ -320,6 +320,70 @@ proc eco_slow_drivers {} {
   return $drivers
 }
 
+# The slowest edge at the loads of a driver's net
+proc eco_load_slew {driver} {
+  set worst 0.0
+  set net [get_nets -quiet -of_objects $driver]
+  foreach load [get_pins -quiet -of_objects $net -filter "direction == input"] {
+    set slew [get_property $load slew_max]
+    if {$slew ne "INF" && $slew > $worst} {
+      set worst $slew
+    }
+  }
+  return $worst
+}
+
+# Mends a slow edge: a driver of the BUF or INV family is sized up its
+# ladder; any other driver gets a BUFx4 beside it that takes all its loads,
+# and that buffer is sized up the BUF ladder. The cell kept is the weakest
+# that brings the slowest edge at the loads to weaver_slew_limit, or else
+# the one with the fastest edge; a cell is refused where the setup slack at
+# the output falls under the smaller of its value before and 30 ps.
+# Until run 66 the pass put a BUFx4 beside every such driver: behind the
+# BUFx10 place5206 of g_channel[0].u_port, which drove 120 loads with
+# 328.7 ps, the BUFx4 reached 485 ps, and the sign-off of run 66 failed on
+# 120 pins over the limit. Returns a line that gives each step.
+proc eco_mend_slow_driver {driver slew setup} {
+  set master [get_property [get_cells -of_objects $driver] ref_name]
+  set steps [format "%s reaches %.1f ps, setup slack %s ps" [get_full_name $driver] $slew $setup]
+  if {[llength [eco_stronger_cells $master]]} {
+    set inst [sta::sta_to_db_inst [get_cells -of_objects $driver]]
+    set pin $driver
+    append steps "; sized"
+  } else {
+    eco_buffer_driver $driver BUFx4_ASAP7_75t_R
+    set inst [[ord::get_db_block] findInst eco_slew_$::weaver_slew_count]
+    set pin [get_pins eco_slew_$::weaver_slew_count/Y]
+    set master BUFx4_ASAP7_75t_R
+    append steps [format "; BUFx4 %s beside it %.1f ps" [$inst getName] [eco_load_slew $pin]]
+  }
+  set floor [expr {$setup eq "INF" ? "INF" : min($setup, 30.0)}]
+  set kept $master
+  set kept_slew [eco_load_slew $pin]
+  foreach cell [eco_stronger_cells $master] {
+    if {$kept_slew <= $::weaver_slew_limit} {
+      break
+    }
+    $inst swapMaster [[ord::get_db] findMaster $cell]
+    set step_slew [eco_load_slew $pin]
+    set step_setup [get_property $pin slack_max]
+    if {$floor ne "INF" && $step_setup ne "INF" && $step_setup < $floor} {
+      append steps [format ", %s refused (%.1f ps, setup %.1f ps)" $cell $step_slew $step_setup]
+      continue
+    }
+    append steps [format ", %s %.1f ps" $cell $step_slew]
+    if {$step_slew < $kept_slew} {
+      set kept $cell
+      set kept_slew $step_slew
+    }
+  }
+  $inst swapMaster [[ord::get_db] findMaster $kept]
+  if {$kept_slew > $::weaver_slew_limit} {
+    utl::warn FLW 960 "ECO: [get_full_name $pin] still reaches [format %.1f $kept_slew] ps at its loads as $kept"
+  }
+  return "$steps; kept $kept"
+}
+
 # Puts a buffer beside the driver, driving all the driver's former loads
 proc eco_buffer_driver {driver cell} {
   set block [ord::get_db_block]
@@ -880,8 +944,7 @@ if {$repair || [llength $chains] || $register_missing || $slow_edges} {
       utl::warn FLW 949 "ECO: $name reaches [format %.1f $slew] ps, and its setup slack of [format %.1f $setup] ps has no room for a buffer"
       continue
     }
-    puts "ECO slow edge: $name reaches [format %.1f $slew] ps, setup slack $setup ps; BUFx4 beside it"
-    eco_buffer_driver $driver BUFx4_ASAP7_75t_R
+    puts "ECO slow edge: [eco_mend_slow_driver $driver $slew $setup]"
   }
   # Place the new and the resized cells with every other cell locked. A
   # full detailed placement moved all 50,813 cells of run 38 by 0.7 um on
