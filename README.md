@@ -41,27 +41,54 @@ each pin, so the top read that path 44.1 ps better than flat timing did
 read the same worst paths and slacks. `runs/28_release_run.rst` records
 release 1.0, and `runs/signoff.csv` is run 56's `--record`.
 
-Not closed: `make check-modeswitch` now also simulates the routed clock
-path with its SDF at SS and FF (`runs/30_mode_switch_delays.rst`). No
-switch makes a pulse shorter than those of the running clock, but the
+Not closed in release 1.1: `make check-modeswitch` also simulates the
+routed clock path with its SDF at SS and FF (`runs/30_mode_switch_delays.rst`).
+No switch makes a pulse shorter than those of the running clock, but the
 running clock itself misses the 470 ps limit of half a wideband period:
 its falling edge reaches the partition pins 16 to 34 ps after its rising
 edge at SS, so every low phase of `clk_wb` is 436.6 to 454.3 ps there
-(453.6 to 467.2 ps at FF). The limit leaves 0.588 ps for that distortion,
-which no buffered clock path holds. Every other own check passes on run
-56.
+(453.6 to 467.2 ps at FF). The limit leaves 0.588 ps for that distortion.
+Release 1.1 also carries seven slew misses that its sign-off could not
+see: the partition's timing view gave its input pins no slew limit, and
+`test_mode` and two scan inputs reach the partitions' first cells with
+up to 727.7 ps at SS against 320 ps. `make check-flat` now judges slew and
+capacitance at every pin and fails on run 56's build with these seven
+(`runs/32_partition_pin_slew.rst`).
 
-After release 1.1, main rebuilds the clock mux from inverting cells,
-buffers the top's clock wires every 90 um and starts the branches to the
-partition pins and forwarded clocks with an inverter pair, three attempts
-at the duty cycle (`runs/31_clock_duty_cycle.rst`). On the routed top of
-run 63 (commit f69d9db), before its routed ECO, the shortest pulse is
-462.1 ps at SS (465.0 ps at the partition pins and forwarded clocks),
-against 436.6 ps in run 56, still short of the limit. Run 63 did not reach
-sign-off: the routed ECO's own route stopped on a flop pin without an
-access point (DRT-1231), and its setup before the ECO was 30 ps worse than
-run 56's. Main's head is therefore not signed off, and `make` stops at
-the top's routed ECO; release 1.1 is the signed-off state.
+Main after release 1.1 (its head is not signed off):
+
+- The clock path: an inverting clock mux, clock wires buffered every
+  90 um and inverter pairs on the branches to the partition pins and
+  forwarded clocks, three attempts at the duty cycle
+  (`runs/31_clock_duty_cycle.rst`).
+- The routed ECO routes in trials, each in a session of its own, and
+  removes the wires of a net whose pin the router finds without an access
+  point (DRT-1231), which stopped run 63 (`runs/31_clock_duty_cycle.rst`).
+- The partition's views give each input pin the library's 320 ps as
+  `max_transition`, so that the top's repairs and its sign-off judge the
+  edge at a partition pin; the routed ECO also puts repeaters on a net
+  that reaches a partition pin with more than 290 ps
+  (`runs/32_partition_pin_slew.rst`).
+- The routed ECO mends a slow edge by sizing its driver, or a buffer
+  beside it, up the BUF or INV ladder (a0ba2e8).
+
+Runs of main, each `make` in a clone whose `build/` held an earlier run's
+stages, which `make` redid where their inputs' content had changed:
+
+- Run 65 (844f9b6, the views without limits): SIGNOFF PASS for
+  `cal_channel` (27 checks), SIGNOFF FAIL for `weaver_cal` on `slack`
+  alone, -30.6 ps of setup in `wb` at SS into `u_sram_out2`'s address
+  pins, whose clock arrives 86 ps before the launching flop's. Flat
+  timing agrees (-30.6 ps) and reads no slew or capacitance miss;
+  `core_clk` skew across the block 120.0 ps at SS (one flop, 23.9 ps after
+  all others) and 101.0 ps at FF, against 100 ps.
+- Run 66 (08de11b, the views with limits, the top from synthesis):
+  SIGNOFF PASS for `cal_channel` (27 checks); the top's sign-off read
+  +36.9 ps of setup in `wb` and +113.0 ps in `nr` at SS, +3.0 ps of hold
+  at FF, and failed on `electrical` alone: the routed ECO's BUFx4 behind a
+  BUFx10 drove 120 loads with 485 ps, which a0ba2e8 mends.
+- Run 67 (a0ba2e8) redoes run 66's routed ECO and everything after it;
+  its verdict is not part of this README.
 
 The figures below come from release run 56 (commit 06e2e52) unless the
 Run column names another source. `TAPS` is 3.
@@ -73,14 +100,14 @@ Run column names another source. `TAPS` is 3.
 | Hold at FF | 0 ps | partition +13.2 ps; top +0.8 ps, every mode (sign-off and flat) | run 56 |
 | Throughput | at least 4.0 samples per cycle | 4.0000 | bench, workload run (sign-off of run 56) |
 | Latency, FIFO read to output | at most 11 cycles, equal in all channels | 10 in every channel | bench, reset_passthrough run |
-| `core_clk` pulses in a switch | at least 470 ps | 470.588 ps at zero delay on the RTL and on run 56's routed netlists; with the routed clock path's delays, 436.6 ps at SS and 453.6 ps at FF, every one a low phase of the running `clk_wb`, none shorter in a switch (miss); main's clock path, run 63 before its routed ECO: 462.1 ps at SS, 466.2 ps at FF (miss) | `make check-modeswitch` on run 56 (`runs/16_mode_switch.rst`, `runs/30_mode_switch_delays.rst`); routed-delay step on run 63 (`runs/31_clock_duty_cycle.rst`) |
+| `core_clk` pulses in a switch | at least 470 ps | 470.588 ps at zero delay on the RTL and on run 56's routed netlists; with the routed clock path's delays, 436.6 ps at SS and 453.6 ps at FF, every one a low phase of the running `clk_wb`, none shorter in a switch (miss); main's clock path, run 65's final top: 462.1 ps at SS, 466.0 ps at FF (miss) | `make check-modeswitch` on runs 56 and 65 (`runs/16_mode_switch.rst`, `runs/30_mode_switch_delays.rst`, `runs/31_clock_duty_cycle.rst`) |
 | Partition utilization | 62% | 62.03% placed, 63.95% routed | run 42, equal in run 56 |
 | Channels between partitions | at most 10 um | 7.938 um | `flow/weaver_cal/floorplan.tcl` |
 | SLVT share | at most 25% | partition 0.00%; top 0.80% (376 of 47,094 cells of the final netlist, tap and filler cells left out) | runs 42 and 56 |
 | `dclk` insertion and skew | at most 350 ps, 80 ps | 182.3 to 244.8 ps, 27.1 ps at SS | `make check-clocks` on run 56 |
 | `core_clk` skew in a partition | 80 ps | 18.5 ps at SS | `make check-clocks` on run 56 |
 | `core_clk` insertion from the block pin | 600 ps | 511.0 ps at SS, 341.5 ps at FF | `make check-clocks` on run 56 |
-| `core_clk` skew across the block | 100 ps | 90.8 ps at SS, 98.3 ps at FF | `make check-clocks` on run 56 |
+| `core_clk` skew across the block | 100 ps | 90.8 ps at SS, 98.3 ps at FF; main's clock path, run 65: 120.0 ps at SS, 101.0 ps at FF (miss) | `make check-clocks` on runs 56 and 65 |
 | Static IR drop | 2.0% top, 1.0% partition | partition 0.16%; top 1.29% (sign-off) | run 56 |
 | DRC, LVS, antennas | clean | clean at both levels (drc, lvs, routing; the kit has no antenna rules) | run 56 |
 | Power on the workload | none set | 132.6 mW at TT, each partition 14.85 mW | run 56 (sign-off) |
@@ -89,8 +116,12 @@ Run column names another source. `TAPS` is 3.
 Open items (`signoff/pending` lists the project's own):
 
 - The clock's pulses with routed delays against the 470 ps limit of the
-  mode switch (above), after three attempts, and main's release run, which
-  stopped in the top's routed ECO on DRT-1231 (`runs/31_clock_duty_cycle.rst`).
+  mode switch (above), after three attempts; on run 65's final top the
+  shortest pulse is 462.1 ps at SS and 466.0 ps at FF
+  (`runs/31_clock_duty_cycle.rst`).
+- Main's head has no release run with SIGNOFF PASS at the top yet (runs
+  65 and 66 above), and `core_clk` skew across the block read 120.0 ps in
+  run 65, over the 100 ps target; run 66's own checks did not run.
 - The partitions' timing views carry neither the 5% derate on the
   partition's own delays nor the edge at each pin, so the sign-off reads
   every path across a partition's boundary better than flat timing does;
@@ -103,8 +134,8 @@ Open items (`signoff/pending` lists the project's own):
   `ddc1_data` only while `ddc1_valid` is low (`runs/21_top_mutants.rst`).
 - Weaknesses: the top's placement comes from a global placement that
   diverged and went back to a snapshot with 18% overflow (run 45 shows
-  how far a converged one lands); the partitions' `test_mode` and some
-  `scan_in` pins see 250 ps to 720 ps of slew, which no check judges; the
+  how far a converged one lands); release 1.1's seven slew misses at the
+  partitions' first cells (above); the
   scan hops still account for most hold cells; the top's hold margin at
   FF is 0.8 ps, and its setup margin in `wb` 4.4 ps.
 
@@ -154,10 +185,9 @@ minutes (beside run 47's detailed route and run 44's sign-off) and on
 14.5 minutes, on a newer machine, beside run 50's partition flow, and on
 034e92f in 14.5 minutes, beside the top's `signoff run --release`, and
 on 05b9cef in 14.5 minutes, on 06e2e52 in 16 minutes, beside the top's
-flow of run 56, on 14e36a4 in 16.5 minutes, on f69d9db in 17.5 minutes
-and on f6ed3db in 14 minutes. The commits after f6ed3db add and take back
-two changes of the routed ECO and extend run records, so the files that
-CI runs are those of f6ed3db.
+flow of run 56, on 14e36a4 in 16.5 minutes, on f69d9db in 17.5 minutes,
+on f6ed3db in 14 minutes, on 9ab887d in 13 minutes and on 524a3f0 in
+13 minutes, beside run 66's sign-off.
 Other targets:
 
 | Target | What it does |
