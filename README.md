@@ -85,8 +85,12 @@ stages, which `make` redid where their inputs' content had changed:
 - Run 66 (08de11b, the views with limits, the top from synthesis):
   SIGNOFF PASS for `cal_channel` (27 checks); the top's sign-off read
   +36.9 ps of setup in `wb` and +113.0 ps in `nr` at SS, +3.0 ps of hold
-  at FF, and failed on `electrical` alone: the routed ECO's BUFx4 behind a
-  BUFx10 drove 120 loads with 485 ps, which a0ba2e8 mends.
+  at FF, and failed on `electrical` alone (28 checks passed): the routed
+  ECO's BUFx4 behind a BUFx10 drove 120 loads with 485 ps, which a0ba2e8
+  mends. Its own checks: flat timing +17.6 ps of setup in `wb` at SS and
+  +3.0 ps of hold at FF, with the same 120 slew misses at SS; `core_clk`
+  skew across the block 112.8 ps at SS (miss) and 86.2 ps at FF; the
+  shortest pulse with routed delays 462.0 ps at SS and 465.6 ps at FF.
 - Run 67 (a0ba2e8) redoes run 66's routed ECO and everything after it;
   its verdict is not part of this README.
 
@@ -121,7 +125,7 @@ Open items (`signoff/pending` lists the project's own):
   (`runs/31_clock_duty_cycle.rst`).
 - Main's head has no release run with SIGNOFF PASS at the top yet (runs
   65 and 66 above), and `core_clk` skew across the block read 120.0 ps in
-  run 65, over the 100 ps target; run 66's own checks did not run.
+  run 65 and 112.8 ps in run 66 at SS, over the 100 ps target.
 - The partitions' timing views carry neither the 5% derate on the
   partition's own delays nor the edge at each pin, so the sign-off reads
   every path across a partition's boundary better than flat timing does;
