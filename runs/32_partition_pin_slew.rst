@@ -117,3 +117,34 @@ behind two of them. In run 66 the top's own repairs kept every partition
 pin under the view's 320 ps from placement on: its routed ECO found no net
 over 290 ps (``FLW-0958``: 0 nets) and placed no repeater, and its setup
 before the ECO was +2.5 ps against -50.4 ps in run 63's placement.
+
+Run 66
+------
+
+Run 66 is a clone of 08de11b whose ``build/`` held run 63's partition:
+``make`` wrote the partition's views again and built the top from
+synthesis. The partition's sign-off gave SIGNOFF PASS (27 checks). The
+top's sign-off passed ``slack`` (+36.9 ps of setup in ``wb`` and
++113.0 ps in ``nr`` at SS, +3.0 ps of hold at FF; run 56: +4.4, +80.5
+and +0.8 ps) and every other check but ``electrical``::
+
+   fail slew/wb/SS: 120 pins over; worst g_channel[0].u_port/_2986_/B 0.485 ns (at most 0.32)
+   SIGNOFF FAIL weaver_cal (not signed off): 28 passed; failed: electrical
+
+All 120 pins are the loads of one net. The routed ECO's pass for slow
+edges had put a BUFx4 (``eco_slew_1``) behind the BUFx10 ``place5206``,
+whose 120 loads it saw at 328.7 ps, and the BUFx4 drove them with
+485 ps. Since a0ba2e8 the pass sizes a BUF or INV driver up its ladder,
+and puts a buffer beside any other driver and sizes that buffer up the
+BUF ladder; on run 66's routed database the pass took ``place5206`` to
+BUFx16f, 303.6 ps at its loads on the ECO's extraction (the net's
+87 um of wire leaves it over the pass's 290 ps, under the sign-off's
+320 ps; ``FLW-0960``).
+
+Its own checks: ``make check-flat`` read +17.6 ps of setup in ``wb`` at
+SS and +3.0 ps of hold at FF, and the same slew misses; ``make
+check-clocks`` read ``core_clk`` skew across the block 112.8 ps at SS
+(over the 100 ps target) and 86.2 ps at FF.
+
+Run 67 is run 66's build moved to a0ba2e8; ``make`` redoes the routed
+ECO and everything after it.
