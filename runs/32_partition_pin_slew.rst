@@ -148,3 +148,22 @@ check-clocks`` read ``core_clk`` skew across the block 112.8 ps at SS
 
 Run 67 is run 66's build moved to a0ba2e8; ``make`` redoes the routed
 ECO and everything after it.
+
+Run 67
+------
+
+The partition's sign-off gave SIGNOFF PASS (27 checks). The routed ECO
+sized ``place5206`` to BUFx16f and routed after two trials (trial 1
+stopped on DRT-1231 at ``firmware_read_data[56]``'s SE pin, trial 2 with
+net5402's wires removed ended routed). The top's sign-off read the same
+slack as run 66 and failed on ``electrical`` alone::
+
+   fail slew/wb/SS: 19 pins over; worst g_channel[0].u_port/_3009_/A1 0.3259 ns (at most 0.32)
+   fail slew/wb/FF: 42 pins over; worst g_channel[0].u_port/_3009_/A1 0.3514 ns (at most 0.32)
+   SIGNOFF FAIL weaver_cal (not signed off): 28 passed; failed: electrical
+
+The misses are the loads of the same net. Its 87 um of wire and 120
+loads leave the edge over the limit behind the strongest BUF; the loads
+need splitting between two or more drivers. ``make check-clocks`` read
+``core_clk`` skew 112.8 ps at SS: ``firmware_read_data[45]`` alone is
+clocked 47.5 ps after every other flop (run 66's database).

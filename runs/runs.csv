@@ -68,3 +68,4 @@ run,block,stage,rtl_snapshot,outline_um,setup_wns_wb_ps,setup_tns_wb_ps,setup_wn
 65,weaver_cal,signoff,16,383.562 x 127.44,-30.6,-205.2,45.5,1.8,,0,,,,,31_clock_duty_cycle.rst
 66,weaver_cal,grt,16,383.562 x 127.44,-65.3,,,5.0,,,,,,,32_partition_pin_slew.rst
 66,weaver_cal,signoff,16,383.562 x 127.44,36.9,0.0,113.0,3.0,,0,,,,,32_partition_pin_slew.rst
+67,weaver_cal,signoff,16,383.562 x 127.44,36.9,0.0,113.0,3.0,,0,,,,,32_partition_pin_slew.rst

@@ -91,8 +91,18 @@ stages, which `make` redid where their inputs' content had changed:
   +3.0 ps of hold at FF, with the same 120 slew misses at SS; `core_clk`
   skew across the block 112.8 ps at SS (miss) and 86.2 ps at FF; the
   shortest pulse with routed delays 462.0 ps at SS and 465.6 ps at FF.
-- Run 67 (a0ba2e8) redoes run 66's routed ECO and everything after it;
-  its verdict is not part of this README.
+- Run 67 (a0ba2e8, run 66's build with the routed ECO and all after it
+  redone): SIGNOFF PASS for `cal_channel` (27 checks); the top's sign-off
+  read the same slack as run 66 (+36.9 ps setup in `wb` at SS, +3.0 ps
+  hold at FF) and failed on `electrical` alone (28 checks passed): the
+  ECO sized that BUFx10 to BUFx16f, and its 120 loads over 87 um of wire
+  still see up to 325.9 ps at SS and 351.4 ps at FF against 320 ps (19
+  and 42 pins). A wire that long with that many loads needs its loads
+  split between drivers, not a larger one. Flat timing +17.5 ps setup,
+  +3.0 ps hold; `core_clk` skew 112.8 ps at SS, 86.2 ps at FF; `make
+  handoff` wrote every view. The skew miss at SS comes from one flop,
+  `firmware_read_data[45]`, clocked 47.5 ps after every other in run 66,
+  and 23.9 ps after in run 65.
 
 The figures below come from release run 56 (commit 06e2e52) unless the
 Run column names another source. `TAPS` is 3.
@@ -125,7 +135,7 @@ Open items (`signoff/pending` lists the project's own):
   (`runs/31_clock_duty_cycle.rst`).
 - Main's head has no release run with SIGNOFF PASS at the top yet (runs
   65 and 66 above), and `core_clk` skew across the block read 120.0 ps in
-  run 65 and 112.8 ps in run 66 at SS, over the 100 ps target.
+  run 65 and 112.8 ps in runs 66 and 67 at SS, over the 100 ps target.
 - The partitions' timing views carry neither the 5% derate on the
   partition's own delays nor the edge at each pin, so the sign-off reads
   every path across a partition's boundary better than flat timing does;
@@ -191,7 +201,9 @@ minutes (beside run 47's detailed route and run 44's sign-off) and on
 on 05b9cef in 14.5 minutes, on 06e2e52 in 16 minutes, beside the top's
 flow of run 56, on 14e36a4 in 16.5 minutes, on f69d9db in 17.5 minutes,
 on f6ed3db in 14 minutes, on 9ab887d in 13 minutes and on 524a3f0 in
-13 minutes, beside run 66's sign-off.
+13 minutes, beside run 66's sign-off. After 524a3f0 only the routed ECO
+(`flow/weaver_cal/eco_route.tcl`, which CI does not run) and records
+changed.
 Other targets:
 
 | Target | What it does |
