@@ -201,7 +201,7 @@ minutes (beside run 47's detailed route and run 44's sign-off) and on
 on 05b9cef in 14.5 minutes, on 06e2e52 in 16 minutes, beside the top's
 flow of run 56, on 14e36a4 in 16.5 minutes, on f69d9db in 17.5 minutes,
 on f6ed3db in 14 minutes, on 9ab887d in 13 minutes and on 524a3f0 in
-13 minutes, beside run 66's sign-off. After 524a3f0 only the routed ECO
+13 minutes, beside run 66's sign-off, and on b0070c3 in 15 minutes. After 524a3f0 only the routed ECO
 (`flow/weaver_cal/eco_route.tcl`, which CI does not run) and records
 changed.
 Other targets:
