@@ -131,7 +131,11 @@ module apb_slave
   assign core_refused = !bus_rst_n || timeout_pending;
   assign core_answered = core_busy && issued && acknowledged;
   assign core_timed_out = core_busy && !core_answered && timer == TIMER_BITS'(APB_TIMEOUT_CYCLES - 1);
-  assign start_request = core_busy && !issued && !core_timed_out && acknowledged && core_ready_sync && bus_rst_n;
+  // The request and time-out registers are cleared by rst_n only, so they
+  // also wait for presetn, which asserts ahead of the edge that clears the
+  // access they would act for.
+  assign start_request = core_busy && !issued && !core_timed_out && acknowledged && core_ready_sync && bus_rst_n &&
+                         apb_rst_n;
 
   // Complete transfers from registers
   always_ff @(posedge pclk) begin
@@ -210,7 +214,7 @@ module apb_slave
   always_ff @(posedge pclk) begin
     if (!bus_rst_n) begin
       timeout_pending <= 1'b0;
-    end else if (core_timed_out && issued) begin
+    end else if (core_timed_out && issued && apb_rst_n) begin
       timeout_pending <= 1'b1;
     end else if (acknowledged) begin
       timeout_pending <= 1'b0;

@@ -44,6 +44,17 @@ module cal_channel
     .rst_n_out(dclk_rst_n)
   );
 
+  // Take the FIFO restart from the coefficient port
+  logic fifo_restart;
+
+  always_ff @(posedge core_clk) begin
+    if (!core_rst_n) begin
+      fifo_restart <= 1'b0;
+    end else begin
+      fifo_restart <= cfg_valid && cfg_write && cfg_addr == CFG_ADDR_BITS'(CFG_RESTART);
+    end
+  end
+
   // Cycle 0: FIFO
   logic [ADC_WORD_BITS-1:0] read_data;
   logic read_valid;
@@ -55,6 +66,7 @@ module cal_channel
     .adc_valid (adc_valid),
     .core_clk  (core_clk),
     .core_rst_n(core_rst_n),
+    .restart   (fifo_restart),
     .read_data (read_data),
     .read_valid(read_valid),
     .overflow  (fifo_overflow),

@@ -15,6 +15,7 @@ module capture_control
   input  logic                        fifo_overflow,
   input  logic                        fifo_underflow,
   input  logic                        clock_switch,
+  input  logic                        restart_issued,
   input  logic                        coefficient_event,
 
   input  logic                        arm,
@@ -217,11 +218,45 @@ module capture_control
     end
   end
 
+  // Hold the gap open from a FIFO event or a clock switch until the first
+  // word after it. The FIFO stops reading when it flags an event or takes
+  // the restart that a switch sends, so every word captured more than
+  // GAP_CYCLES after that is read after the FIFO's restart.
+  localparam int GAP_BITS = $clog2(GAP_CYCLES + 1);
+
+  logic gap_open;
+  logic restart_owed;
+  logic [GAP_BITS-1:0] gap_wait;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      gap_open <= 1'b0;
+      restart_owed <= 1'b0;
+      gap_wait <= '0;
+    end else begin
+      if (fifo_overflow || fifo_underflow || restart_issued) begin
+        gap_wait <= GAP_BITS'(GAP_CYCLES);
+      end else if (gap_wait != '0) begin
+        gap_wait <= gap_wait - 1'b1;
+      end
+      if (clock_switch) begin
+        restart_owed <= 1'b1;
+      end else if (restart_issued) begin
+        restart_owed <= 1'b0;
+      end
+      if (fifo_overflow || fifo_underflow || clock_switch) begin
+        gap_open <= 1'b1;
+      end else if (cap_valid && !restart_owed && gap_wait == '0) begin
+        gap_open <= 1'b0;
+      end
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n || (state == IDLE) || (state == COMMIT)) begin
       bad <= 1'b0;
     end else if (capturing && input_count == '0) begin
-      bad <= first_word && (disturbance || quiet != QUIET_CYCLES);
+      bad <= first_word && (disturbance || gap_open || quiet != QUIET_CYCLES);
     end else if (disturbance) begin
       bad <= 1'b1;
     end

@@ -155,6 +155,7 @@ module channel_port
 
   // Coefficient port
   logic coefficient_event;
+  logic restart_issued;
 
   cfg_arbiter u_cfg_arbiter (
     .clk              (clk),
@@ -171,6 +172,8 @@ module channel_port
     .burst_last       (burst_last_seen),
     .burst_address    (burst_address_seen),
     .burst_data       (burst_data_seen),
+    .restart_request  (switch_seen),
+    .restart_issued   (restart_issued),
     .cfg_valid        (cfg_valid),
     .cfg_write        (cfg_write),
     .cfg_add          (cfg_add),
@@ -203,6 +206,7 @@ module channel_port
     .fifo_overflow      (overflow),
     .fifo_underflow     (underflow),
     .clock_switch       (switch_seen),
+    .restart_issued     (restart_issued),
     .coefficient_event  (coefficient_event_seen),
     .arm                (arm_seen),
     .auto_rearm         (auto_rearm_seen),

@@ -168,6 +168,14 @@ module weaver_cal
     core_rst_n <= core_reset_n;
   end
 
+  // Gate ref_tready with a copy of the registered core reset beside the
+  // port, so that it is low at every edge at which the receiver is in reset
+  logic ready_rst_n;
+
+  always_ff @(posedge core_clk) begin
+    ready_rst_n <= core_reset_n;
+  end
+
   // Detect a clock switch from the gate status
   logic [1:0] gate_status;
   logic [1:0] gate_status_previous;
@@ -328,6 +336,10 @@ module weaver_cal
   logic [1:0] beat_channel;
   logic [REF_WORD_BITS-1:0] beat_reference;
 
+  logic receiver_ready;
+
+  assign ref_tready = receiver_ready && ready_rst_n;
+
   reference_receiver u_receiver (
     .clk                (core_clk),
     .rst_n              (core_rst_n),
@@ -336,7 +348,7 @@ module weaver_cal
     .ref_tlast          (ref_tlast),
     .ref_tuser          (ref_tuser),
     .ref_tdest          (ref_tdest),
-    .ref_tready         (ref_tready),
+    .ref_tready         (receiver_ready),
     .channel_held       (channel_held),
     .channel_stamps     (channel_stamps),
     .accept             (accept),

@@ -29,10 +29,19 @@ package weaver_pkg;
   localparam int CFG_GAIN_BASE = 4;
   localparam int CFG_TAP_BASE = 8;
 
+  // A write to this address restarts the partition's FIFO, and the top
+  // keeps it from firmware
+  localparam int CFG_RESTART = 31;
+
   // Converter FIFO
   localparam int FIFO_DEPTH = 16;
   localparam int FIFO_PTR_BITS = 5;
   localparam int FIFO_START_FILL = 8;
+
+  // Core cycles from a FIFO event seen at the capture control, or a restart
+  // sent to the partition, until the last word read before the gap has
+  // been captured
+  localparam int GAP_CYCLES = 12;
 
   // FIFO read to partition output, in core cycles
   localparam int LATENCY = 10;

@@ -79,8 +79,8 @@ model = ["tb/fakeram_256x64.sv"]
 # Crossings
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_fifo.write_*", "u_fifo.read_*", "u_fifo.overflow_toggle"]
-reason = "Gray pointers of the converter FIFO in both directions, and the overflow toggle, each into a two-flop synchronizer. A pointer's top Gray bit equals its binary bit, and synthesis keeps either register for it, so both pointers are named"
+from = ["u_fifo.write_*", "u_fifo.read_*", "u_fifo.overflow_toggle", "u_fifo.restart_request", "u_fifo.restart_acknowledge"]
+reason = "Gray pointers of the converter FIFO in both directions, the overflow toggle, and the restart request and its acknowledge, each into a two-flop synchronizer. A pointer's top Gray bit equals its binary bit, and synthesis keeps either register for it, so both pointers are named"
 
 [[crossing]]
 scheme = "qualified"
