@@ -468,7 +468,7 @@ allows.
 
 Deliver a valid word every cycle. The FIFO's read side takes one word every
 core cycle once it runs, so each skipped word lowers the FIFO's fill for good,
-and eight skipped words since the last start empty it. An empty or full FIFO
+and nine skipped words since the last start empty it. An empty or full FIFO
 raises its flag in ``STATUS``, loses samples and restarts. This is the normal
 outcome of a mode switch.
 

@@ -724,9 +724,11 @@ Each reset alone
        domain, ``CLK_SEL`` (back to ``clk_wb``), the request toggle, the held
        request and the time-out state
      - ``BUS_STATUS.TIMEOUT_DONE`` and the rest of the APB slave
-     - core accesses and ``CLK_SEL`` writes end with ``apb_pslverr``, other
-       ``pclk`` domain accesses work, ``ref_tready``, ``ddcN_valid`` and
-       ``CORE_READY`` are 0, converter words are dropped
+     - Core accesses and ``CLK_SEL`` writes end with ``apb_pslverr``, and
+       other ``pclk`` domain accesses work. ``ddcN_valid`` and ``ref_tready``
+       are 0 from the second ``core_clk`` rising edge after ``rst_n`` falls,
+       and ``CORE_READY`` from the first ``pclk`` rising edge. Converter words
+       are dropped
    * - ``presetn`` alone
      - the APB slave and ``BUS_STATUS.TIMEOUT_DONE``
      - ``CLK_SEL``, the request toggle, the held request, the time-out state
@@ -763,8 +765,8 @@ one edge when the port rises close to an edge.
      - after the second ``dclkN`` rising edge
    * - ``rst_n``
      - ``BUS_STATUS.CORE_READY``
-     - set one core cycle after ``core_rst_n`` rises, seen after two more
-       ``pclk`` rising edges
+     - set one core cycle after ``core_rst_n`` rises, and seen after the
+       fourth ``pclk`` rising edge after ``rst_n`` rises
    * - ``presetn``
      - APB slave
      - after the second ``pclk`` rising edge

@@ -228,22 +228,24 @@ about five cycles.
    * - Quantity
      - Words
    * - Fill seen by the read side when it starts
-     - 8
-   * - True fill in steady state (8 plus the read-side lag)
-     - about 10 to 11
-   * - Fill seen by the write side (true fill plus the write-side lag)
-     - at most 14
+     - 9
+   * - True fill in steady state (9 plus the one or two words written since
+       the read side sampled the write pointer)
+     - 10 to 11
+   * - Fill seen by the write side (true fill plus the one or two words read
+       since the write side sampled the read pointer)
+     - 12 or 13
    * - Margin to full on the write side
-     - 2 or more
+     - 3 or more
    * - Margin to empty on the read side
-     - 8
+     - 9
 
 Steady state therefore never reaches full or empty at any ``dclk`` phase, and
 the margins also absorb slow phase wander. With eight words and a start at four,
-the write side would see 9 of 8 and re-centre every few hundred cycles.
+the write side would see the FIFO full as soon as the read side started.
 
 The read side takes one word every cycle once it runs, so every word that the
-converter skips lowers the fill for good. Eight skipped words since the last
+converter skips lowers the fill for good. Nine skipped words since the last
 start empty the FIFO. The converter must deliver a valid word every cycle in
 steady state.
 
