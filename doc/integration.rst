@@ -196,8 +196,7 @@ Clocks
      - What the block needs
    * - ``clk_wb``
      - 1.0625 GHz
-     - running whenever ``rst_n`` is low or released, and while wideband mode
-       is selected
+     - running while ``rst_n`` is low and while wideband mode is selected
    * - ``clk_nr``
      - 983.04 MHz
      - running while NR-aligned mode is selected, asynchronous to ``clk_wb``
@@ -592,6 +591,13 @@ writes do not disturb the totals. Once the taps run, solve offsets and gains
 only now and then, because every such write costs the windows in flight.
 ``ABS_ERROR[c]`` falls as the channel converges.
 
+Every passing window moves each tap by up to 2^-MU times the sum of ``|x|``
+over the window, however small the error, so the taps settle into a limit
+cycle of that size. With signals of about 1,000 LSB, ``MU`` = 10 leaves about
+0.4% on the centre tap. Start training at a ``MU`` whose step fits the
+correction that you need, and raise ``MU`` whenever ``ABS_ERROR[c]`` stops
+falling.
+
 Solving offset and gain
 ~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -622,7 +628,8 @@ To change between wideband and NR-aligned operation:
 
 1. Make sure the target PLL clock runs, and change the converters' data clocks
    to the new rate together with the block.
-2. Write ``CLK_SEL``.
+2. Write ``CLK_SEL``. The PLL clock being left can stop once the
+   ``CLK_SEL`` write has completed.
 3. Poll ``CLK_STATUS`` until only the target gate is open.
 4. Clear the FIFO flags that the switch raised by writing 1s to ``STATUS``
    bits 7 to 0.

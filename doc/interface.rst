@@ -460,10 +460,11 @@ each beat with ``ref_tlast``, is a first beat.
 
 Fields not listed are ignored on every beat. ``ref_tready`` is low while the
 core is in reset. Within a stream it is high until beat 254 is taken, and
-while beat 255 is awaited it can be low in alternate cycles. After a stream that ended on beat 255 it stays low until the window is
-finished, about 1,070 cycles for a passing window (the statistics pass, the
-totals add and the tap burst) and about 13 cycles for a failing one. The
-generator must hold each beat until it is taken.
+while beat 255 is awaited it can be low in alternate cycles. After a stream
+that ended on beat 255 it stays low until the window is finished, about 1,070
+cycles for a passing window (the statistics pass, the totals add and the tap
+burst) and about 13 cycles for a failing one. After a dropped or misframed
+stream it stays high. The generator must hold each beat until it is taken.
 
 A window becomes visible to the stream check four core cycles after its
 capture ends. If ``ddcN_valid`` of the window's last word is high after core
@@ -511,8 +512,8 @@ and 0 are ignored.
 - Registers in the ``pclk`` domain complete in the first access cycle.
 - Core registers go through a handshake and take a variable number of wait
   states.
-- An unmapped address completes with ``apb_pslverr`` high and ``apb_prdata``
-  0, and has no effect.
+- An unmapped address completes in the first access cycle with
+  ``apb_pslverr`` high and ``apb_prdata`` 0, and has no effect.
 - Writes to read-only registers and bits are ignored without error.
 - Bits not listed read 0 and ignore writes.
 - ``apb_prdata`` carries no meaning on any other access that ends with
@@ -530,8 +531,8 @@ equal. A new core access starts only when the toggles are equal and
 ``BUS_STATUS.CORE_READY`` is 1. Until then the access waits with
 ``apb_pready`` low.
 
-A core access that is not acknowledged within 64 ``pclk`` cycles of its setup
-phase completes with ``apb_pslverr``.
+A core access that is not acknowledged before its 64th access cycle completes
+with ``apb_pslverr`` in that cycle.
 
 - If its request had been sent, the request stays outstanding and
   ``BUS_STATUS.TIMEOUT_PENDING`` reads 1. Every later core access then
@@ -619,7 +620,9 @@ The ``ID`` value is given for ``TAPS`` = 4.
      - RO
      - 0
      - per channel c, [4c+2:4c] state (0 IDLE, 1 CAPTURE, 2 HELD,
-       3 ACCUMULATE, 4 COMMIT), [4c+3] window marked bad
+       3 ACCUMULATE, 4 COMMIT), [4c+3] bad mark of the window in CAPTURE
+       (from its first word), HELD and ACCUMULATE, otherwise 0. The mark
+       clears one core cycle after the state leaves ACCUMULATE
    * - 0x054
      - ``STREAM_ERRORS``
      - WC
@@ -681,8 +684,10 @@ reserves read 0 and ignore writes.
 
 The stamp of a channel counts its valid capture words since reset, the first
 one being 0, and ``STAMP_LO`` and ``STAMP_HI`` hold the index of the latest
-window's first word. A snapshot copies the twenty totals of one channel in one
-cycle. Total i is quantity q of sub-ADC k, with i = 5k + q:
+window's first word. They are loaded within two core cycles after the window's
+first word is captured, so they show the window being captured. A snapshot
+copies the twenty totals of one channel in one cycle. Total i is quantity q of
+sub-ADC k, with i = 5k + q:
 
 .. list-table::
    :header-rows: 1
@@ -803,9 +808,9 @@ First access after a reset
      - converter
      - the first valid word after the ``dclkN`` domain is released is
        written. The read side pops its first word one core cycle after its
-       synchronized view of the fill first reaches eight words, so the first
-       ``ddcN_valid`` follows the eighth write by two synchronizer cycles, one
-       start cycle and the 10 cycles of latency
+       synchronized view of the fill first reaches eight words. The first
+       ``ddcN_valid`` rises after the 13th ``core_clk`` rising edge after the
+       ``dclkN`` rising edge that writes the eighth word
    * - ``core_rst_n``
      - ``cfg``
      - served normally

@@ -321,10 +321,10 @@ the sum of ``|e|``, and writes the beat's four reference samples over word b of
 the output memory in the same read-before-write access. After a stream that
 ended on beat 255 with its parity passed and its window not marked bad, a
 statistics pass takes x from the input memory and r from the output memory
-back, one lane of one word per cycle (1,024 cycles), and adds the offset and
-gain sums. Each word is read once and held for its four lanes, as described
-under Channel ports. A stream that fails skips the pass. For lane k and sample
-s = 4b+k:
+back, one lane of one word per cycle in the order s = 0 to 1023 (1,024
+cycles), and adds the offset and gain sums. Each word is read once and held
+for its four lanes, as described under Channel ports. A stream that fails
+skips the pass. For lane k and sample s = 4b+k:
 
 .. code-block:: text
 
