@@ -634,9 +634,10 @@ To change between wideband and NR-aligned operation:
 4. Clear the FIFO flags that the switch raised by writing 1s to ``STATUS``
    bits 7 to 0.
 
-Coefficients, taps and totals are kept across the switch. Windows that span it
-are dropped by the block, and later windows line up with their references
-again.
+Coefficients, taps and totals are kept across the switch. The block restarts
+each FIFO after the switch, so the FIFOs run with the margins of a start.
+Windows that hold samples from before the restart are dropped by the block,
+and later windows line up with their references again.
 
 If ``CLK_STATUS`` still shows no gate open after about 1 us, the target clock
 is not running and ``core_clk`` has stopped. Write the previous value back to

@@ -351,7 +351,7 @@ Converter input
 ``adcN_data`` carries four 12-bit two's complement samples, and
 ``adcN_valid`` marks a word. Both are captured on the falling edge of
 ``dclkN``. There is no ready. Words are dropped while the partition's ``dclk``
-domain is in reset and while the FIFO re-centres after an overflow. ``dclkN``
+domain is in reset and from an overflow until the FIFO has restarted. ``dclkN``
 must run at the frequency of the selected PLL clock.
 
 
@@ -419,13 +419,21 @@ cycle.
      - 16-bit signed
      - 16 bits
      - 0x4000 for j = TAPS / 2 (rounded down), else 0
+   * - 31
+     - FIFO restart: a write restarts the partition's FIFO as after an
+       overflow
+     -
+     - 0
+     -
    * - others
      - reserved
      -
      - 0
      -
 
-Writes to reserved entries are ignored. Requests made while ``core_rst_n`` is
+Writes to reserved entries are ignored. Only the top writes entry 31, once
+on every clock switch, and a firmware write to ``COEF[c][31]`` reads the entry
+instead. Requests made while ``core_rst_n`` is
 low are ignored, and a request in the first cycle after it rises is served
 normally. A new value is used from the next word that enters the stage that
 uses it.
@@ -680,7 +688,7 @@ The ``ID`` value is given for ``TAPS`` = 4.
 
 c runs from 0 to 3, a from 0 to 31 and i from 0 to 19. Every address in the
 two coefficient windows is mapped, and entries that the coefficient map
-reserves read 0 and ignore writes.
+reserves, and entry 31, read 0 and ignore firmware writes.
 
 The stamp of a channel counts its valid capture words since reset, the first
 one being 0, and ``STAMP_LO`` and ``STAMP_HI`` hold the index of the latest
@@ -732,8 +740,9 @@ Each reset alone
      - Core accesses and ``CLK_SEL`` writes end with ``apb_pslverr``, and
        other ``pclk`` domain accesses work. ``ddcN_valid`` and ``ref_tready``
        are 0 from the second ``core_clk`` rising edge after ``rst_n`` falls,
-       and ``CORE_READY`` from the first ``pclk`` rising edge. Converter words
-       are dropped
+       so no beat is taken at that edge, at which the reference receiver is
+       reset, and ``CORE_READY`` is 0 from the first ``pclk`` rising edge.
+       Converter words are dropped
    * - ``presetn`` alone
      - the APB slave and ``BUS_STATUS.TIMEOUT_DONE``
      - ``CLK_SEL``, the request toggle, the held request, the time-out state
@@ -742,8 +751,9 @@ Each reset alone
        core, the converters and the reference stream carry on
 
 An access still pending when ``rst_n`` asserts ends with ``apb_pslverr``. A
-request already sent when ``presetn`` asserts completes in the core and its
-response is dropped. Whether a write cut off by ``presetn`` takes effect
+core access whose request has not been sent when ``presetn`` asserts sends
+none. A request already sent when ``presetn`` asserts completes in the core
+and its response is dropped. Whether a write cut off by ``presetn`` takes effect
 therefore depends on whether its request had been sent, and a testbench must
 accept either outcome.
 
@@ -810,7 +820,9 @@ First access after a reset
        written. The read side pops its first word one core cycle after its
        synchronized view of the fill first reaches eight words. The first
        ``ddcN_valid`` rises after the 13th ``core_clk`` rising edge after the
-       ``dclkN`` rising edge that writes the eighth word
+       ``dclkN`` rising edge that writes the eighth word. If the FIFO
+       overflows first, for example while ``core_clk`` is stopped, it
+       restarts and a later word is the first one read
    * - ``core_rst_n``
      - ``cfg``
      - served normally

@@ -133,9 +133,9 @@ The sample indices 4n+k+C-j reach into the previous word, the current word and
 the next word for every allowed ``TAPS``. The window registers shift only on a
 valid word, so the output of word n is formed when word n+1 arrives. After
 reset the window holds zeros, so the word before the first one reads as 0.
-After a FIFO re-centre the window joins the words on either side of the gap.
-Those outputs are not meaningful, and the top drops every window that spans
-the event.
+After a FIFO restart or underflow the window joins the words on either side
+of the gap. Those outputs are not meaningful, and the top drops every window
+that holds either of them.
 
 Every valid word on ``cap_data`` gives exactly one valid word on ``ddc_data``,
 in order. The n-th valid capture word since reset and the n-th valid output
@@ -204,13 +204,25 @@ into the FIFO on the next rising edge. The 5-bit pointers cross through
 two-flop synchronizers.
 
 The write side writes every valid word unless the fill it sees (its write
-pointer less the synchronized read pointer) is 16. A word that finds the FIFO
-full is dropped and raises overflow, and the write side then drops every word
-until the fill it sees is 8 or less. The read side waits until the fill it sees
-is 8 or more and then pops one word every cycle. If it finds the FIFO empty
-while running, it raises underflow and waits for 8 words again. Either event
-loses samples but never reorders them. Both reach the partition's ports as
-one-cycle ``core_clk`` pulses, and the top holds them in ``STATUS``.
+pointer less the synchronized read pointer) is 16. The read side waits until
+the fill it sees is 8 or more and then pops one word every cycle. If it finds
+the FIFO empty while running, it raises underflow and waits for 8 words again.
+
+A word that finds the FIFO full is dropped and raises overflow, and the FIFO
+then restarts as from reset. The write side drops every word from the
+overflow on. The read side stops taking words in the cycle in which it raises
+the overflow pulse, asks the write side to stop writing, and discards every
+word until the write side has answered and the FIFO is empty. It then lets
+the write side go on and waits for 8 words, as after reset. The request and
+its answer are levels through two-flop synchronizers, and both pointers move
+by at most one word a cycle throughout. The top sends the same restart on
+every clock switch, as a write to coefficient address 31, because the pause
+of ``core_clk`` leaves the FIFO fuller than a start does. After an overflow
+or a switch the FIFO therefore runs with the fill and margins of a start.
+
+An overflow, an underflow or a restart loses samples but never reorders them.
+The overflow and underflow reach the partition's ports as one-cycle
+``core_clk`` pulses, and the top holds them in ``STATUS``.
 
 Sizing
 ~~~~~~
@@ -307,7 +319,18 @@ first word is captured until it is committed or discarded:
 
 The eight cycles cover words that had already passed the offset stage when a
 write landed. Tap writes do not mark a window, because the taps act after the
-capture point. A bad window is accumulated like any other and then discarded.
+capture point.
+
+A FIFO pulse or a clock switch also opens a gap, which marks every window
+whose first word is captured while it is open. The gap closes on the first
+word captured more than ``GAP_CYCLES`` = 12 core cycles after the capture
+control takes the FIFO pulse or sends the restart that the switch calls for.
+The FIFO stops reading in the cycle of its pulse or one cycle after the
+restart reaches it, so the last word read before the gap is captured at most
+6 cycles after that point, and the next word is read only after the restart
+has waited for 8 words. The gap therefore closes on the first word read after
+it, and every window that holds a word on either side of it is marked. A bad
+window is accumulated like any other and then discarded.
 
 Accumulation
 ~~~~~~~~~~~~
@@ -716,6 +739,14 @@ lie under ``u_fifo`` in each ``u_channelN``.
        one-cycle pulse
      - ``u_fifo.overflow_toggle``
      - ``u_fifo.u_sync_overflow.first_stage``
+   * - ``dclkN`` to ``core_clk``
+     - restart acknowledge level through a two-flop synchronizer
+     - ``u_fifo.restart_acknowledge``
+     - ``u_fifo.u_sync_restart_acknowledge.first_stage``
+   * - ``core_clk`` to ``dclkN``
+     - restart request level through a two-flop synchronizer
+     - ``u_fifo.restart_request``
+     - ``u_fifo.u_sync_restart_request.first_stage``
    * - ``core_clk`` to ``dclkN``
      - Gray read pointer through a two-flop synchronizer
      - ``u_fifo.read_gray``
@@ -1234,7 +1265,7 @@ those channels' taps and totals move away from reset as well. It then reads
 all 48 taps and the 40 totals of channels 0 and 3 over APB. For each switch
 it arms one channel, writes ``CLK_SEL``, retunes the converters to the new
 clock, waits for ``CLK_STATUS`` to show the new gate open, lets the FIFOs
-re-centre for 600 core cycles and reads the taps and totals again. Channel 1
+restart for 600 core cycles and reads the taps and totals again. Channel 1
 captures across the switch to ``clk_nr`` and channel 2 across the return. Every
 converter delivers a word in every cycle throughout.
 
