@@ -379,9 +379,99 @@ proc eco_mend_slow_driver {driver slew setup} {
   }
   $inst swapMaster [[ord::get_db] findMaster $kept]
   if {$kept_slew > $::weaver_slew_limit} {
-    utl::warn FLW 960 "ECO: [get_full_name $pin] still reaches [format %.1f $kept_slew] ps at its loads as $kept"
+    utl::warn FLW 960 "ECO: [get_full_name $pin] still reaches [format %.1f $kept_slew] ps at its loads as $kept; its loads are split"
+    append steps "; kept $kept; [eco_split_loads $inst]"
+    return $steps
   }
   return "$steps; kept $kept"
+}
+
+# Splits a slow net's loads between its driver and copies of it
+# On run 67's routed top the ECO sized g_channel[0].u_port's place5206 up
+# to BUFx16f, and its 120 loads over 87 um of wire still saw up to
+# 325.9 ps at SS and 351.4 ps at FF, against 320 ps at sign-off. The loads
+# are halved along the wider side of their box, and a copy of the driver,
+# fed from the driver's input, drives the half farther from it from that
+# half's centre. A group is halved again while it holds more loads or spans
+# more than the figures below. The copies are new cells, and the driver's
+# net is routed again (weaver_split_nets).
+set ::weaver_split_loads 48
+set ::weaver_split_span 40.0
+set ::weaver_split_count 0
+set ::weaver_split_nets {}
+proc eco_split_loads {inst} {
+  set block [ord::get_db_block]
+  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+  set output [$inst findITerm Y]
+  set input [[$inst findITerm A] getNet]
+  set groups [list [list $inst [$output getNet]]]
+  set steps {}
+  while {[llength $groups]} {
+    set groups [lassign $groups group]
+    lassign $group driver net
+    set loads {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        continue
+      }
+      lassign [$iterm getAvgXY] found x y
+      if {!$found} {
+        lassign [[$iterm getInst] getLocation] x y
+      }
+      lappend loads [list $iterm [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
+    }
+    set xs [lmap load $loads {lindex $load 1}]
+    set ys [lmap load $loads {lindex $load 2}]
+    set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+    set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    if {[llength $loads] <= $::weaver_split_loads && $width + $height <= $::weaver_split_span} {
+      lappend steps [format "%s keeps %d loads over %.1f by %.1f um" [$driver getName] [llength $loads] $width $height]
+      continue
+    }
+    if {[llength $loads] < 2} {
+      continue
+    }
+    # Halve the loads along the wider side of their box
+    set loads [lsort -real -index [expr {$width >= $height ? 1 : 2}] $loads]
+    set middle [expr {[llength $loads] / 2}]
+    set halves [list [lrange $loads 0 [expr {$middle - 1}]] [lrange $loads $middle end]]
+    set centres {}
+    foreach half $halves {
+      set x 0.0
+      set y 0.0
+      foreach load $half {
+        set x [expr {$x + [lindex $load 1]}]
+        set y [expr {$y + [lindex $load 2]}]
+      }
+      lappend centres [list [expr {$x / [llength $half]}] [expr {$y / [llength $half]}]]
+    }
+    # The copy takes the half whose centre lies farther from the driver
+    lassign [$driver getLocation] driver_x driver_y
+    set driver_x [expr {double($driver_x) / $dbu}]
+    set driver_y [expr {double($driver_y) / $dbu}]
+    set distances [lmap centre $centres {
+      expr {abs([lindex $centre 0] - $driver_x) + abs([lindex $centre 1] - $driver_y)}
+    }]
+    set far [expr {[lindex $distances 1] >= [lindex $distances 0] ? 1 : 0}]
+    lassign [lindex $centres $far] x y
+    set name eco_split_[incr ::weaver_split_count]
+    set copy [odb::dbInst_create $block [$inst getMaster] $name]
+    $copy setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
+    $copy setPlacementStatus PLACED
+    set copy_net [odb::dbNet_create $block ${name}_net]
+    [$copy findITerm A] connect $input
+    [$copy findITerm Y] connect $copy_net
+    foreach load [lindex $halves $far] {
+      set iterm [lindex $load 0]
+      $iterm disconnect
+      $iterm connect $copy_net
+    }
+    lappend ::weaver_split_nets [$net getName]
+    lappend steps [format "%s at (%.1f, %.1f) um takes %d of %d loads from %s" \
+      $name $x $y [llength [lindex $halves $far]] [llength $loads] [$driver getName]]
+    lappend groups [list $driver $net] [list $copy $copy_net]
+  }
+  return [join $steps {; }]
 }
 
 # Puts a buffer beside the driver, driving all the driver's former loads
@@ -954,6 +1044,7 @@ if {$repair || [llength $chains] || $register_missing || $slow_edges} {
   set changed [::weaver_legalize_changed $masters]
   check_placement -verbose
   ::weaver_unroute_changed $changed
+  eco_unroute_nets $::weaver_split_nets
   # Let the incremental route end over congestion and leave it to the
   # detailed route. On run 38's database, 1,798 hold cells and the 4,113
   # cells moved for them ended the incremental route with GRT-0116.
