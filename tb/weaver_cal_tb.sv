@@ -3150,22 +3150,72 @@ module weaver_cal_tb;
     counters_check();
   endtask
 
-  // Start the selected run once the cases are loaded
-  bit run_start = 1'b0;
+  // Start each listed run in turn once the cases are loaded. A run is
+  // selected by its place in RUN_NAMES.
+  localparam int RUNS = 12;
+  localparam string RUN_NAMES [RUNS] = '{
+    "reset_passthrough",
+    "workload",
+    "phases",
+    "calibration",
+    "snapshots",
+    "collisions",
+    "stream_errors",
+    "resets",
+    "clock_switch",
+    "clock_stop",
+    "saturation",
+    "totals_saturation"
+  };
+
+  int run_now = -1;
   bit run_done = 1'b0;
 
-  initial begin wait (run_start); if (test_name == "reset_passthrough") begin run_reset_passthrough(); run_done = 1'b1; end end
-  initial begin wait (run_start); if (test_name == "workload") begin run_workload(); run_done = 1'b1; end end
-  initial begin wait (run_start); if (test_name == "phases") begin run_phases(); run_done = 1'b1; end end
-  initial begin wait (run_start); if (test_name == "calibration") begin run_calibration(); run_done = 1'b1; end end
-  initial begin wait (run_start); if (test_name == "snapshots") begin run_snapshots(); run_done = 1'b1; end end
-  initial begin wait (run_start); if (test_name == "collisions") begin run_collisions(); run_done = 1'b1; end end
-  initial begin wait (run_start); if (test_name == "stream_errors") begin run_stream_errors(); run_done = 1'b1; end end
-  initial begin wait (run_start); if (test_name == "resets") begin run_resets(); run_done = 1'b1; end end
-  initial begin wait (run_start); if (test_name == "clock_switch") begin run_clock_switch(); run_done = 1'b1; end end
-  initial begin wait (run_start); if (test_name == "clock_stop") begin run_clock_stop(); run_done = 1'b1; end end
-  initial begin wait (run_start); if (test_name == "saturation") begin run_saturation(); run_done = 1'b1; end end
-  initial begin wait (run_start); if (test_name == "totals_saturation") begin run_totals_saturation(); run_done = 1'b1; end end
+  initial forever begin wait (run_now == 0); run_reset_passthrough(); run_now = -1; run_done = 1'b1; end
+  initial forever begin wait (run_now == 1); run_workload(); run_now = -1; run_done = 1'b1; end
+  initial forever begin wait (run_now == 2); run_phases(); run_now = -1; run_done = 1'b1; end
+  initial forever begin wait (run_now == 3); run_calibration(); run_now = -1; run_done = 1'b1; end
+  initial forever begin wait (run_now == 4); run_snapshots(); run_now = -1; run_done = 1'b1; end
+  initial forever begin wait (run_now == 5); run_collisions(); run_now = -1; run_done = 1'b1; end
+  initial forever begin wait (run_now == 6); run_stream_errors(); run_now = -1; run_done = 1'b1; end
+  initial forever begin wait (run_now == 7); run_resets(); run_now = -1; run_done = 1'b1; end
+  initial forever begin wait (run_now == 8); run_clock_switch(); run_now = -1; run_done = 1'b1; end
+  initial forever begin wait (run_now == 9); run_clock_stop(); run_now = -1; run_done = 1'b1; end
+  initial forever begin wait (run_now == 10); run_saturation(); run_now = -1; run_done = 1'b1; end
+  initial forever begin wait (run_now == 11); run_totals_saturation(); run_now = -1; run_done = 1'b1; end
+
+  function automatic int run_code(string name);
+    for (int i = 0; i < RUNS; i++)
+      if (RUN_NAMES[i] == name) return i;
+    return -1;
+  endfunction
+
+  // Return the bench to its power-up settings between two listed runs. The
+  // next run's own reset brings the design back.
+  task automatic bench_defaults();
+    traffic(1'b0);
+    stream_abort = 1'b1;
+    #20;
+    dclk_follow = 1'b1;
+    converter_nr = 1'b0;
+    nr_running = 1'b1;
+    test_mode = 1'b0;
+    for (int c = 0; c < CHANNELS; c++) begin
+      dclk_running[c] = 1'b0;
+      dclk_period_ns[c] = wb_period_ns;
+      stop_push[c] = -1;
+      source_mode[c] = SOURCE_CASE;
+      check_enable[c] = 1'b1;
+      resync_allowed[c] = 1'b0;
+    end
+    stream_bubbles = 1'b0;
+    stream_align = 1'b0;
+    stream_lead_beats = 0;
+    stream_repeats = 1;
+    ref_tvalid = 1'b0;
+    ref_tlast = 1'b0;
+    #20;
+  endtask
 
   // ---------------------------------------------------------------------
   // Main
@@ -3173,6 +3223,9 @@ module weaver_cal_tb;
 
   initial begin
     real limit_us;
+    string test_list;
+    string runs [$];
+    int start;
     for (int c = 0; c < CHANNELS; c++) begin
       adc_data[c] = '0;
       dclk_period_ns[c] = 0.941176;
@@ -3220,16 +3273,23 @@ module weaver_cal_tb;
     end
     expect_reset_state();
 
-    if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
+    if (!$value$plusargs("test=%s", test_list)) test_list = "workload";
+    runs.delete();
+    start = 0;
+    for (int i = 0; i <= test_list.len(); i++)
+      if (i == test_list.len() || test_list[i] == ",") begin
+        runs.push_back(test_list.substr(start, i - 1));
+        start = i + 1;
+      end
+    test_name = runs[0];
     if ($value$plusargs("period_ns=%f", wb_period_ns))
       for (int c = 0; c < CHANNELS; c++) dclk_period_ns[c] = wb_period_ns;
     configured = 1'b1;
     note($sformatf("clk_wb %0.6f ns, clk_nr %0.6f ns, TAPS %0d", wb_period_ns, nr_period_ns, TAPS));
     load_cases();
-    run_start = 1'b1;
 
-    limit_us = 400.0;
-    if (test_name == "totals_saturation") limit_us = 1200.0;
+    limit_us = 0.0;
+    foreach (runs[i]) limit_us += (runs[i] == "totals_saturation") ? 1200.0 : 400.0;
     fork
       begin
         #(limit_us * 1000.0);
@@ -3239,11 +3299,18 @@ module weaver_cal_tb;
       end
     join_none
 
-    case (test_name)
-      "reset_passthrough", "workload", "phases", "calibration", "snapshots", "collisions", "stream_errors",
-      "resets", "clock_switch", "clock_stop", "saturation", "totals_saturation": wait (run_done);
-      default: fail($sformatf("unknown test %s", test_name));
-    endcase
+    // Run each listed test, restoring the bench between two
+    foreach (runs[i]) begin
+      if (run_code(runs[i]) < 0) begin
+        fail($sformatf("unknown test %s", runs[i]));
+        continue;
+      end
+      if (i > 0) bench_defaults();
+      test_name = runs[i];
+      run_done = 1'b0;
+      run_now = run_code(runs[i]);
+      wait (run_done);
+    end
 
     pulse_check = 1'b0;
     note($sformatf("core_clk_north: %0d pulses, shortest high %0.3f ns, shortest low %0.3f ns",
@@ -3254,7 +3321,7 @@ module weaver_cal_tb;
     if (failures == 0) begin
       $display("BENCH PASS");
     end else begin
-      $display("BENCH FAIL: %0d checks failed in %s", failures, test_name);
+      $display("BENCH FAIL: %0d checks failed in %s", failures, test_list);
     end
     $finish;
   end
