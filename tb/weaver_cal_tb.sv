@@ -227,9 +227,16 @@ module weaver_cal_tb;
 
   assign dclk = dclk_follow ? {CHANNELS{converter_nr ? ~clk_nr : ~clk_wb}} : dclk_free;
 
-  // Free converter clocks start a set fraction of a period after a clk_wb edge
+  // Phase shift that each free converter clock follows, in ns
+  real dclk_shift_ns [CHANNELS];
+  real dclk_shift_applied_ns [CHANNELS];
+
+  // Free converter clocks start a set fraction of a period after a clk_wb edge.
+  // A phase shift is applied in whole picoseconds at the end of a period,
+  // because a smaller step would be lost to the 1 ps time precision.
   for (genvar c = 0; c < CHANNELS; c++) begin : g_dclk
     initial begin
+      real step;
       wait (configured);
       forever begin
         if (!dclk_running[c]) begin
@@ -237,11 +244,14 @@ module weaver_cal_tb;
           wait (dclk_running[c]);
           @(posedge clk_wb);
           #(dclk_phase[c] * dclk_period_ns[c]);
+          dclk_shift_applied_ns[c] = dclk_shift_ns[c];
         end
         dclk_free[c] = 1'b1;
         #(dclk_period_ns[c] / 2.0);
         dclk_free[c] = 1'b0;
-        #(dclk_period_ns[c] / 2.0);
+        step = real'($rtoi((dclk_shift_ns[c] - dclk_shift_applied_ns[c]) * 1000.0)) / 1000.0;
+        dclk_shift_applied_ns[c] = dclk_shift_applied_ns[c] + step;
+        #(dclk_period_ns[c] / 2.0 + step);
       end
     end
   end
@@ -391,6 +401,7 @@ module weaver_cal_tb;
   logic [REF_WORD_BITS-1:0] push_ref [CHANNELS][RING];
   longint push_edges [CHANNELS][RING];
   longint push_cycles [CHANNELS][RING];
+  realtime push_time [CHANNELS][RING];
   longint push_count [CHANNELS];
 
   // The first word that each dclk domain writes after rst_n
@@ -449,6 +460,7 @@ module weaver_cal_tb;
         push_ref[c][push_count[c] % RING] = reference;
         push_edges[c][push_count[c] % RING] = core_edges;
         push_cycles[c][push_count[c] % RING] = cycle;
+        push_time[c][push_count[c] % RING] = $realtime;
         push_count[c] = push_count[c] + 1;
         adc_data[c] <= word;
         adc_valid[c] <= 1'b1;
@@ -499,6 +511,7 @@ module weaver_cal_tb;
   // Output cycle of each converter word, and the next word due when the
   // scoreboard last lost its lock
   longint output_cycles [CHANNELS][RING];
+  realtime output_time [CHANNELS][RING];
   longint output_word [CHANNELS][RING];
   longint unlock_push [CHANNELS];
 
@@ -639,8 +652,10 @@ module weaver_cal_tb;
     history_known[c][index % RING] = x_known;
   endfunction
 
-  function automatic void record_output(int c, longint p, longint out_cycle);
+  // An output time below zero is not known
+  function automatic void record_output(int c, longint p, longint out_cycle, realtime out_time);
     output_cycles[c][p % RING] = out_cycle;
+    output_time[c][p % RING] = out_time;
     output_word[c][p % RING] = p;
   endfunction
 
@@ -709,7 +724,7 @@ module weaver_cal_tb;
       ok = predict(c, found + i, lock_words[c][i], lock_cycles[c][i], dependency, i == 0 && after_reset[c],
                    x_word, x_known, expected, expected_before);
       record_history(c, lock_index[c][i], found + i, x_word, x_known && (i > 0 || after_reset[c]), lock_words[c][i]);
-      record_output(c, found + i, lock_cycles[c][i]);
+      record_output(c, found + i, lock_cycles[c][i], -1.0);
     end
     if (!after_reset[c] && found + 1 > unlock_push[c] + 1) recentre_check(c, unlock_push[c], found + 1);
     if (latency_pending[c] && after_reset[c]) begin
@@ -779,7 +794,7 @@ module weaver_cal_tb;
     end
     if (ok) begin
       record_history(c, index, p, x_word, x_known, observed);
-      record_output(c, p, out_cycle);
+      record_output(c, p, out_cycle, core_rise_time);
       next_push[c] = p + 1;
       out_cycle_2[c] = out_cycle_1[c];
       out_cycle_1[c] = out_cycle;
@@ -1553,13 +1568,18 @@ module weaver_cal_tb;
 
   // Select a PLL clock and retune the converters with it
   task automatic select_clock(input bit nr, input bit retune);
-    logic [31:0] data;
-    int polls;
     reg_write(REG_CLK_SEL, 32'(nr));
     if (retune) begin
       converter_nr = nr;
       for (int c = 0; c < CHANNELS; c++) dclk_period_ns[c] = nr ? nr_period_ns : wb_period_ns;
     end
+    wait_clock(nr);
+  endtask
+
+  // Poll CLK_STATUS until only the selected gate is open
+  task automatic wait_clock(input bit nr);
+    logic [31:0] data;
+    int polls;
     polls = 0;
     do begin
       reg_read(REG_CLK_STATUS, data);
@@ -3150,9 +3170,578 @@ module weaver_cal_tb;
     counters_check();
   endtask
 
+  // Choose one of two strings. A conditional operator on string literals
+  // pads the shorter one in the simulator's output.
+  function automatic string pick(bit condition, string yes, string no);
+    return condition ? yes : no;
+  endfunction
+
+  // ---------------------------------------------------------------------
+  // presetn during a core access
+  // ---------------------------------------------------------------------
+
+  // Start a core access to THRESHOLD and assert presetn a set time after the
+  // pclk edge that samples its setup phase. The master drops psel with
+  // presetn and leaves a stray access on the address, write and data lines,
+  // which carry no meaning while psel is low.
+  task automatic presetn_after_setup(input bit write, input logic [31:0] value, input real delay_ns,
+                                     input logic [11:0] stray_address, input logic [31:0] stray_data);
+    apb_acquire();
+    @(negedge pclk);
+    apb_psel = 1'b1;
+    apb_penable = 1'b0;
+    apb_pwrite = write;
+    apb_paddr = REG_THRESHOLD;
+    apb_pwdata = write ? value : 32'h0;
+    @(posedge pclk);
+    #(delay_ns);
+    presetn = 1'b0;
+    apb_psel = 1'b0;
+    apb_pwrite = 1'b1;
+    apb_paddr = stray_address;
+    apb_pwdata = stray_data;
+    repeat (3) @(posedge pclk);
+    #1;
+    presetn = 1'b1;
+    repeat (4) @(posedge pclk);
+    apb_release();
+  endtask
+
+  task automatic run_presetn_core_access();
+    localparam int CASES = 4;
+    localparam string RULE = "Interface, Resets: presetn alone leaves the request toggle, the held request and all core state";
+    bit write [CASES] = '{1'b0, 1'b1, 1'b0, 1'b1};
+    real delay_ns [CASES] = '{4.0, 0.5, 5.0, 9.5};
+    logic [11:0] stray_address [CASES] = '{12'h5A8, 12'h5A8, REG_ARM, REG_CONTROL};
+    logic [31:0] stray_data [CASES] = '{32'h56F0_D6F9, 32'h56F0_D6F9, 32'h0000_000F, 32'h0000_0A5F};
+    int stray_entry;
+    logic [31:0] value;
+    logic [31:0] data;
+    int previous;
+    int failures_before;
+
+    start_up();
+    failures_before = failures;
+    load_corrections(3);
+    set_threshold(16'h0123);
+    core_cycles(200);
+    stray_entry = (12'h5A8 - REG_COEF - 12'(3 * 128)) / 4;
+
+    for (int k = 0; k < CASES; k++) begin
+      note($sformatf("%s of THRESHOLD, presetn %0.1f ns after the edge that sampled its setup phase, psel low with a write of 0x%08h to 0x%03h on the bus",
+                     pick(write[k], "write", "read"), delay_ns[k], stray_data[k], stray_address[k]));
+      previous = threshold_value;
+      value = 32'h0000_0A00 + 32'(k);
+      presetn_after_setup(write[k], value, delay_ns[k], stray_address[k], stray_data[k]);
+
+      // Give a stray request time to land and reach the outputs
+      core_cycles(300);
+
+      // Check the register that the access addressed, which a cut-off write may or may not have reached
+      reg_read(REG_THRESHOLD, data);
+      if (data == 32'(previous)) begin
+        note($sformatf("THRESHOLD kept 0x%04h", previous));
+      end else if (write[k] && data == value) begin
+        note($sformatf("the cut-off write of 0x%04h to THRESHOLD took effect", value));
+      end else begin
+        fail($sformatf("THRESHOLD reads 0x%08h after the cut-off %s, expected 0x%08h%s (%s)", data,
+                       pick(write[k], "write", "read"), previous, pick(write[k], $sformatf(" or 0x%08h", value), ""), RULE));
+      end
+      threshold_value = int'(data[15:0]);
+
+      // Check the register that the stray lines named
+      if (stray_address[k] == 12'h5A8) begin
+        reg_read(stray_address[k], data);
+        if (data !== coef_register(stray_entry, coef_final(3, stray_entry)))
+          fail($sformatf("COEF[3][%0d] reads 0x%08h after presetn, expected 0x%08h: a request went to the core from lines that carry no meaning while psel is low (%s)",
+                         stray_entry, data, coef_register(stray_entry, coef_final(3, stray_entry)), RULE));
+      end
+      reg_read(REG_CONTROL, data);
+      if (data !== control_value)
+        fail($sformatf("CONTROL reads 0x%08h after presetn, expected 0x%08h (%s)", data, control_value, RULE));
+      reg_read(REG_CHANNEL_STATE, data);
+      if (data !== 32'h0)
+        fail($sformatf("CHANNEL_STATE reads 0x%08h after presetn, expected 0: a channel was armed (%s)", data, RULE));
+
+      // Check every coefficient and the counters, then access normally
+      for (int c = 0; c < CHANNELS; c += 3) coefs_check(c);
+      counters_check();
+      set_threshold(16'h0100 + k);
+      reg_check(REG_THRESHOLD, 32'(threshold_value), "THRESHOLD written after presetn");
+
+      // Restore a known state with rst_n after a case that failed
+      if (failures > failures_before) begin
+        note("restoring the core with rst_n");
+        assert_rst_n();
+        #40;
+        release_rst_n();
+        wait_core_ready();
+        wait_lock_all();
+        load_corrections(3);
+        set_threshold(16'h0123);
+        core_cycles(200);
+        failures_before = failures;
+      end
+    end
+
+    status_check(32'h0, "after the cut-off accesses");
+    core_cycles(300);
+  endtask
+
+  // ---------------------------------------------------------------------
+  // ref_tready while rst_n resets the receiver
+  // ---------------------------------------------------------------------
+
+  // Flag every core edge in a range at which ref_tready is high. The value
+  // at an edge is sampled on the falling edge before it.
+  bit tready_watch = 1'b0;
+  longint tready_edge_zero = 0;
+  longint tready_watch_first = 0;
+  longint tready_watch_last = 0;
+  int tready_high_edges = 0;
+
+  always @(negedge core_clk_north) begin
+    if (tready_watch && core_edges + 1 >= tready_watch_first && core_edges + 1 <= tready_watch_last
+        && ref_tready !== 1'b0) begin
+      tready_high_edges++;
+      if (tready_high_edges <= 3)
+        fail($sformatf("ref_tready is %b at core edge %0d after rst_n fell, with ref_tvalid %b, and the receiver is in reset from edge 2 (Interface, Resets: while rst_n is asserted ref_tready is 0; requirements: no port accepts a transfer while the logic behind it is in reset)",
+                       ref_tready, core_edges + 1 - tready_edge_zero, ref_tvalid));
+    end
+  end
+
+  bit beats_driven = 1'b0;
+  int beats_taken = 0;
+  int beat_last = -1;
+
+  // Offer beats with ref_tvalid high from a falling edge on, as a generator
+  // does, and count those that ref_tready takes
+  task automatic drive_beats(input int c, input logic [15:0] stamp);
+    bit taken;
+    beats_taken = 0;
+    while (beats_driven) begin
+      ref_tvalid = 1'b1;
+      ref_tdest = 2'(c);
+      ref_tdata = {LANES{16'(beats_taken)}};
+      ref_tlast = (beats_taken == beat_last);
+      ref_tuser = {(beats_taken == 0) ? stamp : 16'h0, 1'b1};
+      #0.1;
+      taken = (ref_tready === 1'b1);
+      @(negedge core_clk_west);
+      if (taken) begin
+        beats_taken++;
+        if (beats_taken > beat_last && beat_last >= 0) beats_driven = 1'b0;
+      end
+    end
+    ref_tvalid = 1'b0;
+    ref_tlast = 1'b0;
+    ref_tuser = '0;
+  endtask
+
+  // Assert rst_n a fraction of a core period after edge 0 while a beat is
+  // offered, and check ref_tready at every edge until the core leaves reset
+  task automatic tready_reset_case(input bit in_stream, input real phase);
+    longint stamp;
+    int c;
+    int taken_at_release;
+    bit ready_before;
+    int waited;
+
+    stamp = 0;
+    c = 2;
+    if (in_stream) begin
+      c = 1;
+      window_hold(1, 1'b1, 1'b0, stamp);
+    end
+    note($sformatf("rst_n %0.2f of a core period after edge 0, %s", phase,
+                   pick(in_stream, "beat 100 of a channel 1 stream offered", "ref_tready idle and a first beat offered")));
+    tready_high_edges = 0;
+    beat_last = -1;
+    beats_driven = 1'b1;
+    @(negedge core_clk_west);
+    fork
+      drive_beats(c, stamp[15:0]);
+      begin
+        if (in_stream) while (beats_taken < 100) @(negedge core_clk_north);
+        #0.2;
+        ready_before = (ref_tready === 1'b1);
+        @(posedge core_clk_north);
+        #0.001;
+        tready_edge_zero = core_edges;
+        #(phase * core_period_seen - 0.001);
+        if (!ready_before) fail("bench: ref_tready was low at edge 0, so the case tests nothing");
+        tready_watch_first = tready_edge_zero + 2;
+        tready_watch_last = NEVER;
+        tready_watch = 1'b1;
+        assert_rst_n();
+        #30;
+        release_rst_n();
+        tready_watch_last = core_edges + 3;
+        taken_at_release = beats_taken;
+        while (core_edges <= tready_watch_last) @(negedge core_clk_north);
+        tready_watch = 1'b0;
+        note($sformatf("ref_tready checked at core edges %0d to %0d, high at %0d of them", tready_watch_first - tready_edge_zero,
+                       tready_watch_last - tready_edge_zero, tready_high_edges));
+
+        // The beat still offered starts an orphan stream once ref_tready rises
+        waited = 0;
+        while (beats_taken == taken_at_release && waited < 40) begin
+          @(negedge core_clk_north);
+          waited++;
+        end
+        if (beats_taken == taken_at_release) fail("ref_tready did not rise after the core left reset");
+        beat_last = beats_taken + 8;
+        while (beats_driven) @(negedge core_clk_north);
+      end
+    join
+    wait_core_ready();
+    core_cycles(20);
+    stream_errors = 1;
+    counters_check();
+    wait_lock_all();
+  endtask
+
+  task automatic run_ref_tready_reset();
+    real phases [4] = '{0.15, 0.4, 0.65, 0.9};
+    start_up();
+    for (int k = 0; k < 4; k++) begin
+      tready_reset_case(1'b0, phases[k]);
+      tready_reset_case(1'b1, phases[3 - k]);
+    end
+    core_cycles(200);
+  endtask
+
+  // ---------------------------------------------------------------------
+  // Windows around a FIFO gap
+  // ---------------------------------------------------------------------
+
+  localparam int EVENT_SWITCH = 0;
+  localparam int EVENT_FAST_DCLK = 1;
+  localparam int FAST_DCLK_PERIODS = 36;
+  localparam real FAST_DCLK_RATIO = 0.75;
+  localparam int GAP_SEARCH_WORDS = 48;
+
+  // Cycle of the first falling edge after each pause of core_clk
+  longint pause_end_cycle = -1;
+  realtime pause_last_rise = 0.0;
+
+  always @(posedge core_clk_north) begin
+    if ($realtime - pause_last_rise > 1.5 * nr_period_ns) pause_end_cycle = cycle + 1;
+    pause_last_rise = $realtime;
+  end
+
+  // Find the first output word after a converter gap, searching the
+  // history from a given word on: the first word whose converter word does
+  // not follow the last known one. Words that matched no converter word
+  // are skipped. Returns -1 when the history holds no gap.
+  function automatic longint gap_after(int c, longint first, longint last, output longint lost, output longint first_lost);
+    longint known_index;
+    longint known_push;
+    int slot;
+    lost = 0;
+    first_lost = -1;
+    known_index = -1;
+    known_push = -1;
+    for (longint index = first; index <= last; index++) begin
+      slot = int'(index % RING);
+      if (history_index[c][slot] != index) return -1;
+      if (history_push[c][slot] >= 0) begin
+        if (known_index >= 0 && history_push[c][slot] - known_push != index - known_index) begin
+          lost = history_push[c][slot] - known_push - (index - known_index);
+          first_lost = history_push[c][slot] - lost;
+          return index;
+        end
+        known_index = index;
+        known_push = history_push[c][slot];
+      end
+    end
+    return -1;
+  endfunction
+
+  // Take the design's own outcome of a window that the bench disagreed
+  // with, so that the next trial starts from known totals, taps and counts
+  task automatic adopt_channel(input int c);
+    logic [31:0] data;
+    longint copy [TOTALS];
+    coefs_adopt(c);
+    reg_read(REG_WINDOW_COUNT, data);
+    windows_committed = int'(data[15:0]);
+    windows_discarded = int'(data[31:16]);
+    snapshot_read(c, 1'b0, copy);
+    for (int i = 0; i < TOTALS; i++) totals[c][i] = copy[i];
+    check_enable[c] = 1'b1;
+  endtask
+
+  // Give up the held window of channel 0 with a failing stream and start
+  // the event a set number of core edges after its last beat. Then check
+  // the window that auto re-arm captures next, whose reference passes.
+  task automatic gap_trial(input int kind, input int offset, input bit nr, inout longint stamp);
+    localparam string RULE = "Specification, Channel data path and Integration Notes, Mode switch: every window that spans a FIFO re-centre or a clock switch is dropped";
+    longint last_cycle;
+    longint target;
+    longint next_stamp;
+    longint gap;
+    longint held_gap;
+    longint last;
+    longint lost;
+    longint first_lost;
+    longint pause_before;
+    longint event_cycle;
+    longint first_output_cycle;
+    longint first_push;
+    logic [31:0] data;
+    bit error;
+    bit bad;
+    bit holds;
+    bit spans;
+    int failures_before;
+    string where;
+
+    failures_before = failures;
+    pause_before = pause_end_cycle;
+    void'(window_gather(0, stamp, 1'b0, 1'b0));
+    stream_beat_now = 0;
+    fork
+      begin
+        send_stream(0, stamp[15:0], WINDOW_WORDS, WINDOW_WORDS - 1, 1'b0, last_cycle);
+        stream_outcome(0, 1'b0, 1'b0, last_cycle, 1'b0);
+      end
+      begin
+        while (stream_beat_now < 64) @(stream_beat_now);
+        target = core_edges + 1 + (WINDOW_WORDS - 64) + offset;
+        if (kind == EVENT_SWITCH) begin
+          aimed_transfer(target, 1'b1, REG_CLK_SEL, 32'(nr), data, error);
+          converter_nr = nr;
+          for (int c = 0; c < CHANNELS; c++) dclk_period_ns[c] = nr ? nr_period_ns : wb_period_ns;
+        end else begin
+          while (core_edges < target) @(posedge core_clk_north);
+          dclk_period_ns[0] = FAST_DCLK_RATIO * wb_period_ns;
+          repeat (FAST_DCLK_PERIODS) @(posedge dclk[0]);
+          dclk_period_ns[0] = wb_period_ns;
+        end
+      end
+    join
+    if (kind == EVENT_SWITCH) begin
+      wait_clock(nr);
+    end else begin
+      read_status(data);
+      if (!data[0]) fail("bench: channel 0 did not overflow while its dclk ran fast");
+    end
+
+    // Find every gap and the latest event's time against the re-armed
+    // window, once the words that follow it have left
+    wait_state(0, STATE_HELD, bad);
+    read_stamp(0, next_stamp);
+    while (ddc_count[0] < next_stamp + WINDOW_WORDS + GAP_SEARCH_WORDS) @(negedge core_clk_north);
+    first_push = history_push[0][next_stamp % RING];
+    first_output_cycle = (first_push >= 0 && output_word[0][first_push % RING] == first_push)
+                         ? output_cycles[0][first_push % RING] : -1;
+    event_cycle = -1;
+    if (kind == EVENT_SWITCH && pause_end_cycle != pause_before) event_cycle = pause_end_cycle;
+    holds = 1'b0;
+    held_gap = -1;
+    last = next_stamp + WINDOW_WORDS + GAP_SEARCH_WORDS - 1;
+    gap = gap_after(0, stamp + WINDOW_WORDS, last, lost, first_lost);
+    if (gap < 0) note($sformatf("window at %0d: no converter words lost around it", next_stamp));
+    while (gap >= 0) begin
+      if (gap == next_stamp)
+        note($sformatf("window at %0d: %0d converter words lost just before its first word", next_stamp, lost));
+      else if (gap < next_stamp)
+        note($sformatf("window at %0d: %0d converter words lost, the first word after them %0d words before its first",
+                       next_stamp, lost, next_stamp - gap));
+      else
+        note($sformatf("window at %0d: %0d converter words lost between its words %0d and %0d",
+                       next_stamp, lost, gap - next_stamp - 1, gap - next_stamp));
+      if (!holds && gap >= next_stamp && gap <= next_stamp + WINDOW_WORDS) begin
+        holds = 1'b1;
+        held_gap = gap;
+      end
+
+      // The word after the first lost one is driven on the dclk edge that drops it
+      if (kind == EVENT_FAST_DCLK && push_cycles[0][(first_lost + 1) % RING] > event_cycle)
+        event_cycle = push_cycles[0][(first_lost + 1) % RING];
+      gap = gap_after(0, gap, last, lost, first_lost);
+    end
+    spans = event_cycle >= 0 && first_output_cycle >= 0 && event_cycle > first_output_cycle;
+    note($sformatf("window at %0d held with bad bit %0d, the %s %0d cycles after its first word left", next_stamp, bad,
+                   pick(kind == EVENT_SWITCH, "clock switch", "last overflow"),
+                   event_cycle >= 0 && first_output_cycle >= 0 ? event_cycle - first_output_cycle : 0));
+    reg_write(REG_STATUS, 32'hFF);
+    if (held_gap == next_stamp) where = "starts with the first word after a gap";
+    else if (held_gap == next_stamp + WINDOW_WORDS) where = "ends with the last word before a gap";
+    else where = $sformatf("holds a gap between its words %0d and %0d", held_gap - next_stamp - 1, held_gap - next_stamp);
+    if (holds && !bad)
+      fail($sformatf("channel 0 window at %0d %s but is not marked bad (%s)", next_stamp, where, RULE));
+    else if (spans && !bad)
+      fail($sformatf("channel 0 window at %0d was capturing when the %s came %0d cycles after its first word, but is not marked bad (%s)",
+                     next_stamp, pick(kind == EVENT_SWITCH, "clock switch", "overflow"), event_cycle - first_output_cycle, RULE));
+    if (bad && !holds && !spans) note("a window clear of the event is marked bad, which the rules allow near it");
+    if (failures > failures_before) check_enable[0] = 1'b0;
+
+    // Send its reference with the parity passed
+    window_finish(0, next_stamp, 1'b1, holds || spans || bad, 1'b0);
+    abs_error_check(0);
+    counters_check();
+    taps_check(0);
+    if (failures > failures_before) begin
+      totals_check(0, 1'b0);
+      note("taking the design's totals, taps and counts for the next trial");
+      adopt_channel(0);
+    end
+    window_hold(0, 1'b0, 1'b0, stamp);
+  endtask
+
+  task automatic run_gap_windows();
+    localparam int SWITCH_TRIALS = 12;
+    localparam int FAST_TRIALS = 18;
+    int switch_offsets [SWITCH_TRIALS] = '{-50, -40, -30, -22, -16, -12, -10, -8, -6, -2, 4, 12};
+    int fast_offsets [FAST_TRIALS] = '{-60, -45, -35, -30, -29, -28, -27, -26, -25, -24, -22, -19, -14, -6, 8, 224, 225, 226};
+    longint stamp;
+
+    dclk_follow = 1'b0;
+    for (int c = 0; c < CHANNELS; c++) dclk_phase[c] = 0.5 + 0.2 * c - (c > 2 ? 1.0 : 0.0);
+    start_up();
+    allow_resync(1'b1);
+    set_control(32'h0000_06F1);
+    window_hold(0, 1'b1, 1'b0, stamp);
+
+    note("converter overflows without a switch, channel 0 dclk fast for a while");
+    for (int k = 0; k < FAST_TRIALS; k++) begin
+      note($sformatf("channel 0 dclk fast %0d core edges after the last beat of a given-up window", fast_offsets[k]));
+      gap_trial(EVENT_FAST_DCLK, fast_offsets[k], 1'b0, stamp);
+    end
+
+    note("clock switches at a range of edges after a given-up window's last beat");
+    for (int k = 0; k < SWITCH_TRIALS; k++) begin
+      note($sformatf("switch to %s %0d core edges after the last beat of a given-up window",
+                     pick(k % 2 == 0, "clk_nr", "clk_wb"), switch_offsets[k]));
+      gap_trial(EVENT_SWITCH, switch_offsets[k], k % 2 == 0, stamp);
+    end
+
+    note("a later window commits and lines up with its reference");
+    set_control(32'h0000_06F0);
+    window_finish(0, stamp, 1'b1, 1'b0, 1'b0);
+    wait_settled(0);
+    abs_error_check(0);
+    counters_check();
+    taps_check(0);
+    totals_check(0, 1'b0);
+  endtask
+
+  // ---------------------------------------------------------------------
+  // FIFO level after a mode switch
+  // ---------------------------------------------------------------------
+
+  localparam int LEVEL_WORDS = 512;
+  localparam int WANDER_PERIODS = 3000;
+  localparam real WANDER_NS = 0.4;
+
+  // Mean time that the last LEVEL_WORDS output words of a channel spent in
+  // the FIFO, in core cycles: from the dclk edge that wrote each one to the
+  // core edge that takes its output, less LATENCY
+  function automatic real fifo_level(int c);
+    real sum;
+    int used;
+    longint p;
+    int slot;
+    sum = 0.0;
+    used = 0;
+    for (int i = 1; i <= LEVEL_WORDS; i++) begin
+      p = next_push[c] - i;
+      slot = int'(p % RING);
+      if (p >= 0 && output_word[c][slot] == p && output_time[c][slot] >= 0.0) begin
+        sum += (output_time[c][slot] + core_period_seen - (push_time[c][slot] + dclk_period_ns[c])) / core_period_seen
+               - real'(LATENCY);
+        used++;
+      end
+    end
+    if (used < LEVEL_WORDS / 2) begin
+      fail($sformatf("bench: only %0d of the last %0d words of channel %0d have a known output time", used, LEVEL_WORDS, c));
+      return 0.0;
+    end
+    return sum / real'(used);
+  endfunction
+
+  // Move every dclk phase by up to WANDER_NS, out and back in both
+  // directions, channels 1 and 3 in the opposite order
+  task automatic wander();
+    real position;
+    for (int step = 0; step < 4 * WANDER_PERIODS; step++) begin
+      @(negedge core_clk_north);
+      if (step < WANDER_PERIODS) position = real'(step) / WANDER_PERIODS;
+      else if (step < 3 * WANDER_PERIODS) position = 1.0 - real'(step - WANDER_PERIODS) / WANDER_PERIODS;
+      else position = real'(step - 3 * WANDER_PERIODS) / WANDER_PERIODS - 1.0;
+      for (int c = 0; c < CHANNELS; c++) dclk_shift_ns[c] = (c % 2 == 0 ? WANDER_NS : -WANDER_NS) * position;
+    end
+    for (int c = 0; c < CHANNELS; c++) dclk_shift_ns[c] = 0.0;
+  endtask
+
+  // Check that no FIFO flag rose and no output paused during a wander
+  task automatic wander_check(input string when);
+    longint gaps [CHANNELS];
+    logic [31:0] status;
+    note($sformatf("every dclk phase wanders by %0.0f ps each way over %0d periods, %s", WANDER_NS * 1000.0,
+                   WANDER_PERIODS, when));
+    for (int c = 0; c < CHANNELS; c++) gaps[c] = gap_cycles[c];
+    wander();
+    core_cycles(100);
+    read_status(status);
+    if (status[7:0] != 8'h0)
+      fail($sformatf("STATUS is 0x%03h after a slow phase wander %s (Specification, Converter FIFO, Sizing: the margins absorb slow phase wander)",
+                     status, when));
+    for (int c = 0; c < CHANNELS; c++)
+      if (gap_cycles[c] != gaps[c]) fail($sformatf("channel %0d output paused during the wander %s", c, when));
+  endtask
+
+  task automatic run_switch_fifo_level();
+    localparam string RULE = "Specification, Converter FIFO, Sizing: in steady state the FIFO holds about 10 to 11 words, as after a start";
+    real start_level;
+    real level;
+    logic [31:0] status;
+    int failures_before;
+
+    failures_before = failures;
+    dclk_follow = 1'b0;
+    for (int c = 0; c < CHANNELS; c++) dclk_phase[c] = 0.13 + 0.23 * c;
+    start_up();
+    core_cycles(LEVEL_WORDS + 100);
+    start_level = 0.0;
+    for (int c = 0; c < CHANNELS; c++) begin
+      level = fifo_level(c);
+      start_level += level / CHANNELS;
+      note($sformatf("channel %0d holds %0.2f words after reset", c, level));
+    end
+    status_check(32'h0, "after reset");
+    wander_check("after reset");
+
+    for (int direction = 0; direction < 2; direction++) begin
+      note($sformatf("switch to %s as the Integration Notes give it", pick(direction == 0, "clk_nr", "clk_wb")));
+      allow_resync(1'b1);
+      select_clock(direction == 0, 1'b1);
+      core_cycles(600);
+      read_status(status);
+      reg_write(REG_STATUS, 32'hFF);
+      wait_lock_all();
+      allow_resync(1'b0);
+      core_cycles(LEVEL_WORDS + 100);
+      for (int c = 0; c < CHANNELS; c++) begin
+        level = fifo_level(c);
+        note($sformatf("channel %0d holds %0.2f words after the switch, %s", c, level,
+                       pick(status[c], "with an overflow at the switch",
+                            pick(status[4 + c], "with an underflow at the switch", "with no flag at the switch"))));
+        if (level > start_level + 1.0 || level < start_level - 1.0)
+          fail($sformatf("channel %0d holds %0.2f words after the switch to %s, against %0.2f on average after reset (%s)",
+                         c, level, pick(direction == 0, "clk_nr", "clk_wb"), start_level, RULE));
+      end
+      status_check(32'h0, "before the wander");
+      wander_check($sformatf("after the switch to %s", pick(direction == 0, "clk_nr", "clk_wb")));
+      if (failures > failures_before) break;
+    end
+  endtask
+
   // Start each listed run in turn once the cases are loaded. A run is
   // selected by its place in RUN_NAMES.
-  localparam int RUNS = 12;
+  localparam int RUNS = 16;
   localparam string RUN_NAMES [RUNS] = '{
     "reset_passthrough",
     "workload",
@@ -3165,7 +3754,11 @@ module weaver_cal_tb;
     "clock_switch",
     "clock_stop",
     "saturation",
-    "totals_saturation"
+    "totals_saturation",
+    "presetn_core_access",
+    "ref_tready_reset",
+    "gap_windows",
+    "switch_fifo_level"
   };
 
   int run_now = -1;
@@ -3183,6 +3776,10 @@ module weaver_cal_tb;
   initial forever begin wait (run_now == 9); run_clock_stop(); run_now = -1; run_done = 1'b1; end
   initial forever begin wait (run_now == 10); run_saturation(); run_now = -1; run_done = 1'b1; end
   initial forever begin wait (run_now == 11); run_totals_saturation(); run_now = -1; run_done = 1'b1; end
+  initial forever begin wait (run_now == 12); run_presetn_core_access(); run_now = -1; run_done = 1'b1; end
+  initial forever begin wait (run_now == 13); run_ref_tready_reset(); run_now = -1; run_done = 1'b1; end
+  initial forever begin wait (run_now == 14); run_gap_windows(); run_now = -1; run_done = 1'b1; end
+  initial forever begin wait (run_now == 15); run_switch_fifo_level(); run_now = -1; run_done = 1'b1; end
 
   function automatic int run_code(string name);
     for (int i = 0; i < RUNS; i++)
@@ -3203,6 +3800,7 @@ module weaver_cal_tb;
     for (int c = 0; c < CHANNELS; c++) begin
       dclk_running[c] = 1'b0;
       dclk_period_ns[c] = wb_period_ns;
+      dclk_shift_ns[c] = 0.0;
       stop_push[c] = -1;
       source_mode[c] = SOURCE_CASE;
       check_enable[c] = 1'b1;
@@ -3212,6 +3810,8 @@ module weaver_cal_tb;
     stream_align = 1'b0;
     stream_lead_beats = 0;
     stream_repeats = 1;
+    tready_watch = 1'b0;
+    beats_driven = 1'b0;
     ref_tvalid = 1'b0;
     ref_tlast = 1'b0;
     #20;
@@ -3231,6 +3831,8 @@ module weaver_cal_tb;
       dclk_period_ns[c] = 0.941176;
       dclk_phase[c] = 0.13 + 0.23 * c;
       dclk_running[c] = 1'b0;
+      dclk_shift_ns[c] = 0.0;
+      dclk_shift_applied_ns[c] = 0.0;
       traffic_on[c] = 1'b0;
       stop_push[c] = -1;
       source_mode[c] = SOURCE_CASE;
@@ -3268,6 +3870,8 @@ module weaver_cal_tb;
         push_edges[c][slot] = 0;
         push_cycles[c][slot] = 0;
         output_cycles[c][slot] = 0;
+        output_time[c][slot] = -1.0;
+        push_time[c][slot] = 0.0;
         output_word[c][slot] = -1;
       end
     end
