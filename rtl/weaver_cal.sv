@@ -176,9 +176,12 @@ module weaver_cal
     ready_rst_n <= core_reset_n;
   end
 
-  // Detect a clock switch from the gate status
+  // Detect a clock switch from the gate status. The first open gate after
+  // reset is no switch, because the mux has finished any switch that rst_n
+  // caused before core_rst_n is released, and a switch mark restarts the FIFOs.
   logic [1:0] gate_status;
   logic [1:0] gate_status_previous;
+  logic status_seen;
   logic clock_switch;
 
   sync_2ff #(
@@ -193,10 +196,12 @@ module weaver_cal
   always_ff @(posedge core_clk) begin
     if (!core_rst_n) begin
       gate_status_previous <= '0;
+      status_seen <= 1'b0;
       clock_switch <= 1'b0;
     end else begin
       gate_status_previous <= gate_status;
-      clock_switch <= gate_status != gate_status_previous;
+      status_seen <= status_seen || gate_status != '0;
+      clock_switch <= status_seen && gate_status != gate_status_previous;
     end
   end
 
