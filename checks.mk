@@ -83,7 +83,11 @@ check-clocks-weaver_cal: build/weaver_cal/objects/vars.sh
 	exit $$status
 
 # Flat timing across the hierarchy, in every mode
+# Each session reports setup, hold and electrical at its corner, and the
+# summary must hold a line for every one, so that a session that stopped
+# early fails even where its exit status does not show it.
 FLAT_MODES := wb nr shift
+FLAT_CHECKS := setup hold electrical
 FLAT_REPORT := build/weaver_cal/reports/flat_timing.txt
 
 .PHONY: check-flat
@@ -98,9 +102,14 @@ check-flat: build/weaver_cal/objects/vars.sh
 	      MODE=$$mode CORNER=$$corner $(FLAT_FILES) REPORT=$(FLAT_REPORT) \
 	        $(STA) -no_init -threads $(NUM_CORES) -exit scripts/flat_timing.tcl \
 	        > build/weaver_cal/logs/flat_$${mode}_$$corner.log 2>&1 ) || status=1; \
-	    grep -E "^(PASS|FAIL)" build/weaver_cal/logs/flat_$${mode}_$$corner.log; \
+	    grep -E "^(PASS|FAIL)" build/weaver_cal/logs/flat_$${mode}_$$corner.log || true; \
+	    for check in $(FLAT_CHECKS); do \
+	      grep -Eq "^(PASS|FAIL) $$mode +$$corner +$$check " $(FLAT_REPORT) || \
+	        { echo "FAIL $$mode $$corner $$check: no figure in $(FLAT_REPORT)"; status=1; }; \
+	    done; \
 	  done; \
 	done; \
+	if grep -q "^FAIL" $(FLAT_REPORT); then status=1; fi; \
 	exit $$status
 
 # Mode switch simulation
