@@ -849,7 +849,8 @@ Release 1.1 (commit 06e2e52) is signed off at both levels: its release
 run, run 56, built both from a clean checkout and ``signoff run`` gave
 SIGNOFF PASS for ``cal_channel`` and for ``weaver_cal`` in every mode and
 corner (``runs/29_partition_pin_ladder.rst``). Flat timing across both
-levels agrees with the sign-off. What the project's own checks leave open,
+levels agrees with the sign-off in setup at SS and hold at FF, the two
+checks that it made on run 56. What the project's own checks leave open,
 as ``signoff/pending`` lists it:
 
 .. list-table::

@@ -1194,7 +1194,8 @@ The project's own scripts measure what sign-off does not:
    * - Four-state reset simulation (Icarus)
      - no valid, ready or error output is unknown after reset
    * - Flat timing across the hierarchy
-     - setup and hold met in every mode at SS and FF
+     - setup and hold met in every mode at both SS and FF, and no pin over
+       its library's slew or capacitance limit
    * - ``core_clk`` insertion and skew
      - as in the clock tree table
    * - ``dclk`` insertion and skew

@@ -220,7 +220,7 @@ Other targets:
 | `make check-shift-crossings` | on the routed netlists, every register that captures a crossing is a scan flop on `scan_en` or reaches only such flops' D pins |
 | `make check-reset` | a four-state Icarus simulation of the top's RTL, with no control output unknown after reset |
 | `make check-clocks` | `core_clk` and `dclk` insertion and skew against the specification's targets |
-| `make check-flat` | flat timing across both levels from the final netlists and SPEF, every mode and corner |
+| `make check-flat` | setup, hold, slew and capacitance in `wb`, `nr` and `shift` at SS and FF, flat across both levels from the final netlists and SPEF |
 | `make -k signoff` | both levels to GDS, `signoff run` on each with `--record`, then the checks above |
 
 Each stage keeps its database in `build/BLOCK/results` and is redone only
