@@ -1193,8 +1193,19 @@ watchdog, at most twelve runs and takes under 40 seconds in all.
        kept, windows across the switch dropped, later windows aligned
    * - Stopped clock
      - selecting ``clk_nr`` while it is stopped, the time-out and the recovery
+   * - Saturation
+     - coefficients, increments and totals at their limits
+   * - Resets and gaps (``presetn_core_access``, ``ref_tready_reset``,
+       ``gap_windows`` and ``switch_fifo_level`` in one simulation)
+     - no core request from the bus lines once ``presetn`` asserts during a
+       core access; ``ref_tready`` low at every edge at which the reference
+       receiver is in reset; every window that holds a word on either side of
+       a FIFO gap, after a clock switch or an overflow, marked bad and
+       discarded; the FIFO fill after a switch within a word of the fill
+       after reset, and no flag under 400 ps of slow ``dclk`` phase wander
 
-A twelfth run, ``totals_saturation``, drives 512 full-scale windows until a
+Each of the four runs of the last row also runs alone with
+``tests/run_bench.sh NAME``. A further run, ``totals_saturation``, drives 512 full-scale windows until a
 48-bit total saturates. It takes 31 to 38 seconds alone, so it runs only from
 ``tests/run_bench.sh`` and is left out of the runs that ``signoff`` repeats for
 gate simulation and mutants.
