@@ -2897,11 +2897,9 @@ module weaver_cal_tb;
   // Selecting a stopped clock
   // ---------------------------------------------------------------------
 
-  // Select clk_nr while it is stopped and let one core write time out
-  task automatic time_out_write(input logic [31:0] value);
+  // Select clk_nr while it is stopped, and wait until every FIFO has overflowed
+  task automatic stop_core_clock();
     logic [31:0] data;
-    bit error;
-    int cycles;
     int polls;
     longint edges;
 
@@ -2917,7 +2915,15 @@ module weaver_cal_tb;
     edges = core_edges;
     #200;
     if (core_edges != edges) fail("core_clk_north still runs with clk_nr selected and stopped");
+  endtask
 
+  // Stop core_clk and let one core write time out
+  task automatic time_out_write(input logic [31:0] value);
+    logic [31:0] data;
+    bit error;
+    int cycles;
+
+    stop_core_clock();
     apb_transfer(1'b1, REG_THRESHOLD, value, data, error, cycles);
     note($sformatf("write with core_clk stopped ended after %0d pclk cycles with pslverr %0d", cycles, error));
     if (!error) fail("a core access with core_clk stopped ended without pslverr");
@@ -3000,8 +3006,17 @@ module weaver_cal_tb;
     status_settle();
     wait_lock_all();
 
-    note("rst_n pulse shorter than a core cycle, one overflow after the last reset");
-    pulse_rst_n();
+    // The FIFOs overflow while core_clk is stopped, and each read side takes
+    // the overflow at the third edge after the clock resumes. A pulse just
+    // after the first edge holds the partitions in reset at that edge, so
+    // the overflow must not reach STATUS.
+    note("rst_n pulse shorter than a core cycle, as the FIFOs see an overflow on a resumed core_clk");
+    stop_core_clock();
+    fork
+      reg_write(REG_CLK_SEL, 32'h0);
+      pulse_rst_n();
+    join
+    nr_running = 1'b1;
     wait_core_ready();
     status_check(32'h0, "after a short rst_n");
     reg_check(REG_CONTROL, CONTROL_RESET, "CONTROL after a short rst_n");
