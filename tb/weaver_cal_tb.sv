@@ -45,6 +45,7 @@ module weaver_cal_tb;
   localparam int LOCK_WORDS = 4;
   localparam int LOCK_SEARCH = 600;
   localparam int LOCK_LIMIT = 400;
+  localparam int LOSS_PAUSE_CYCLES = 8;
   localparam int STATISTICS_CYCLES = LANES * WINDOW_WORDS;
   localparam int WINDOW_END_LIMIT = 1100;
   localparam int DISCARD_LIMIT = 16;
@@ -514,6 +515,7 @@ module weaver_cal_tb;
   realtime output_time [CHANNELS][RING];
   longint output_word [CHANNELS][RING];
   longint unlock_push [CHANNELS];
+  longint unlock_pause [CHANNELS];
 
   // Latency of the first word after reset
   bit latency_pending [CHANNELS];
@@ -678,6 +680,20 @@ module weaver_cal_tb;
                      c, last_before + 1, first_after - 1, first_after, margin, held));
   endfunction
 
+  // Words are lost only in a FIFO restart, which reads again once 8 new
+  // words are in. The last word before the loss leaves only when the first
+  // word after it reaches the FIR, so a pause comes before the first output
+  // that differs or before the one ahead of it. A loss without a pause
+  // means that the FIFO overwrote words it had not read.
+  function automatic void loss_pause_check(int c, longint last_before, longint first_after);
+    if (unlock_pause[c] < 0) return;
+    if (unlock_pause[c] < LOSS_PAUSE_CYCLES)
+      fail($sformatf("channel %0d lost converter words %0d to %0d with no pause in its output (longest gap %0d cycles, a restart takes %0d or more)",
+                     c, last_before + 1, first_after - 1, unlock_pause[c], LOSS_PAUSE_CYCLES));
+    else
+      note($sformatf("channel %0d paused its output for %0d cycles before the loss", c, unlock_pause[c]));
+  endfunction
+
   // Find the pushed word that the buffered outputs continue from
   function automatic void try_lock(int c);
     longint low;
@@ -726,7 +742,10 @@ module weaver_cal_tb;
       record_history(c, lock_index[c][i], found + i, x_word, x_known && (i > 0 || after_reset[c]), lock_words[c][i]);
       record_output(c, found + i, lock_cycles[c][i], -1.0);
     end
-    if (!after_reset[c] && found + 1 > unlock_push[c] + 1) recentre_check(c, unlock_push[c], found + 1);
+    if (!after_reset[c] && found + 1 > unlock_push[c] + 1) begin
+      loss_pause_check(c, unlock_push[c], found + 1);
+      recentre_check(c, unlock_push[c], found + 1);
+    end
     if (latency_pending[c] && after_reset[c]) begin
       latency_edges[c] = int'(first_output_edges[c] - (push_edges[c][(found + 7) % RING] + 1));
       latency_pending[c] = 1'b0;
@@ -750,6 +769,7 @@ module weaver_cal_tb;
   function automatic void unlock(int c);
     locked[c] = 1'b0;
     unlock_push[c] = next_push[c];
+    unlock_pause[c] = -1;
     lock_words[c].delete();
     lock_cycles[c].delete();
     lock_index[c].delete();
@@ -767,6 +787,7 @@ module weaver_cal_tb;
     bit x_known;
     logic [OUT_WORD_BITS-1:0] expected;
     logic [OUT_WORD_BITS-1:0] expected_before;
+    longint pause;
 
     index = ddc_count[c];
     ddc_count[c] = ddc_count[c] + 1;
@@ -804,6 +825,8 @@ module weaver_cal_tb;
     end
 
     record_history(c, index, -1, '0, 1'b0, observed);
+    pause = out_cycle - out_cycle_1[c];
+    if (out_cycle_1[c] - out_cycle_2[c] > pause) pause = out_cycle_1[c] - out_cycle_2[c];
     if (!resync_allowed[c]) begin
       mismatches[c]++;
       if (mismatches[c] <= 5) begin
@@ -817,6 +840,7 @@ module weaver_cal_tb;
       end
     end
     unlock(c);
+    unlock_pause[c] = pause;
     lock_words[c].push_back(observed);
     lock_cycles[c].push_back(out_cycle);
     lock_index[c].push_back(index);
