@@ -1192,7 +1192,9 @@ watchdog, at most twelve runs and takes under 40 seconds in all.
      - ``wb`` to ``nr`` and back under traffic, pulse widths, taps and totals
        kept, windows across the switch dropped, later windows aligned
    * - Stopped clock
-     - selecting ``clk_nr`` while it is stopped, the time-out and the recovery
+     - selecting ``clk_nr`` while it is stopped, the time-out and the recovery,
+       and a short ``rst_n`` pulse at the edge at which the FIFOs take an overflow
+       on the resumed clock, with ``STATUS`` clear after it
    * - Saturation
      - coefficients, increments and totals at their limits
    * - Resets and gaps (``presetn_core_access``, ``ref_tready_reset``,
@@ -1204,7 +1206,9 @@ watchdog, at most twelve runs and takes under 40 seconds in all.
        discarded; the FIFO fill after a switch within a word of the fill
        after reset, and no flag under 400 ps of slow ``dclk`` phase wander
 
-Each of the four runs of the last row also runs alone with
+In every run the scoreboard follows each channel through lost words, and a
+loss must come with the pause of a FIFO restart, a gap of at least 8 cycles
+between the valid output words next to it. Each of the four runs of the last row also runs alone with
 ``tests/run_bench.sh NAME``. A further run, ``totals_saturation``, drives 512 full-scale windows until a
 48-bit total saturates. It takes 31 to 38 seconds alone, so it runs only from
 ``tests/run_bench.sh`` and is left out of the runs that ``signoff`` repeats for

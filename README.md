@@ -146,6 +146,11 @@ Open items (`signoff/pending` lists the project's own):
   and 19 of 20 caught): one that only the local `totals_saturation` run
   reaches, one that the reset's second cycle hides, and one that changes
   `ddc1_data` only while `ddc1_valid` is low (`runs/21_top_mutants.rst`).
+- Two mutants of the partition survive the top's bench, above the bars
+  (28 of 30 and 20 of 20 caught): one that changes `ddc_data` only while
+  `ddc_valid` is low, and one in the coefficient bank's forwarding to an
+  offset, which needs two requests in consecutive cycles that the top never
+  makes (`runs/33_partition_mutants.rst`).
 - Weaknesses: the top's placement comes from a global placement that
   diverged and went back to a snapshot with 18% overflow (run 45 shows
   how far a converged one lands); release 1.1's seven slew misses at the
