@@ -61,7 +61,8 @@
       "+test=resets",
       "+test=clock_switch",
       "+test=clock_stop",
-      "+test=saturation"
+      "+test=saturation",
+      "+test=presetn_core_access,ref_tready_reset,gap_windows,switch_fifo_level"
     ],
     "timescale": "1ns/1ps"
   },
