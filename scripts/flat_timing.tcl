@@ -59,6 +59,8 @@ foreach channel {0 1 2 3} {
   set fifo u_channel$channel/u_fifo
   bound_crossing [get_pins -regexp "$fifo\\.write_(gray|pointer\\W+4\\W).*/CLK"] [get_pins $fifo.u_sync_write_gray.first_stage*/D]
   bound_crossing [get_pins $fifo.overflow_toggle*/CLK] [get_pins $fifo.u_sync_overflow.first_stage*/D]
+  bound_crossing [get_pins $fifo.restart_acknowledge*/CLK] [get_pins $fifo.u_sync_restart_acknowledge.first_stage*/D]
+  bound_crossing [get_pins $fifo.restart_request*/CLK] [get_pins $fifo.u_sync_restart_request.first_stage*/D]
   bound_crossing [get_pins $fifo.storage*/CLK] [get_pins $fifo.read_data*/D]
   bound_crossing [get_pins -regexp "$fifo\\.read_(gray|pointer\\W+4\\W).*/CLK"] [get_pins $fifo.u_sync_read_gray.first_stage*/D]
 }

@@ -954,6 +954,25 @@ if {$repair || [llength $chains] || $register_missing || $slow_edges} {
   ::weaver_write_db_guides $::env(RESULTS_DIR)/5_2_eco.guide
   read_guides $::env(RESULTS_DIR)/5_2_eco.guide
   global_route -start_incremental
+  # Slow edges, ahead of the timing repairs
+  # On run 68's routed top this list, taken after the repairs, no longer
+  # held place4321, a BUFx10 with 83 loads that this session read at
+  # 340.1 ps before them and the sign-off at 349.1 ps after the ECO; the
+  # most likely cause is that a net changed by a repair is timed without
+  # its extracted wire. Here every net still has its wire. A driver of the
+  # BUF or INV family is sized or has its loads split, which adds no stage
+  # to its paths, so only a driver that gets a buffer beside it needs 30 ps
+  # of setup slack.
+  dict for {name entry} [eco_slow_drivers] {
+    lassign $entry driver slew
+    set setup [get_property $driver slack_max]
+    set master [get_property [get_cells -of_objects $driver] ref_name]
+    if {![llength [eco_stronger_cells $master]] && $setup ne "INF" && $setup < 30.0} {
+      utl::warn FLW 949 "ECO: $name reaches [format %.1f $slew] ps, and its setup slack of [format %.1f $setup] ps has no room for a buffer"
+      continue
+    }
+    puts "ECO slow edge: [eco_mend_slow_driver $driver $slew $setup]"
+  }
   # The repairs resize cells and add buffers, and rewire no other cell
   # (flow/lib/legalize.tcl)
   # Setup is repaired by sizing and threshold swaps alone. With buffering
@@ -1025,16 +1044,6 @@ if {$repair || [llength $chains] || $register_missing || $slow_edges} {
   dict for {name entry} [eco_partition_pin_drivers] {
     lassign $entry driver pin slew
     puts "ECO partition pin: [eco_size_partition_driver $driver $pin $slew]"
-  }
-  # Slow edges, after the timing repairs
-  dict for {name entry} [eco_slow_drivers] {
-    lassign $entry driver slew
-    set setup [get_property $driver slack_max]
-    if {$setup ne "INF" && $setup < 30.0} {
-      utl::warn FLW 949 "ECO: $name reaches [format %.1f $slew] ps, and its setup slack of [format %.1f $setup] ps has no room for a buffer"
-      continue
-    }
-    puts "ECO slow edge: [eco_mend_slow_driver $driver $slew $setup]"
   }
   # Place the new and the resized cells with every other cell locked. A
   # full detailed placement moved all 50,813 cells of run 38 by 0.7 um on
