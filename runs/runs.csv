@@ -69,3 +69,6 @@ run,block,stage,rtl_snapshot,outline_um,setup_wns_wb_ps,setup_tns_wb_ps,setup_wn
 66,weaver_cal,grt,16,383.562 x 127.44,-65.3,,,5.0,,,,,,,32_partition_pin_slew.rst
 66,weaver_cal,signoff,16,383.562 x 127.44,36.9,0.0,113.0,3.0,,0,,,,,32_partition_pin_slew.rst
 67,weaver_cal,signoff,16,383.562 x 127.44,36.9,0.0,113.0,3.0,,0,,,,,32_partition_pin_slew.rst
+68,cal_channel,signoff,17,73.71,15.9,0.0,84.5,13.2,,0,3358.6,,,,34_rtl_mends_layout.rst
+68,weaver_cal,grt,17,383.562 x 127.44,-9.0,,,5.0,0,,,,,,34_rtl_mends_layout.rst
+68,weaver_cal,signoff,17,383.562 x 127.44,-37.6,-525.0,38.4,1.7,,0,7479.4,,,,34_rtl_mends_layout.rst

@@ -12,134 +12,96 @@ rebuilds from decoded data, learns the FIR taps by sign-error LMS and keeps
 the offset and gain sums from which firmware solves new corrections over
 APB. It is built in ASAP7 at 1.0625 GHz (`clk_wb`) and 983.04 MHz (`clk_nr`).
 
-![Routed top, release run 56](runs/weaver_cal_route.png)
+![Routed top, run 68](runs/weaver_cal_route.png)
 
 ## Status
 
-Release 1.1 is commit 06e2e52. Its release run, run 56, built both levels
-by `make` from a clean checkout of that commit with an empty `build/`,
-and `signoff run` gave SIGNOFF PASS at both levels:
+Main is not signed off. Its RTL mends four faults that tests written from
+the Interface and the Specification found in release 1.1 (commit 06e2e52,
+run 56), which is the last state with SIGNOFF PASS at both levels and
+carries those faults:
 
-- `cal_channel`: SIGNOFF PASS, 27 checks passed, with the figures of run
-  51 to the last digit.
-- `weaver_cal`: SIGNOFF PASS, 29 checks passed, in `wb`, `nr` and `shift`
-  at SS, TT and FF from the one routed database.
-- `signoff run --release` on run 56's build, each with its own `--out`:
-  SIGNOFF PASS at the partition (28 checks passed) and at the top (30
-  checks passed), `record` among them at both.
-- `make handoff` built every hand-off view of both levels from run 56's
-  routed databases (below).
+- `presetn` asserted during a core access no longer sends the idle APB bus
+  to the core as a request.
+- A window that holds a word on either side of a FIFO gap, after an
+  overflow, an underflow or a clock switch, is marked bad and discarded.
+- The FIFO restarts as from reset after an overflow and after every clock
+  switch, so it runs with the margins of a start, and slow `dclk` phase
+  wander raises no flag.
+- `ref_tready` is low at every core edge at which the reference receiver is
+  in reset.
 
-Release 1.1 differs from release 1.0 (commit 6820a93, run 51) in the top's
-routed ECO only. Its partition-pin pass now sizes a partition input's
-driver along its family until the edge at the pin takes 100 ps at SS,
-which took flat timing across both levels (`make check-flat`) from
--6.9 ps to +4.4 ps of setup in `wb` at SS. The partition's timing views
-leave out the 5% derate on the partition's own delays and the edge at
-each pin, so the top read that path 44.1 ps better than flat timing did
-(`runs/29_partition_pin_ladder.rst`). Flat timing and the sign-off now
-read the same worst paths and slacks. `runs/28_release_run.rst` records
-release 1.0, and `runs/signoff.csv` is run 56's `--record`.
+Each has a bench run that failed before the mend and passes after it
+(`presetn_core_access`, `gap_windows`, `switch_fifo_level`,
+`ref_tready_reset`), run together as the twelfth sign-off run of both
+levels. `make check-flat` now reports setup and hold at SS and at FF in
+every mode, and fails on either (`runs/34_rtl_mends_layout.rst`).
 
-Not closed in release 1.1: `make check-modeswitch` also simulates the
-routed clock path with its SDF at SS and FF (`runs/30_mode_switch_delays.rst`).
-No switch makes a pulse shorter than those of the running clock, but the
-running clock itself misses the 470 ps limit of half a wideband period:
-its falling edge reaches the partition pins 16 to 34 ps after its rising
-edge at SS, so every low phase of `clk_wb` is 436.6 to 454.3 ps there
-(453.6 to 467.2 ps at FF). The limit leaves 0.588 ps for that distortion.
-Release 1.1 also carries seven slew misses that its sign-off could not
-see: the partition's timing view gave its input pins no slew limit, and
-`test_mode` and two scan inputs reach the partitions' first cells with
-up to 727.7 ps at SS against 320 ps. `make check-flat` now judges slew and
-capacitance at every pin and fails on run 56's build with these seven
-(`runs/32_partition_pin_slew.rst`).
+Run 68 laid out the mended RTL at both levels from an empty `build/`
+(the partition from 055d363, the top from 2b860d0):
 
-Main after release 1.1 (its head is not signed off):
+- `cal_channel`: SIGNOFF PASS, 27 checks, +15.9 ps of setup in `wb` at SS
+  and +13.2 ps of hold at FF.
+- `weaver_cal`: SIGNOFF FAIL on `slack` and `electrical`, 27 checks
+  passed. Setup misses by 37.6 ps in `wb` at SS over 44 endpoints, and
+  11 pins reach up to 349.1 ps against the 320 ps slew limit. All of these
+  run through one net, `place4321` (a BUFx10 with 83 loads), which the
+  routed ECO's slow-edge pass did not see because it ran after the ECO's
+  repairs. The pass now runs ahead of them (354b76f), which is not yet run
+  to sign-off.
+- Its checks: flat timing reads the same setup and slew misses, +15.9 ps
+  of hold at SS, and -12.4 ps of hold at FF on 11 paths from the
+  partitions' `cfg_rdata` into the top's `firmware_read_data`, which the
+  sign-off reads as met through the partition's timing view. `core_clk`
+  skew across the block is 105.5 ps at SS (limit 100 ps) and the shortest
+  `core_clk` pulse with routed delays 460.8 ps (limit 470 ps). Scan shift,
+  shift crossings and the reset simulation pass.
 
-- The clock path: an inverting clock mux, clock wires buffered every
-  90 um and inverter pairs on the branches to the partition pins and
-  forwarded clocks, three attempts at the duty cycle
-  (`runs/31_clock_duty_cycle.rst`).
-- The routed ECO routes in trials, each in a session of its own, and
-  removes the wires of a net whose pin the router finds without an access
-  point (DRT-1231), which stopped run 63 (`runs/31_clock_duty_cycle.rst`).
-- The partition's views give each input pin the library's 320 ps as
-  `max_transition`, so that the top's repairs and its sign-off judge the
-  edge at a partition pin; the routed ECO also puts repeaters on a net
-  that reaches a partition pin with more than 290 ps
-  (`runs/32_partition_pin_slew.rst`).
-- The routed ECO mends a slow edge by sizing its driver, or a buffer
-  beside it, up the BUF or INV ladder (a0ba2e8).
+`runs/signoff.csv` is run 68's `--record` of both levels, and the layout
+pictures in `runs/` are run 68's. Every miss stands in `signoff/pending`
+with its figure. No ECO patch or
+metal change lies outside the flow: the routed ECO is a stage of `make`
+(`flow/weaver_cal/eco_route.tcl`).
 
-Runs of main, each `make` in a clone whose `build/` held an earlier run's
-stages, which `make` redid where their inputs' content had changed:
-
-- Run 65 (844f9b6, the views without limits): SIGNOFF PASS for
-  `cal_channel` (27 checks), SIGNOFF FAIL for `weaver_cal` on `slack`
-  alone, -30.6 ps of setup in `wb` at SS into `u_sram_out2`'s address
-  pins, whose clock arrives 86 ps before the launching flop's. Flat
-  timing agrees (-30.6 ps) and reads no slew or capacitance miss;
-  `core_clk` skew across the block 120.0 ps at SS (one flop, 23.9 ps after
-  all others) and 101.0 ps at FF, against 100 ps.
-- Run 66 (08de11b, the views with limits, the top from synthesis):
-  SIGNOFF PASS for `cal_channel` (27 checks); the top's sign-off read
-  +36.9 ps of setup in `wb` and +113.0 ps in `nr` at SS, +3.0 ps of hold
-  at FF, and failed on `electrical` alone (28 checks passed): the routed
-  ECO's BUFx4 behind a BUFx10 drove 120 loads with 485 ps, which a0ba2e8
-  mends. Its own checks: flat timing +17.6 ps of setup in `wb` at SS and
-  +3.0 ps of hold at FF, with the same 120 slew misses at SS; `core_clk`
-  skew across the block 112.8 ps at SS (miss) and 86.2 ps at FF; the
-  shortest pulse with routed delays 462.0 ps at SS and 465.6 ps at FF.
-- Run 67 (a0ba2e8, run 66's build with the routed ECO and all after it
-  redone): SIGNOFF PASS for `cal_channel` (27 checks); the top's sign-off
-  read the same slack as run 66 (+36.9 ps setup in `wb` at SS, +3.0 ps
-  hold at FF) and failed on `electrical` alone (28 checks passed): the
-  ECO sized that BUFx10 to BUFx16f, and its 120 loads over 87 um of wire
-  still see up to 325.9 ps at SS and 351.4 ps at FF against 320 ps (19
-  and 42 pins). A wire that long with that many loads needs its loads
-  split between drivers, not a larger one. Flat timing +17.5 ps setup,
-  +3.0 ps hold; `core_clk` skew 112.8 ps at SS, 86.2 ps at FF; `make
-  handoff` wrote every view. The skew miss at SS comes from one flop,
-  `firmware_read_data[45]`, clocked 47.5 ps after every other in run 66,
-  and 23.9 ps after in run 65.
-
-The figures below come from release run 56 (commit 06e2e52) unless the
-Run column names another source. `TAPS` is 3.
+The figures below come from run 68 (commits above, records of 0842f4e and
+354b76f) unless the Run column names another source. `TAPS` is 3.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Clock, `wb` | 941.176 ps at SS | partition +0.3 ps; top +4.4 ps (sign-off and flat) | run 56 |
-| Clock, `nr` | 1017.253 ps at SS | partition +76.4 ps; top +80.5 ps (sign-off and flat) | run 56 |
-| Hold at FF | 0 ps | partition +13.2 ps; top +0.8 ps, every mode (sign-off and flat) | run 56 |
-| Throughput | at least 4.0 samples per cycle | 4.0000 | bench, workload run (sign-off of run 56) |
+| Clock, `wb` | 941.176 ps at SS | partition +15.9 ps; top -37.6 ps, 44 endpoints (sign-off and flat, miss) | run 68 |
+| Clock, `nr` | 1017.253 ps at SS | partition +84.5 ps; top +38.4 ps (sign-off and flat) | run 68 |
+| Hold at FF | 0 ps | partition +13.2 ps; top +1.7 ps (sign-off), -12.4 ps flat (miss) | run 68 |
+| Hold at SS | 0 ps | partition +36.8 ps; top +15.9 ps (sign-off and flat) | run 68 |
+| Slew at every pin | 320 ps | partition met; top 11 pins up to 349.1 ps at SS, 353.1 ps at FF (miss) | run 68 |
+| Throughput | at least 4.0 samples per cycle | 4.0000 | bench, workload run (sign-off of run 68) |
 | Latency, FIFO read to output | at most 11 cycles, equal in all channels | 10 in every channel | bench, reset_passthrough run |
-| `core_clk` pulses in a switch | at least 470 ps | 470.588 ps at zero delay on the RTL and on run 56's routed netlists; with the routed clock path's delays, 436.6 ps at SS and 453.6 ps at FF, every one a low phase of the running `clk_wb`, none shorter in a switch (miss); main's clock path, run 65's final top: 462.1 ps at SS, 466.0 ps at FF (miss) | `make check-modeswitch` on runs 56 and 65 (`runs/16_mode_switch.rst`, `runs/30_mode_switch_delays.rst`, `runs/31_clock_duty_cycle.rst`) |
-| Partition utilization | 62% | 62.03% placed, 63.95% routed | run 42, equal in run 56 |
+| `core_clk` pulses in a switch | at least 470 ps | 470.588 ps at zero delay on the RTL and on run 68's routed netlists; with the routed clock path's delays 460.8 ps at SS and 462.2 ps at FF (miss; best 462.1 and 466.0 ps on run 65) | `make check-modeswitch` on run 68 (`runs/30_mode_switch_delays.rst`, `runs/31_clock_duty_cycle.rst`) |
+| Partition utilization | 62% | 62.03% placed, 63.95% routed in run 42; 64.1% of the core by the sign-off's count in run 68 | runs 42 and 68 |
 | Channels between partitions | at most 10 um | 7.938 um | `flow/weaver_cal/floorplan.tcl` |
 | SLVT share | at most 25% | partition 0.00%; top 0.80% (376 of 47,094 cells of the final netlist, tap and filler cells left out) | runs 42 and 56 |
-| `dclk` insertion and skew | at most 350 ps, 80 ps | 182.3 to 244.8 ps, 27.1 ps at SS | `make check-clocks` on run 56 |
-| `core_clk` skew in a partition | 80 ps | 18.5 ps at SS | `make check-clocks` on run 56 |
-| `core_clk` insertion from the block pin | 600 ps | 511.0 ps at SS, 341.5 ps at FF | `make check-clocks` on run 56 |
-| `core_clk` skew across the block | 100 ps | 90.8 ps at SS, 98.3 ps at FF; main's clock path, run 65: 120.0 ps at SS, 101.0 ps at FF (miss) | `make check-clocks` on runs 56 and 65 |
-| Static IR drop | 2.0% top, 1.0% partition | partition 0.16%; top 1.29% (sign-off) | run 56 |
-| DRC, LVS, antennas | clean | clean at both levels (drc, lvs, routing; the kit has no antenna rules) | run 56 |
-| Power on the workload | none set | 132.6 mW at TT, each partition 14.85 mW | run 56 (sign-off) |
-| Top's own cells at synthesis | at most 64,050 | 39,008 | run 56 (sign-off) |
+| `dclk` insertion and skew | at most 350 ps, 80 ps | 183.6 to 245.7 ps, 26.0 ps at SS | `make check-clocks` on run 68 |
+| `core_clk` skew in a partition | 80 ps | 19.1 ps at SS | `make check-clocks` on run 68 |
+| `core_clk` insertion from the block pin | 600 ps | 572.3 ps at SS, 361.5 ps at FF | `make check-clocks` on run 68 |
+| `core_clk` skew across the block | 100 ps | 105.5 ps at SS (miss), 82.7 ps at FF | `make check-clocks` on run 68 |
+| Static IR drop | 2.0% top, 1.0% partition | partition 0.16%; top 1.29% (sign-off) | run 68 |
+| DRC, LVS, antennas | clean | clean at both levels (drc, lvs, routing; the kit has no antenna rules) | run 68 |
+| Power on the workload | none set | 133.4 mW at TT, each partition 14.90 mW | run 68 (sign-off) |
+| Top's own cells at synthesis | at most 64,050 | 39,151 | run 68 (sign-off) |
 
-Open items (`signoff/pending` lists the project's own):
+Open items (`signoff/pending` lists each with its figure):
 
+- The top's setup and slew misses of run 68 (above), whose mend in the
+  routed ECO is not yet run to sign-off.
+- Hold across the partition boundary at FF in flat timing: the partitions'
+  timing views carry neither the 5% derate on the partition's own delays
+  nor the edge at each pin, so the top's repairs and its sign-off read
+  these paths better than flat timing does
+  (`runs/29_partition_pin_ladder.rst`); run 68 misses by 12.4 ps on 11
+  paths.
+- `core_clk` skew across the block at SS: 105.5 ps in run 68, 112.8 ps in
+  runs 66 and 67, 120.0 ps in run 65.
 - The clock's pulses with routed delays against the 470 ps limit of the
-  mode switch (above), after three attempts; on run 65's final top the
-  shortest pulse is 462.1 ps at SS and 466.0 ps at FF
-  (`runs/31_clock_duty_cycle.rst`).
-- Main's head has no release run with SIGNOFF PASS at the top yet (runs
-  65 and 66 above), and `core_clk` skew across the block read 120.0 ps in
-  run 65 and 112.8 ps in runs 66 and 67 at SS, over the 100 ps target.
-- The partitions' timing views carry neither the 5% derate on the
-  partition's own delays nor the edge at each pin, so the sign-off reads
-  every path across a partition's boundary better than flat timing does;
-  only `make check-flat` sees that margin (`runs/29_partition_pin_ladder.rst`).
+  mode switch, after three attempts (`runs/31_clock_duty_cycle.rst`).
 - The `totals_saturation` run, which drives 512 windows until a total
   saturates, takes 35 to 45 seconds and runs only from `make bench`.
 - Three mutants of the top survive the bench, above the bars (28 of 30
@@ -151,26 +113,33 @@ Open items (`signoff/pending` lists the project's own):
   `ddc_valid` is low, and one in the coefficient bank's forwarding to an
   offset, which needs two requests in consecutive cycles that the top never
   makes (`runs/33_partition_mutants.rst`).
+- The routed ECO's trial routes stopped three times on DRT-1231 in run 68
+  (each time at a scan enable pin) before the fourth routed; eight are
+  allowed (`runs/31_clock_duty_cycle.rst`).
 - Weaknesses: the top's placement comes from a global placement that
   diverged and went back to a snapshot with 18% overflow (run 45 shows
-  how far a converged one lands); release 1.1's seven slew misses at the
-  partitions' first cells (above); the
-  scan hops still account for most hold cells; the top's hold margin at
-  FF is 0.8 ps, and its setup margin in `wb` 4.4 ps.
+  how far a converged one lands); the scan hops still account for most
+  hold cells; the top's hold margin at FF is 1.7 ps.
 
-A full release run takes about 3 hours on this machine. Run 56 reached
-the top's sign-off verdict in 2 hours 45 minutes (in run 51 the partition
-took 40 minutes to its views, the top 1 hour 31 minutes from synthesis to
-GDS with 41 minutes of detailed route and 28 of routed ECO, and its
-sign-off 23 minutes at 8 threads), then the checks took 10 minutes and the
-hand-off 7.
+Release 1.1 also carries seven slew misses at the partitions' first
+cells that its sign-off could not see, because the partition's timing view
+then gave its input pins no slew limit (`runs/32_partition_pin_slew.rst`),
+and the four faults above.
+
+A full build takes about 3 hours 40 minutes on this machine. In run 68
+the partition took 40 minutes to its views, and the top 2 hours 47 minutes
+from synthesis to GDS (48 minutes of detailed route and 93 of routed ECO
+with four trial routes); the sign-off took 33 minutes for the partition
+at 4 threads and 30 for the top at 8.
 
 RTL freeze is declared at commit fc31a02. From there an RTL change needs
 a reason from a report, a review finding or a failing test. The registered
-stamp load of af78e5d rests on the setup miss of runs 38 and 40, and the
+stamp load of af78e5d rests on the setup miss of runs 38 and 40, the
 inverting join and test mux of the clock mux (4b722d4) on the failing mode
 switch with routed delays (`runs/30_mode_switch_delays.rst`,
-`runs/31_clock_duty_cycle.rst`). The outlines at freeze are 73.71 by 73.71 um (5,433.2 um2)
+`runs/31_clock_duty_cycle.rst`), and the mends of 055d363 and c91dbda on
+the four failing bench runs above (`runs/34_rtl_mends_layout.rst`). The
+outlines at freeze are 73.71 by 73.71 um (5,433.2 um2)
 for the partition and 383.562 by 127.44 um (48,881.1 um2) for the top,
 with cores 0.54 um inside the dies. Their derivation is in the
 Specification (Floorplan, Outline at RTL freeze).
@@ -206,9 +175,10 @@ minutes (beside run 47's detailed route and run 44's sign-off) and on
 on 05b9cef in 14.5 minutes, on 06e2e52 in 16 minutes, beside the top's
 flow of run 56, on 14e36a4 in 16.5 minutes, on f69d9db in 17.5 minutes,
 on f6ed3db in 14 minutes, on 9ab887d in 13 minutes and on 524a3f0 in
-13 minutes, beside run 66's sign-off, and on b0070c3 in 15 minutes. After 524a3f0 only the routed ECO
-(`flow/weaver_cal/eco_route.tcl`, which CI does not run) and records
-changed.
+13 minutes, beside run 66's sign-off, on b0070c3 in 15 minutes, and on 0842f4e
+in 22 minutes, beside the top's routed ECO of run 68 and the partition's
+sign-off.
+
 Other targets:
 
 | Target | What it does |
