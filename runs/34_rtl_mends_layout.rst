@@ -128,5 +128,7 @@ acknowledge synchronizers, which the script did not restate as crossings and
 so timed as synchronous paths. With both restated (354b76f) the figures above
 were read.
 
-Not run on run 68: ``make handoff`` ran after these records were written,
-and ``signoff run --release``.
+``make handoff`` built every hand-off view of both levels from run 68's
+routed databases, with its arc check passing for every port family (54
+lines ``ok:``) and the six mode SDCs read back. ``signoff run --release``
+was not run on run 68, since the top fails its sign-off.

@@ -55,7 +55,8 @@ Run 68 laid out the mended RTL at both levels from an empty `build/`
   sign-off reads as met through the partition's timing view. `core_clk`
   skew across the block is 105.5 ps at SS (limit 100 ps) and the shortest
   `core_clk` pulse with routed delays 460.8 ps (limit 470 ps). Scan shift,
-  shift crossings and the reset simulation pass.
+  shift crossings and the reset simulation pass, and `make handoff` wrote
+  every view of both levels.
 
 `runs/signoff.csv` is run 68's `--record` of both levels, and the layout
 pictures in `runs/` are run 68's. Every miss stands in `signoff/pending`
