@@ -176,9 +176,9 @@ minutes (beside run 47's detailed route and run 44's sign-off) and on
 on 05b9cef in 14.5 minutes, on 06e2e52 in 16 minutes, beside the top's
 flow of run 56, on 14e36a4 in 16.5 minutes, on f69d9db in 17.5 minutes,
 on f6ed3db in 14 minutes, on 9ab887d in 13 minutes and on 524a3f0 in
-13 minutes, beside run 66's sign-off, on b0070c3 in 15 minutes, and on 0842f4e
+13 minutes, beside run 66's sign-off, on b0070c3 in 15 minutes, on 0842f4e
 in 22 minutes, beside the top's routed ECO of run 68 and the partition's
-sign-off.
+sign-off, and on 8ac6f2b in 20 minutes, beside the routed ECO of a rerun.
 
 Other targets:
 
