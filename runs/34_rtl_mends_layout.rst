@@ -122,6 +122,19 @@ through its timing view without the 5% derate on the partition's delays,
 reads these paths met (+1.7 ps at FF is elsewhere). No repair of this run
 judges hold across the partition boundary flat.
 
+In the worst of them, flat at FF, the launching flop inside
+``u_channel1`` is clocked at 237.0 ps and the capturing
+``g_channel[1].u_port/firmware_read_data[15]`` at 329.6 ps, behind
+``clkbuf_leaf_232_net565_regs``; the 30.0 ps of common path credit leaves
+-12.4 ps. Whether the same branch sets the 105.5 ps of ``core_clk`` skew
+across the block at SS was not traced::
+
+   237.0 ^ u_channel1/u_coef.read_value[15]$_SDFF_PN0_/CLK
+   302.9   data arrival time
+   329.6 ^ g_channel[1].u_port/firmware_read_data[15]$_DFF_P_/CLK
+   -30.0   clock reconvergence pessimism
+   -12.4   slack (VIOLATED)
+
 The first ``make check-flat`` on this build read -297.7 ps of hold in ``wb``
 at SS. Its worst paths ran through the FIFO's new restart request and
 acknowledge synchronizers, which the script did not restate as crossings and
