@@ -738,11 +738,11 @@ Each reset alone
        request and the time-out state
      - ``BUS_STATUS.TIMEOUT_DONE`` and the rest of the APB slave
      - Core accesses and ``CLK_SEL`` writes end with ``apb_pslverr``, and
-       other ``pclk`` domain accesses work. ``ddcN_valid`` and ``ref_tready``
-       are 0 from the second ``core_clk`` rising edge after ``rst_n`` falls,
-       so no beat is taken at that edge, at which the reference receiver is
-       reset, and ``CORE_READY`` is 0 from the first ``pclk`` rising edge.
-       Converter words are dropped
+       other ``pclk`` domain accesses work. ``ref_tready`` falls at the first
+       ``core_clk`` rising edge after ``rst_n`` falls, so no beat is taken at
+       the second, at which the reference receiver is reset. ``ddcN_valid``
+       falls at the second ``core_clk`` rising edge, and ``CORE_READY`` at
+       the first ``pclk`` rising edge. Converter words are dropped
    * - ``presetn`` alone
      - the APB slave and ``BUS_STATUS.TIMEOUT_DONE``
      - ``CLK_SEL``, the request toggle, the held request, the time-out state
