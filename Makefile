@@ -159,7 +159,7 @@ $$($(1)_STAMPS)/globalroute.sha256: FORCE
 # filler cells (PRE_FILLCELL_TCL), so the fill stage holds the script, the
 # session that lists each mode's hold misses, and the SDC files they read.
 $$($(1)_STAMPS)/fill.sha256: FORCE
-	@$$(call stamp,'DONT_USE=$(DONT_USE)',$$($(1)_SETUP) $$(if $$(wildcard flow/$(1)/eco_route.tcl),flow/$(1)/eco_route.tcl flow/$(1)/eco_drt.tcl flow/$(1)/eco_extract.tcl flow/$(1)/eco_hold_list.tcl flow/lib/legalize.tcl flow/lib/session.tcl flow/lib/liberty.tcl constraints/$(1).sdc $$(foreach mode,$$(MODES),constraints/$(1)_$$(mode).sdc)))
+	@$$(call stamp,'DONT_USE=$(DONT_USE)',$$($(1)_SETUP) $$(if $$(wildcard flow/$(1)/eco_route.tcl),flow/$(1)/eco_route.tcl flow/$(1)/eco_drt.tcl flow/$(1)/eco_extract.tcl flow/$(1)/eco_hold_list.tcl flow/$(1)/eco_flat_hold_list.tcl flow/$(1)/eco_clock_pulse.tcl scripts/flat_load.tcl flow/lib/legalize.tcl flow/lib/session.tcl flow/lib/liberty.tcl constraints/$(1).sdc $$(foreach mode,$$(MODES),constraints/$(1)_$$(mode).sdc)))
 
 build/$(1)/results/5_1_grt.odb: build/$(1)/results/4_cts.odb $$($(1)_STAMPS)/globalroute.sha256
 	@echo "== $(1): global route"

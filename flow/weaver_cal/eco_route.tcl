@@ -27,6 +27,143 @@ proc eco_extract {stem database} {
 }
 eco_extract 5_2_eco_before $::env(RESULTS_DIR)/5_2_route.odb
 
+# Clock pulse trim
+# The shortest core_clk pulse at the partition pins and forwarded clocks
+# is half a wideband period less the difference between the falling and
+# the rising edge's delay from clk_wb. Each cell adds a few ps of such
+# difference, by corner, slew and load, and an inverter adds it with the
+# opposite sign, so the sum on run 68's routed top was -6.2 ps at FF at
+# u_channel3/core_clk and +9.8 ps at SS at core_clk_west, 460.8 ps at the
+# shortest against 470 ps (runs/31_clock_duty_cycle.rst). The routed
+# delays fix the sum, so it is trimmed here: each probe's own chain of
+# buffers and inverters, the two inverters of its hang chain among them,
+# is given the pair of inversion positions and inverter masters that
+# brings the worse of its SS and FF differences nearest zero. The sums
+# come from one sta session a corner, as make check-modeswitch computes
+# them (eco_clock_pulse.tcl). A trial is refused where it raises the
+# slew at the chain's outputs or moves the probe's insertion by more than
+# 5 ps, since the port budgets and the partitions' clock arrivals move
+# with it: with 10 ps allowed, a trial on run 68's routed top took the
+# worst setup slack of this session from -54.6 to -66.4 ps. A chain is
+# changed only where that gains 0.5 ps.
+set ::weaver_pulse_latency 5.0
+set ::weaver_pulse_gain 0.5
+proc eco_pulse_trim {stem spef} {
+  set sta [auto_execok sta]
+  if {$sta eq ""} {
+    error "ECO: sta is not on PATH, so the clock pulse cannot be trimmed"
+  }
+  set netlist $::env(RESULTS_DIR)/$stem.v
+  write_verilog $netlist
+  set script $::env(RESULTS_DIR)/${stem}_sessions.sh
+  set out [open $script w]
+  puts $out "status=0"
+  foreach corner {slow fast} {
+    set list $::env(RESULTS_DIR)/${stem}_$corner.txt
+    file delete $list
+    set command [list env ECO_NETLIST=$netlist ECO_SPEF=$spef ECO_CORNER=$corner ECO_LIST=$list \
+      {*}$sta -no_init -threads 1 -exit $::env(WEAVER_ROOT)/flow/weaver_cal/eco_clock_pulse.tcl]
+    set quoted [lmap word $command {string cat ' [string map {' '\\''} $word] '}]
+    puts $out "[join $quoted] > '$::env(LOG_DIR)/${stem}_$corner.log' 2>&1 &"
+    puts $out "pid_$corner=\$!"
+  }
+  puts $out "wait \$pid_slow || status=1"
+  puts $out "wait \$pid_fast || status=1"
+  puts $out "exit \$status"
+  close $out
+  if {[catch {exec sh $script} message]} {
+    error "ECO: a pulse session failed ($message); see $::env(LOG_DIR)/${stem}_*.log"
+  }
+  # probe -> {kind masters} -> cells, and per corner the difference, the
+  # rising edge's delay and the slew
+  set trials [dict create]
+  foreach corner {slow fast} {
+    set list $::env(RESULTS_DIR)/${stem}_$corner.txt
+    if {![file exists $list]} {
+      error "ECO: the $corner pulse session wrote no list; see $::env(LOG_DIR)/${stem}_$corner.log"
+    }
+    set in [open $list]
+    while {[gets $in line] >= 0} {
+      lassign $line probe cells masters difference rise slew kind
+      dict set trials $probe [list $kind $masters] cells $cells
+      dict set trials $probe [list $kind $masters] $corner [list $difference $rise $slew]
+    }
+    close $in
+  }
+  if {[dict size $trials] != 7} {
+    error "ECO: the pulse sessions give [dict size $trials] probes, expected 7"
+  }
+  set changed 0
+  dict for {probe options} $trials {
+    if {$probe eq "mux_output"} {
+      continue
+    }
+    set now_keys [lsearch -all -inline -index 0 [dict keys $options] now]
+    if {[llength $now_keys] != 1} {
+      error "ECO: the pulse sessions give $probe as it stands [llength $now_keys] times"
+    }
+    set now_masters [lindex $now_keys 0 1]
+    set now [dict get $options [lindex $now_keys 0]]
+    set best $now_masters
+    set best_score INF
+    dict for {key entry} $options {
+      if {![dict exists $entry slow] || ![dict exists $entry fast]} {
+        error "ECO: the pulse sessions do not both give $probe with [lindex $key 1]"
+      }
+      set refused 0
+      foreach corner {slow fast} {
+        lassign [dict get $entry $corner] difference rise slew
+        lassign [dict get $now $corner] now_difference now_rise now_slew
+        if {$slew > $now_slew + 0.05 || abs($rise - $now_rise) > $::weaver_pulse_latency} {
+          set refused 1
+        }
+      }
+      set score [expr {max(abs([lindex [dict get $entry slow] 0]), abs([lindex [dict get $entry fast] 0]))}]
+      if {[lindex $key 0] eq "now"} {
+        set now_score $score
+      } elseif {!$refused && ($best_score eq "INF" || $score < $best_score)} {
+        set best [lindex $key 1]
+        set best_score $score
+      }
+    }
+    set line [format "%s: %.2f ps at SS, %.2f ps at FF (%s)" $probe [lindex [dict get $now slow] 0] \
+      [lindex [dict get $now fast] 0] [join $now_masters {, }]]
+    if {$best_score eq "INF" || $now_score - $best_score < $::weaver_pulse_gain} {
+      puts "ECO pulse trim, kept $line"
+      continue
+    }
+    set entry [dict get $options [list trial $best]]
+    foreach name [dict get $entry cells] master $best {
+      set inst [[ord::get_db_block] findInst $name]
+      if {$inst eq "NULL"} {
+        error "ECO: no instance $name for the pulse trim"
+      }
+      set old [[$inst getMaster] getName]
+      if {$old ne $master} {
+        $inst swapMaster [[ord::get_db] findMaster $master]
+        dict set ::weaver_pulse_cells $name [list $old $master]
+        incr changed
+      }
+    }
+    puts [format "ECO pulse trim, %s; now %.2f ps at SS, %.2f ps at FF, insertion %+.1f ps at SS (%s)" $line \
+      [lindex [dict get $entry slow] 0] [lindex [dict get $entry fast] 0] \
+      [expr {[lindex [dict get $entry slow] 1] - [lindex [dict get $now slow] 1]}] [join $best {, }]]
+  }
+  return $changed
+}
+set ::weaver_pulse_cells [dict create]
+
+# Trim before the hold lists, which then read the trimmed clock from a
+# database of their own
+set ::weaver_masters_before [::weaver_snapshot_masters]
+set ::weaver_lists_database $::env(RESULTS_DIR)/5_2_route.odb
+set trimmed [eco_pulse_trim 5_2_eco_pulse $::env(RESULTS_DIR)/5_2_eco_before.spef]
+utl::info FLW 961 "ECO: the clock pulse trim changed $trimmed cells"
+if {$trimmed} {
+  set ::weaver_lists_database $::env(RESULTS_DIR)/5_2_eco_trim.odb
+  orfs_write_db $::weaver_lists_database
+}
+
 # Keep the port paths out of the hold repair, and the forwarded clocks'
 # outputs out of the repair altogether
 # With the slow and the fast corner loaded, the flow's timer counts the
@@ -66,13 +203,26 @@ proc eco_session_libs {corner} {
 # {instance port} -> {fast F slow S setup U start P kind K}: the worst hold
 # slack at each corner over the modes, the worst setup slack at the slow
 # corner, and the start point of the worst hold miss.
+#
+# Flat sessions list the top's capture pins as make check-flat times them,
+# with the partitions' netlist and wires (eco_flat_hold_list.tcl), on a
+# netlist written here from this session, which must hold the database.
 proc eco_mode_hold {stem database spef} {
   set corner_libs [dict create slow [eco_session_libs slow] fast [eco_session_libs fast]]
+  set sta [auto_execok sta]
+  if {$sta eq ""} {
+    error "ECO: sta is not on PATH, so the flat hold lists cannot be read"
+  }
+  set netlist $::env(RESULTS_DIR)/$stem.v
+  write_verilog $netlist
   set sessions {}
-  foreach mode {wb nr shift} {
-    foreach corner {slow fast} {
-      lappend sessions [list $mode $corner \
-        $::env(RESULTS_DIR)/${stem}_${mode}_$corner.txt $::env(LOG_DIR)/${stem}_${mode}_$corner.log]
+  foreach kind {view flat} {
+    foreach mode {wb nr shift} {
+      foreach corner {slow fast} {
+        set name [expr {$kind eq "view" ? "${stem}_${mode}_$corner" : "${stem}_flat_${mode}_$corner"}]
+        lappend sessions [list $kind $mode $corner \
+          $::env(RESULTS_DIR)/$name.txt $::env(LOG_DIR)/$name.log]
+      }
     }
   }
   set script $::env(RESULTS_DIR)/${stem}_sessions.sh
@@ -80,13 +230,23 @@ proc eco_mode_hold {stem database spef} {
   puts $out "status=0"
   set batch 0
   foreach session $sessions {
-    lassign $session mode corner list log
-    set command [list env ECO_DATABASE=$database ECO_SPEF=$spef ECO_CORNER=$corner \
-      [string toupper $corner]_LIB_FILES=[dict get $corner_libs $corner] \
-      ECO_SDC=$::env(WEAVER_ROOT)/constraints/weaver_cal_$mode.sdc \
-      ECO_MARGIN=$::weaver_port_hold_target ECO_LIST=$list \
-      $::env(OPENROAD_EXE) -no_init -threads 1 -exit \
-      $::env(WEAVER_ROOT)/flow/weaver_cal/eco_hold_list.tcl]
+    lassign $session kind mode corner list log
+    file delete $list
+    if {$kind eq "view"} {
+      set command [list env ECO_DATABASE=$database ECO_SPEF=$spef ECO_CORNER=$corner \
+        [string toupper $corner]_LIB_FILES=[dict get $corner_libs $corner] \
+        ECO_SDC=$::env(WEAVER_ROOT)/constraints/weaver_cal_$mode.sdc \
+        ECO_MARGIN=$::weaver_port_hold_target ECO_LIST=$list \
+        $::env(OPENROAD_EXE) -no_init -threads 1 -exit \
+        $::env(WEAVER_ROOT)/flow/weaver_cal/eco_hold_list.tcl]
+    } else {
+      # Each flat session writes its Liberty copies in a folder of its own
+      set command [list env MODE=$mode CORNER=$corner TOP_NETLIST=$netlist TOP_SPEF=$spef \
+        RESULTS_DIR=$::env(RESULTS_DIR)/eco_flat_${mode}_$corner \
+        PARTITION_NETLIST=$::env(PARTITION_DIR)/6_final.v PARTITION_SPEF=$::env(PARTITION_DIR)/6_final.spef \
+        ECO_MARGIN=$::weaver_port_hold_target ECO_LIST=$list \
+        {*}$sta -no_init -threads 1 -exit $::env(WEAVER_ROOT)/flow/weaver_cal/eco_flat_hold_list.tcl]
+    }
     set quoted [lmap word $command {string cat ' [string map {' '\\''} $word] '}]
     puts $out "[join $quoted] > '$log' 2>&1 &"
     puts $out "pid$batch=\$!"
@@ -108,7 +268,10 @@ proc eco_mode_hold {stem database spef} {
   }
   set found [dict create]
   foreach session $sessions {
-    lassign $session mode corner list log
+    lassign $session kind mode corner list log
+    if {![file exists $list]} {
+      error "ECO: the $kind hold session of $mode at $corner wrote no list; see $log"
+    }
     set in [open $list]
     while {[gets $in line] >= 0} {
       lassign $line instance port hold setup start kind
@@ -879,10 +1042,10 @@ if {$misses > 300} {
 }
 
 # The port paths' chains, from the mode sessions on the routed database
-set listed [eco_mode_hold 5_2_eco_lists_before $::env(RESULTS_DIR)/5_2_route.odb \
+set listed [eco_mode_hold 5_2_eco_lists_before $::weaver_lists_database \
   $::env(RESULTS_DIR)/5_2_eco_before.spef]
 # Every listed pin's setup slack at SS in each mode bounds its chain
-set setups [eco_mode_setup 5_2_eco_setup_before $::env(RESULTS_DIR)/5_2_route.odb \
+set setups [eco_mode_setup 5_2_eco_setup_before $::weaver_lists_database \
   $::env(RESULTS_DIR)/5_2_eco_before.spef [dict keys $listed]]
 dict for {key entry} $listed {
   if {[dict exists $setups $key]} {
@@ -944,8 +1107,8 @@ foreach path $register_paths {
     incr register_missing
   }
 }
-if {$repair || [llength $chains] || $register_missing || $slow_edges} {
-  set masters [::weaver_snapshot_masters]
+if {$repair || [llength $chains] || $register_missing || $slow_edges || $trimmed} {
+  set masters $::weaver_masters_before
   # The global route of this session starts empty, and an incremental
   # route from there routes every net again, with guides that the existing
   # wires do not follow: on the partition's routed database, 198 hold
@@ -954,6 +1117,14 @@ if {$repair || [llength $chains] || $register_missing || $slow_edges} {
   ::weaver_write_db_guides $::env(RESULTS_DIR)/5_2_eco.guide
   read_guides $::env(RESULTS_DIR)/5_2_eco.guide
   global_route -start_incremental
+  # Swap the trimmed cells once more, so that the incremental route takes
+  # their nets as changed
+  dict for {name swap} $::weaver_pulse_cells {
+    lassign $swap old new
+    set inst [[ord::get_db_block] findInst $name]
+    $inst swapMaster [[ord::get_db] findMaster $old]
+    $inst swapMaster [[ord::get_db] findMaster $new]
+  }
   # Slow edges, ahead of the timing repairs
   # On run 68's routed top this list, taken after the repairs, no longer
   # held place4321, a BUFx10 with 83 loads that this session read at
