@@ -12,8 +12,9 @@
 # of the chain of buffers and inverters that serves the probe alone: the
 # probe, the chain's cells and masters, the pulse distortion (the falling
 # edge's delay from clk_wb less the rising edge's) in ps, the rising
-# edge's delay in ps and the worst slew at the chain's outputs in ps. The
-# masters in place come first, marked "now".
+# edge's delay in ps, the worst slew at the chain's outputs in ps and the
+# rising edge's delay to the chain's first input in ps, which its load on
+# the shared net moves. The masters in place come first, marked "now".
 
 set corner $::env(ECO_CORNER)
 set ::delay_side [expr {$corner eq "slow" ? "max" : "min"}]
@@ -151,8 +152,11 @@ proc chain_slew {chain} {
 
 proc chain_line {probe chain masters pins kind} {
   lassign [path_delays $pins] rise fall
+  set first [lsearch -exact [lmap pin $pins {get_full_name $pin}] [get_full_name [lindex $chain 0]]/A]
+  lassign [path_delays [lrange $pins 0 $first]] upstream
   return [list [get_full_name $probe] [lmap cell $chain {get_full_name $cell}] $masters \
-    [format %.3f [expr {$fall - $rise}]] [format %.3f $rise] [format %.1f [chain_slew $chain]] $kind]
+    [format %.3f [expr {$fall - $rise}]] [format %.3f $rise] [format %.1f [chain_slew $chain]] \
+    [format %.3f $upstream] $kind]
 }
 
 # Each probe, with the two inversions of its own chain at every pair of
@@ -160,7 +164,7 @@ proc chain_line {probe chain masters pins kind} {
 set out [open $::env(ECO_LIST).part w]
 set mux_load [lindex [get_pins -of_objects [get_nets -of_objects [get_pins u_clock_mux.u_test_mux.u_cell/Y]] -filter "direction == input"] 0]
 lassign [path_delays [lrange [clock_path $mux_load] 0 end-1]] rise fall
-puts $out [list mux_output {} {} [format %.3f [expr {$fall - $rise}]] [format %.3f $rise] 0.0 now]
+puts $out [list mux_output {} {} [format %.3f [expr {$fall - $rise}]] [format %.3f $rise] 0.0 0.0 now]
 set probes [list {*}[get_pins u_channel*/core_clk] {*}[get_ports {core_clk_north core_clk_west}]]
 foreach probe $probes {
   set pins [clock_path $probe]

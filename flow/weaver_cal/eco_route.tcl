@@ -41,12 +41,17 @@ eco_extract 5_2_eco_before $::env(RESULTS_DIR)/5_2_route.odb
 # brings the worse of its SS and FF differences nearest zero. The sums
 # come from one sta session a corner, as make check-modeswitch computes
 # them (eco_clock_pulse.tcl). A trial is refused where it raises the
-# slew at the chain's outputs or moves the probe's insertion by more than
+# slew at the chain's outputs, moves the probe's insertion by more than
 # 5 ps, since the port budgets and the partitions' clock arrivals move
-# with it: with 10 ps allowed, a trial on run 68's routed top took the
-# worst setup slack of this session from -54.6 to -66.4 ps. A chain is
-# changed only where that gains 0.5 ps.
+# with it, or moves the edge at the chain's first input by more than
+# 0.5 ps, since that input loads a net of the register tree. On run 68's
+# route, trials that put an INVx13 in place of the INVx4 at the head of
+# the chains to u_channel0 and u_channel1 delayed the tree behind
+# clkbuf_0_net565_regs by 4.8 ps at that buffer and 12.4 ps at
+# ready_rst_n, and this session's worst setup slack fell from -54.6 to
+# -66.4 ps. A chain is changed only where that gains 0.5 ps.
 set ::weaver_pulse_latency 5.0
+set ::weaver_pulse_upstream 0.5
 set ::weaver_pulse_gain 0.5
 proc eco_pulse_trim {stem spef} {
   set sta [auto_execok sta]
@@ -75,7 +80,7 @@ proc eco_pulse_trim {stem spef} {
     error "ECO: a pulse session failed ($message); see $::env(LOG_DIR)/${stem}_*.log"
   }
   # probe -> {kind masters} -> cells, and per corner the difference, the
-  # rising edge's delay and the slew
+  # rising edge's delay, the slew and the delay to the chain's first input
   set trials [dict create]
   foreach corner {slow fast} {
     set list $::env(RESULTS_DIR)/${stem}_$corner.txt
@@ -84,9 +89,9 @@ proc eco_pulse_trim {stem spef} {
     }
     set in [open $list]
     while {[gets $in line] >= 0} {
-      lassign $line probe cells masters difference rise slew kind
+      lassign $line probe cells masters difference rise slew upstream kind
       dict set trials $probe [list $kind $masters] cells $cells
-      dict set trials $probe [list $kind $masters] $corner [list $difference $rise $slew]
+      dict set trials $probe [list $kind $masters] $corner [list $difference $rise $slew $upstream]
     }
     close $in
   }
@@ -112,9 +117,10 @@ proc eco_pulse_trim {stem spef} {
       }
       set refused 0
       foreach corner {slow fast} {
-        lassign [dict get $entry $corner] difference rise slew
-        lassign [dict get $now $corner] now_difference now_rise now_slew
-        if {$slew > $now_slew + 0.05 || abs($rise - $now_rise) > $::weaver_pulse_latency} {
+        lassign [dict get $entry $corner] difference rise slew upstream
+        lassign [dict get $now $corner] now_difference now_rise now_slew now_upstream
+        if {$slew > $now_slew + 0.05 || abs($rise - $now_rise) > $::weaver_pulse_latency
+            || abs($upstream - $now_upstream) > $::weaver_pulse_upstream} {
           set refused 1
         }
       }
