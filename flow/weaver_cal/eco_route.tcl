@@ -221,6 +221,12 @@ proc eco_mode_hold {stem database spef} {
   }
   set netlist $::env(RESULTS_DIR)/$stem.v
   write_verilog $netlist
+  # The partition's results lie beside the abstract that the top reads
+  set partition_lef [lsearch -inline -glob $::env(ADDITIONAL_LEFS) */cal_channel.lef]
+  if {$partition_lef eq ""} {
+    error "ECO: ADDITIONAL_LEFS names no cal_channel.lef, so the partition's netlist is not found"
+  }
+  set partition_dir [file dirname $partition_lef]
   set sessions {}
   foreach kind {view flat} {
     foreach mode {wb nr shift} {
@@ -249,7 +255,7 @@ proc eco_mode_hold {stem database spef} {
       # Each flat session writes its Liberty copies in a folder of its own
       set command [list env MODE=$mode CORNER=$corner TOP_NETLIST=$netlist TOP_SPEF=$spef \
         RESULTS_DIR=$::env(RESULTS_DIR)/eco_flat_${mode}_$corner \
-        PARTITION_NETLIST=$::env(PARTITION_DIR)/6_final.v PARTITION_SPEF=$::env(PARTITION_DIR)/6_final.spef \
+        PARTITION_NETLIST=$partition_dir/6_final.v PARTITION_SPEF=$partition_dir/6_final.spef \
         ECO_MARGIN=$::weaver_port_hold_target ECO_LIST=$list \
         {*}$sta -no_init -threads 1 -exit $::env(WEAVER_ROOT)/flow/weaver_cal/eco_flat_hold_list.tcl]
     }
