@@ -9,7 +9,12 @@
 # flat timing read -12.4 ps of hold at FF from u_coef.read_value in
 # u_channel1 into g_channel[1].u_port/firmware_read_data, where the top
 # against the view had left no chain (runs/34_rtl_mends_layout.rst). Only
-# the top's own capture pins are listed, since the partition is hardened.
+# the top's own capture pins are listed, since the partition is hardened,
+# and only paths from registers. The port budgets of the mode SDCs count
+# from a clock arrival that this session finds elsewhere than the view
+# sessions do: on run 68's route it read ref_tuser[0] into u_receiver at
+# -84.9 ps of hold at FF, against -72.7 ps in the view sessions, whose
+# figures equal the sign-off's.
 
 set root $::env(WEAVER_ROOT)
 set mode $::env(MODE)
@@ -37,7 +42,7 @@ set out [open $::env(ECO_LIST) w]
 set count 0
 foreach end $ends {
   lassign $end pin slack start kind
-  if {[$pin is_top_level_port] || [regexp $partitions [get_full_name $pin]]} {
+  if {[$pin is_top_level_port] || [regexp $partitions [get_full_name $pin]] || $kind eq "port"} {
     continue
   }
   # The setup slack at the same pin bounds the delay that may be added
