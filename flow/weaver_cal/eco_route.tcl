@@ -570,6 +570,17 @@ proc eco_mend_slow_driver {driver slew setup} {
 # half's centre. A group is halved again while it holds more loads or spans
 # more than the figures below. The copies are new cells, and the driver's
 # net is routed again (weaver_split_nets).
+#
+# The copies then load the driver's input net. On run 70's routed top the
+# split of place4321 (83 loads) left the driver and four copies as
+# BUFx16f, each with 10 to 42 loads, on the net of place4325, a BUFx6f
+# that already drove 59 loads with 223.1 ps at SS. That net's extracted
+# wire grew from 21.8 to 29.3 fF and its pin load by 10.1 fF, and the
+# sign-off read 325.2 to 367.9 ps at seven of its loads, where this session
+# had read 227.5 ps: a pin added to an extracted net counts here with its
+# pin load and without its wire. So each copy is sized to its own loads
+# (eco_size_split_copy), and the input net's driver is sized up to the
+# fastest edge (eco_size_split_input).
 set ::weaver_split_loads 48
 set ::weaver_split_span 40.0
 set ::weaver_split_count 0
@@ -580,6 +591,7 @@ proc eco_split_loads {inst} {
   set output [$inst findITerm Y]
   set input [[$inst findITerm A] getNet]
   set groups [list [list $inst [$output getNet]]]
+  set copies {}
   set steps {}
   while {[llength $groups]} {
     set groups [lassign $groups group]
@@ -642,11 +654,167 @@ proc eco_split_loads {inst} {
       $iterm connect $copy_net
     }
     lappend ::weaver_split_nets [$net getName]
+    lappend copies $copy
     lappend steps [format "%s at (%.1f, %.1f) um takes %d of %d loads from %s" \
       $name $x $y [llength [lindex $halves $far]] [llength $loads] [$driver getName]]
     lappend groups [list $driver $net] [list $copy $copy_net]
   }
+  # The input net's driver, then each copy to its loads
+  set input_driver [eco_net_driver $input]
+  if {$input_driver eq "" || ![llength [eco_stronger_cells [get_property [get_cells -of_objects $input_driver] ref_name]]]} {
+    utl::warn FLW 962 "ECO: the input net [$input getName] of the split [$inst getName] has no driver of the BUF or INV family to size"
+  } else {
+    lappend steps [eco_size_split_input $input_driver]
+  }
+  foreach copy $copies {
+    lappend steps [eco_size_split_copy $copy $input_driver]
+  }
   return [join $steps {; }]
+}
+
+# The driver pin of a database net, as a pin of this session's timer, or
+# an empty string where it has no driver of the standard cells
+proc eco_net_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set pin [eco_sta_pin $iterm]
+      if {[string match *_ASAP7_75t_* [get_property [get_cells -of_objects $pin] ref_name]]} {
+        return $pin
+      }
+    }
+  }
+  return ""
+}
+
+# This session's timer's pin of a database pin
+proc eco_sta_pin {iterm} {
+  return [[sta::find_instance [[$iterm getInst] getName]] find_pin [[$iterm getMTerm] getName]]
+}
+
+# The cells of a driver's family that the flow may use, weakest first, up
+# to the driver's own
+proc eco_weaker_cells {master} {
+  if {![regexp {^(BUF|INV)(x\w+)_ASAP7_75t_(\w+)$} $master -> family size vt]} {
+    return [list $master]
+  }
+  set cells {}
+  foreach step [dict get $::weaver_ladders $family] {
+    set cell ${step}_ASAP7_75t_$vt
+    if {$cell eq $master} {
+      break
+    }
+    set barred 0
+    foreach pattern $::env(DONT_USE_CELLS) {
+      if {[string match $pattern $cell]} {
+        set barred 1
+      }
+    }
+    if {!$barred && [[ord::get_db] findMaster $cell] ne "NULL"} {
+      lappend cells $cell
+    }
+  }
+  return [concat $cells [list $master]]
+}
+
+# Sizes a copy of a split driver, from the weakest cell of its family up
+# to its own: of the cells whose slowest edge at the copy's loads is within
+# weaver_split_slew, the one with the most setup slack is kept, or a weaker
+# one within 1 ps of it; where none meets the edge, the one with the
+# fastest edge. The setup slack is the smaller of those at the copy's
+# output and at the input net's driver, which counts the copy's pin load
+# on the input net. The copy's net is new and has no extracted wire, so it
+# is given a lumped wire load for the choice: the half perimeter of the box
+# of its pins times weaver_split_wire_factor times the platform's signal
+# wire capacitance per um (0.173 fF/um, setRC.tcl), with the factor for
+# the branches of a net of about ten loads.
+set ::weaver_split_slew 150.0
+set ::weaver_split_wire_factor 1.5
+set ::weaver_split_wire_cap 0.173
+proc eco_size_split_copy {inst input_driver} {
+  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+  set net [[$inst findITerm Y] getNet]
+  set xs {}
+  set ys {}
+  foreach iterm [$net getITerms] {
+    lassign [$iterm getAvgXY] found x y
+    if {!$found} {
+      lassign [[$iterm getInst] getLocation] x y
+    }
+    lappend xs [expr {double($x) / $dbu}]
+    lappend ys [expr {double($y) / $dbu}]
+  }
+  set span [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]
+    + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  set wire [expr {$span * $::weaver_split_wire_factor * $::weaver_split_wire_cap}]
+  set pin [eco_sta_pin [$inst findITerm Y]]
+  set_load $wire [get_nets -of_objects $pin]
+  set trials {}
+  foreach cell [eco_weaker_cells [[$inst getMaster] getName]] {
+    $inst swapMaster [[ord::get_db] findMaster $cell]
+    set slew [eco_load_slew $pin]
+    set slacks {}
+    foreach probe [concat [list $pin] $input_driver] {
+      set slack [get_property $probe slack_max]
+      lappend slacks [expr {$slack eq "INF" ? 1e9 : $slack}]
+    }
+    lappend trials [list $cell $slew [tcl::mathfunc::min {*}$slacks] [lindex $slacks 0]]
+  }
+  set met {}
+  foreach trial $trials {
+    if {[lindex $trial 1] <= $::weaver_split_slew} {
+      lappend met $trial
+    }
+  }
+  if {[llength $met]} {
+    set best [tcl::mathfunc::max {*}[lmap trial $met {lindex $trial 2}]]
+    foreach trial $met {
+      if {[lindex $trial 2] >= $best - 1.0} {
+        set kept [lindex $trial 0]
+        break
+      }
+    }
+  } else {
+    set kept [lindex [lsort -real -index 1 $trials] 0 0]
+  }
+  $inst swapMaster [[ord::get_db] findMaster $kept]
+  # The lumped load served the choice only: the session's other new nets
+  # have none
+  set_load 0 [get_nets -of_objects $pin]
+  set line [lmap trial $trials {format "%s %.1f ps setup %.1f ps (%.1f ps at its output)" {*}$trial}]
+  return [format "%s with %.1f fF of wire over %.1f um tried as %s; kept %s" \
+    [$inst getName] $wire $span [join $line ", "] $kept]
+}
+
+# Sizes the driver of a split's input net up its family to the cell with
+# the fastest edge at the net's loads. This session reads the copies' input
+# pins on that net without their wire (above), so no figure of the edge
+# here bounds the sign-off's, and the fastest cell is taken. A cell is
+# refused where the setup slack at the output falls under the smaller of
+# its value before and 30 ps.
+proc eco_size_split_input {driver} {
+  set inst [sta::sta_to_db_inst [get_cells -of_objects $driver]]
+  set master [[$inst getMaster] getName]
+  set kept $master
+  set kept_slew [eco_load_slew $driver]
+  set setup [get_property $driver slack_max]
+  set steps [format "input driver %s as %s %.1f ps, setup %s ps" [get_full_name $driver] $master $kept_slew $setup]
+  set floor [expr {$setup eq "INF" ? "INF" : min($setup, 30.0)}]
+  foreach cell [eco_stronger_cells $master] {
+    $inst swapMaster [[ord::get_db] findMaster $cell]
+    set step_slew [eco_load_slew $driver]
+    set step_setup [get_property $driver slack_max]
+    if {$floor ne "INF" && $step_setup ne "INF" && $step_setup < $floor} {
+      append steps [format ", %s refused (%.1f ps, setup %.1f ps)" $cell $step_slew $step_setup]
+      continue
+    }
+    append steps [format ", %s %.1f ps" $cell $step_slew]
+    if {$step_slew < $kept_slew} {
+      set kept $cell
+      set kept_slew $step_slew
+    }
+  }
+  $inst swapMaster [[ord::get_db] findMaster $kept]
+  return "$steps; kept $kept"
 }
 
 # Puts a buffer beside the driver, driving all the driver's former loads
