@@ -13,7 +13,8 @@ routed run (runs/17_partition_route.rst), and the top, built by make to GDS
 in run 38, has had its first full sign-off run (runs/19_top_signoff.rst).
 Release run 51, from a clean checkout of commit 6820a93, gave SIGNOFF PASS
 at both levels (runs/28_release_run.rst), and so did release run 56 of
-commit 06e2e52 (runs/29_partition_pin_ladder.rst).
+commit 06e2e52 (runs/29_partition_pin_ladder.rst) and run 71 of the
+mended RTL (runs/36_split_sizing.rst).
 
 .. list-table::
    :header-rows: 1
@@ -274,9 +275,12 @@ commit 06e2e52 (runs/29_partition_pin_ladder.rst).
        test mux, so the two stages' slow edges fall on opposite clock
        edges. The top's clock wires are buffered every 90 um, and the
        branches to the partition pins and the forwarded clocks start with
-       an inverter pair. The limit's 0.588 ps for distortion stays out of
-       reach (runs/31_clock_duty_cycle.rst).
+       an inverter pair, and the routed ECO trims each chain's inversion
+       positions and inverter cells on the routed delays. The limit's
+       0.588 ps for distortion stays out of reach
+       (runs/31_clock_duty_cycle.rst, runs/35_pulse_trim_flat_hold.rst).
      - bench runs, ``make check-modeswitch`` with routed delays
      - misses: all bench runs and the zero-delay mode switch pass; with
-       routed delays before the routed ECO the shortest pulse is 462.1 ps
-       at SS, against 436.6 ps (run 63); run 63 stopped in the routed ECO
+       routed delays the shortest pulse on run 71's final top is 462.06 ps
+       at SS (mux output) and 466.99 ps at FF, against 436.6 ps at SS in
+       run 56 (runs/36_split_sizing.rst)

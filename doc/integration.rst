@@ -826,7 +826,7 @@ The top's Liberty views time ``ref_*`` and ``ddc*`` against ``clk_wb`` in the
 no clock generated inside the block. Use the views of the mode in which you
 time the chip. The memory timing inside these views rests on a typical-only
 memory model, so those figures are estimates. ``make handoff`` wrote every
-view of both levels from the routed databases of release run 56.
+view of both levels from the routed databases of run 71.
 
 Every Liberty view is written by OpenROAD's ``write_timing_model``, which
 ignores ``set_timing_derate`` and writes each input constraint for a step at
@@ -853,13 +853,14 @@ does.
 What is not signed off
 ----------------------
 
-Release 1.1 (commit 06e2e52) is signed off at both levels: its release
-run, run 56, built both from a clean checkout and ``signoff run`` gave
-SIGNOFF PASS for ``cal_channel`` and for ``weaver_cal`` in every mode and
-corner (``runs/29_partition_pin_ladder.rst``). Flat timing across both
-levels agrees with the sign-off in setup at SS and hold at FF, the two
-checks that it made on run 56. What the project's own checks leave open,
-as ``signoff/pending`` lists it:
+Main is laid out by run 71 (``runs/36_split_sizing.rst``): from one routed
+database ``signoff run`` gives SIGNOFF PASS for ``cal_channel`` and for
+``weaver_cal`` in every mode and corner, and ``make check-flat`` meets
+setup, hold and slew at SS and FF in ``wb``, ``nr`` and ``shift``. The top's
+margins are small: +5.4 ps of setup in ``wb`` at SS and +3.5 ps of
+hold at FF, on register paths inside the block; every port budget is met
+at every corner. Two figures of the project's own checks miss, and
+``signoff/pending`` lists them:
 
 .. list-table::
    :header-rows: 1
@@ -868,23 +869,24 @@ as ``signoff/pending`` lists it:
      - State
    * - ``mode_switch``
      - No switch makes a ``core_clk`` pulse shorter than those of the
-       running clock, at zero delay on the RTL and the routed netlists and
-       with the routed delays of the clock path at SS and FF. With those
-       delays, though, every low phase of ``clk_wb`` misses the 470 ps
-       limit (436.6 ps at ``u_channel2/core_clk`` at SS, 453.6 ps at FF),
-       because the falling edge reaches the partition pins 16 to 34 ps
-       after the rising edge at SS (``runs/30_mode_switch_delays.rst``).
+       running clock, at zero delay on the RTL and the routed netlists
+       (``runs/30_mode_switch_delays.rst``). With the routed delays of the
+       clock path, the shortest pulse is 462.06 ps at SS, at the clock
+       mux output, and 466.99 ps at FF, against the 470 ps limit of half
+       a wideband period. The limit leaves 0.588 ps for the difference
+       between the rising and falling delays of 8 to 12 clock stages,
+       which three attempts have not reached
+       (``runs/31_clock_duty_cycle.rst``).
+   * - ``core_clk_skew``
+     - ``core_clk`` skew across the block is 105.5 ps at SS against
+       the specification's 100 ps, and 82.1 ps at FF; its insertion
+       from the block pin is 576.4 ps at SS, within 600 ps
+       (``make check-clocks``).
 
-Commits after release 1.1 rebuild the clock mux from inverting cells and
-change the top's clock tree to keep the clock's duty cycle, which brings
-the shortest routed pulse to 462.1 ps at SS before the routed ECO. Their
-release run stopped in the top's routed ECO, so they are not released, and
-release 1.1 is what you integrate (``runs/31_clock_duty_cycle.rst``).
-
-The top's margins are small: +4.4 ps of setup in ``wb`` at SS and +0.8 ps
-of hold at FF, on register paths inside the block; every port budget is
-met at every corner.
-
-``core_clk`` insertion is 511.0 ps and its skew 90.8 ps at SS on the routed
-top of run 56 (341.5 ps and 98.3 ps at FF), within the 600 ps and 100 ps
-of the specification (``make check-clocks``).
+Release 1.1 (commit 06e2e52, release run 56) also gave SIGNOFF PASS at
+both levels, but it carries the four faults that main mends (the README
+lists them under Status) and seven slew misses at the partitions' first
+cells that its sign-off could not see, because the partition's timing view
+then gave its input pins no slew limit (``runs/32_partition_pin_slew.rst``).
+Integrate main's views, which ``make handoff`` writes from run 71's routed
+databases, and not release 1.1.

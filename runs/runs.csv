@@ -73,3 +73,4 @@ run,block,stage,rtl_snapshot,outline_um,setup_wns_wb_ps,setup_tns_wb_ps,setup_wn
 68,weaver_cal,grt,17,383.562 x 127.44,-9.0,,,5.0,0,,,,,,34_rtl_mends_layout.rst
 68,weaver_cal,signoff,17,383.562 x 127.44,-37.6,-525.0,38.4,1.7,,0,7479.4,,,,34_rtl_mends_layout.rst
 70,weaver_cal,signoff,17,383.562 x 127.44,4.9,0.0,75.5,3.2,,0,7485.6,,,,35_pulse_trim_flat_hold.rst
+71,weaver_cal,signoff,17,383.562 x 127.44,5.4,0.0,75.5,3.5,,0,7484.8,,,,36_split_sizing.rst

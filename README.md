@@ -12,14 +12,32 @@ rebuilds from decoded data, learns the FIR taps by sign-error LMS and keeps
 the offset and gain sums from which firmware solves new corrections over
 APB. It is built in ASAP7 at 1.0625 GHz (`clk_wb`) and 983.04 MHz (`clk_nr`).
 
-![Routed top, run 68](runs/weaver_cal_route.png)
+![Routed top, run 71](runs/weaver_cal_route.png)
 
 ## Status
 
-Main is not signed off. Its RTL mends four faults that tests written from
-the Interface and the Specification found in release 1.1 (commit 06e2e52,
-run 56), which is the last state with SIGNOFF PASS at both levels and
-carries those faults:
+Run 71 (`runs/36_split_sizing.rst`) lays out main: run 68's routed top,
+taken through the routed ECO at 1a4e46c, with run 68's partition. On
+that one routed database `signoff run --record` gives
+
+- `cal_channel`: SIGNOFF PASS, 27 checks, +15.9 ps of setup in `wb` at SS
+  and +13.2 ps of hold at FF;
+- `weaver_cal`: SIGNOFF PASS, 29 checks, +5.4 ps of setup in `wb` at SS
+  and +3.5 ps of hold at FF.
+
+`make check-flat` meets setup, hold and slew at SS and FF in `wb`, `nr`
+and `shift`. Scan shift, the shift crossings and the reset simulation
+pass, and `make handoff` wrote every view of both levels from run 71.
+Main is not closed in full: two figures of the project's own checks miss
+and stay in `signoff/pending`:
+the shortest `core_clk` pulse with routed delays in a mode switch (462.06
+ps at SS at the mux output, 466.99 ps at FF, against 470 ps, after three
+attempts) and `core_clk` skew across the block at SS (105.5 ps against
+100 ps).
+
+Main's RTL mends four faults that tests written from the Interface and
+the Specification found in release 1.1 (commit 06e2e52, run 56), which
+also gave SIGNOFF PASS at both levels and carries those faults:
 
 - `presetn` asserted during a core access no longer sends the idle APB bus
   to the core as a request.
@@ -34,67 +52,58 @@ carries those faults:
 Each has a bench run that failed before the mend and passes after it
 (`presetn_core_access`, `gap_windows`, `switch_fifo_level`,
 `ref_tready_reset`), run together as the twelfth sign-off run of both
-levels. `make check-flat` now reports setup and hold at SS and at FF in
-every mode, and fails on either (`runs/34_rtl_mends_layout.rst`).
+levels (`runs/34_rtl_mends_layout.rst`). Release 1.1 also carries seven
+slew misses at the partitions' first cells that its sign-off could not
+see, because the partition's timing view then gave its input pins no slew
+limit (`runs/32_partition_pin_slew.rst`).
 
-Run 70 (run 68's routed top taken through the routed ECO at 26e87ba,
-`runs/35_pulse_trim_flat_hold.rst`) is the current layout:
-
-- `cal_channel`: SIGNOFF PASS, 27 checks, +15.9 ps of setup in `wb` at SS
-  and +13.2 ps of hold at FF.
-- `weaver_cal`: SIGNOFF FAIL on `electrical`: 7 pins reach up to 367.9 ps
-  against the 320 ps slew limit, the inputs of the ECO's split of
-  `place4321`. Setup (+4.9 ps in `wb` at SS) and hold (+3.2 ps at FF) are
-  met. The sign-off also fails on the `weaver_cal:slack` row of
-  `signoff/pending`, which nothing fails under and which is removed.
-- `make check-flat` meets setup and hold at SS and FF in every mode and
-  fails on the same slew pins. The shortest `core_clk` pulse with routed
-  delays is 462.06 ps at SS (the mux output) and 466.98 ps at FF.
-  `core_clk` skew across the block is 105.5 ps at SS. Scan, shift
-  crossings and reset pass, and `make handoff` wrote every view.
-
-The table below still gives run 68's figures where run 70 did not change
-them; `runs/signoff.csv` and the routed top's picture are run 70's.
-
-The figures below come from run 68 (commits above, records of 0842f4e and
-354b76f) unless the Run column names another source. `TAPS` is 3.
+The figures below come from run 71 (`runs/36_split_sizing.rst`,
+`runs/signoff.csv`) unless the Run column names another source. `TAPS` is
+3.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Clock, `wb` | 941.176 ps at SS | partition +15.9 ps; top -37.6 ps, 44 endpoints (sign-off and flat, miss) | run 68 |
-| Clock, `nr` | 1017.253 ps at SS | partition +84.5 ps; top +38.4 ps (sign-off and flat) | run 68 |
-| Hold at FF | 0 ps | partition +13.2 ps; top +1.7 ps (sign-off), -12.4 ps flat (miss) | run 68 |
-| Hold at SS | 0 ps | partition +36.8 ps; top +15.9 ps (sign-off and flat) | run 68 |
-| Slew at every pin | 320 ps | partition met; top 11 pins up to 349.1 ps at SS, 353.1 ps at FF (miss) | run 68 |
-| Throughput | at least 4.0 samples per cycle | 4.0000 | bench, workload run (sign-off of run 68) |
+| Clock, `wb` | 941.176 ps at SS | partition +15.9 ps; top +5.4 ps (sign-off and flat) | run 71 |
+| Clock, `nr` | 1017.253 ps at SS | partition +84.5 ps; top +75.5 ps (flat) | run 71 |
+| Hold at FF | 0 ps | partition +13.2 ps; top +3.5 ps (sign-off and flat) | run 71 |
+| Hold at SS | 0 ps | partition +36.8 ps; top +13.1 ps (flat) | run 71 |
+| Slew at every pin | 320 ps | met at both levels (sign-off; flat at SS and FF) | run 71 |
+| Throughput | at least 4.0 samples per cycle | 4.0000 | bench, workload run (sign-off of run 71) |
 | Latency, FIFO read to output | at most 11 cycles, equal in all channels | 10 in every channel | bench, reset_passthrough run |
-| `core_clk` pulses in a switch | at least 470 ps | 470.588 ps at zero delay on the RTL and on run 68's routed netlists; with the routed clock path's delays 460.8 ps at SS and 462.2 ps at FF (miss; best 462.1 and 466.0 ps on run 65) | `make check-modeswitch` on run 68 (`runs/30_mode_switch_delays.rst`, `runs/31_clock_duty_cycle.rst`) |
+| `core_clk` pulses in a switch | at least 470 ps | 470.588 ps at zero delay on the RTL and on run 71's routed netlists; with the routed clock path's delays 462.06 ps at SS (mux output; 466.3 ps or more at the partition pins and forwarded clocks) and 466.99 ps at FF (miss after three attempts) | `make check-modeswitch` on run 71 (`runs/30_mode_switch_delays.rst`, `runs/31_clock_duty_cycle.rst`) |
 | Partition utilization | 62% | 62.03% placed, 63.95% routed in run 42; 64.1% of the core by the sign-off's count in run 68 | runs 42 and 68 |
 | Channels between partitions | at most 10 um | 7.938 um | `flow/weaver_cal/floorplan.tcl` |
 | SLVT share | at most 25% | partition 0.00%; top 0.80% (376 of 47,094 cells of the final netlist, tap and filler cells left out) | runs 42 and 56 |
-| `dclk` insertion and skew | at most 350 ps, 80 ps | 183.6 to 245.7 ps, 26.0 ps at SS | `make check-clocks` on run 68 |
-| `core_clk` skew in a partition | 80 ps | 19.1 ps at SS | `make check-clocks` on run 68 |
-| `core_clk` insertion from the block pin | 600 ps | 572.3 ps at SS, 361.5 ps at FF | `make check-clocks` on run 68 |
-| `core_clk` skew across the block | 100 ps | 105.5 ps at SS (miss), 82.7 ps at FF | `make check-clocks` on run 68 |
-| Static IR drop | 2.0% top, 1.0% partition | partition 0.16%; top 1.29% (sign-off) | run 68 |
-| DRC, LVS, antennas | clean | clean at both levels (drc, lvs, routing; the kit has no antenna rules) | run 68 |
-| Power on the workload | none set | 133.4 mW at TT, each partition 14.90 mW | run 68 (sign-off) |
-| Top's own cells at synthesis | at most 64,050 | 39,151 | run 68 (sign-off) |
+| `dclk` insertion and skew | at most 350 ps, 80 ps | 183.6 to 245.7 ps, 26.0 ps at SS | `make check-clocks` on run 71 |
+| `core_clk` skew in a partition | 80 ps | 19.1 ps at SS | `make check-clocks` on run 71 |
+| `core_clk` insertion from the block pin | 600 ps | 576.4 ps at SS, 362.5 ps at FF | `make check-clocks` on run 71 |
+| `core_clk` skew across the block | 100 ps | 105.5 ps at SS (miss), 82.1 ps at FF | `make check-clocks` on run 71 |
+| Static IR drop | 2.0% top, 1.0% partition | partition 0.16%; top 1.29% (sign-off) | run 71 |
+| DRC, LVS, antennas | clean | clean at both levels (drc, lvs, routing; the kit has no antenna rules) | run 71 |
+| Power on the workload | none set | 133.4 mW at TT, each partition 14.90 mW | run 71 (sign-off) |
+| Top's own cells at synthesis | at most 64,050 | 39,151 | run 71 (sign-off) |
 
-Open items (`signoff/pending` lists each with its figure):
+Open items (`signoff/pending` lists the first two with their figures):
 
-- The top's setup and slew misses of run 68 (above), whose mend in the
-  routed ECO is not yet run to sign-off.
-- Hold across the partition boundary at FF in flat timing: the partitions'
-  timing views carry neither the 5% derate on the partition's own delays
-  nor the edge at each pin, so the top's repairs and its sign-off read
-  these paths better than flat timing does
-  (`runs/29_partition_pin_ladder.rst`); run 68 misses by 12.4 ps on 11
-  paths.
-- `core_clk` skew across the block at SS: 105.5 ps in run 68, 112.8 ps in
-  runs 66 and 67, 120.0 ps in run 65.
 - The clock's pulses with routed delays against the 470 ps limit of the
-  mode switch, after three attempts (`runs/31_clock_duty_cycle.rst`).
+  mode switch: 462.06 ps at SS at the mux output and 466.99 ps at FF, after
+  three attempts (`runs/31_clock_duty_cycle.rst`) and the routed ECO's
+  pulse trim (`runs/35_pulse_trim_flat_hold.rst`).
+- `core_clk` skew across the block at SS: 105.5 ps in runs 68 to 71,
+  112.8 ps in runs 66 and 67, 120.0 ps in run 65.
+- The partitions' timing views carry neither the 5% derate on the
+  partition's own delays nor the edge at each pin, so the top's sign-off
+  reads paths across the boundary better than flat timing does
+  (`runs/29_partition_pin_ladder.rst`). The routed ECO lists hold for the
+  top's capture pins flat across the partitions, and run 71's flat timing
+  meets hold at FF by 3.5 ps.
+- The routed ECO's trial routes stopped five times on DRT-1231 (flop pins
+  of `u_totals` and `input_word` without an access point) before the
+  sixth routed, in runs 70 and 71; eight are allowed.
+- The routed ECO judges the copies of a split net with a lumped wire
+  estimate and sizes the split's input driver to its fastest edge, because
+  OpenROAD's per-net estimate stops the session
+  (`runs/36_split_sizing.rst`).
 - The `totals_saturation` run, which drives 512 windows until a total
   saturates, takes 35 to 45 seconds and runs only from `make bench`.
 - Three mutants of the top survive the bench, above the bars (28 of 30
@@ -106,24 +115,21 @@ Open items (`signoff/pending` lists each with its figure):
   `ddc_valid` is low, and one in the coefficient bank's forwarding to an
   offset, which needs two requests in consecutive cycles that the top never
   makes (`runs/33_partition_mutants.rst`).
-- The routed ECO's trial routes stopped three times on DRT-1231 in run 68
-  (each time at a scan enable pin) before the fourth routed; eight are
-  allowed (`runs/31_clock_duty_cycle.rst`).
+- The partition SDC's comment on its clock-to-clock crossing bound names
+  the Gray pointers and the overflow toggle, and not the FIFO's restart
+  levels, which the bound also covers (Specification, Clock-domain
+  crossings).
 - Weaknesses: the top's placement comes from a global placement that
   diverged and went back to a snapshot with 18% overflow (run 45 shows
   how far a converged one lands); the scan hops still account for most
-  hold cells; the top's hold margin at FF is 1.7 ps.
-
-Release 1.1 also carries seven slew misses at the partitions' first
-cells that its sign-off could not see, because the partition's timing view
-then gave its input pins no slew limit (`runs/32_partition_pin_slew.rst`),
-and the four faults above.
+  hold cells; the top's hold margin at FF is 3.5 ps.
 
 A full build takes about 3 hours 40 minutes on this machine. In run 68
 the partition took 40 minutes to its views, and the top 2 hours 47 minutes
 from synthesis to GDS (48 minutes of detailed route and 93 of routed ECO
-with four trial routes); the sign-off took 33 minutes for the partition
-at 4 threads and 30 for the top at 8.
+with four trial routes). In run 71 the routed ECO alone took 2 hours 43
+minutes with six trial routes; the sign-off took 41 minutes for the
+partition at 4 threads, beside the ECO, and 31 for the top at 8.
 
 RTL freeze is declared at commit fc31a02. From there an RTL change needs
 a reason from a report, a review finding or a failing test. The registered
@@ -170,7 +176,8 @@ flow of run 56, on 14e36a4 in 16.5 minutes, on f69d9db in 17.5 minutes,
 on f6ed3db in 14 minutes, on 9ab887d in 13 minutes and on 524a3f0 in
 13 minutes, beside run 66's sign-off, on b0070c3 in 15 minutes, on 0842f4e
 in 22 minutes, beside the top's routed ECO of run 68 and the partition's
-sign-off, and on 8ac6f2b in 20 minutes, beside the routed ECO of a rerun.
+sign-off, on 8ac6f2b in 20 minutes, beside the routed ECO of a rerun, and on
+1a4e46c in 20 minutes, beside run 71's routed ECO.
 
 Other targets:
 
@@ -271,6 +278,8 @@ the top placed in run 26, which has no tree, the budgets were written
 against `core_clk` without a reference pin, and all three SDCs read back
 without a warning.
 
+In run 71 `make handoff` built every view of both levels from its routed
+databases in 8 minutes, and its arc and SDC read-back checks passed.
 In release run 56, as in release run 51, `make handoff` built every view of
 both levels from the routed databases of that clean-checkout build, in 7
 minutes, and its arc and SDC read-back checks passed at both levels.
